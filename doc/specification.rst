@@ -1,0 +1,413 @@
+Milanor-DLF specification
+=========================
+
+Milanor-DLF is the discriminator and loop-filter engine of a GNSS reference
+receiver. It takes correlator taps for 3,072 channels from the correlator array,
+forms code and carrier discriminators, runs a second-order code loop and a
+third-order carrier loop for every channel, and returns NCO rate updates to the
+correlator array and measurements to the navigation processor. It is built on
+ASAP7 for 1,381.05 MHz (724 ps) with a 15-year aging derate, as six identical
+hardened lanes (``dlf_lane``, instances ``u_lane0`` to ``u_lane5``) in a row and a
+top level (``dlf_top``) that holds the ingress distributor, the update and
+measurement collectors and the AXI4-Lite slave.
+
+Ports, registers and the address map are in the interface guide. This document
+gives the data flow, the arithmetic, the memories, the timing and the physical
+plan.
+
+Data flow
+---------
+
+A vector is one 512-bit beat with a 12-bit tag: 16 taps, each with a 16-bit I and
+a 16-bit Q. The lane of a tag is ``tag mod 6`` and its channel within the lane is
+``tag div 6``, so a burst in tag order visits the lanes in turn.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Where
+     - Work
+   * - Ingress
+     - top, south band centre
+     - Port register, lane decode and admission, broadcast bus with one register
+       stage per lane pitch towards each end
+   * - Vector buffer
+     - lane
+     - Three entries: one in the multiply array and two waiting
+   * - Profile prefetch
+     - lane
+     - Filter-state read for the profile index and gain set, then the four weight
+       words of that profile, registered after the SRAM
+   * - Multiply array
+     - lane
+     - ``M`` signed 16x16 multipliers; 128 products a vector in ``P = ceil(128 / M)``
+       passes into eight 40-bit accumulators
+   * - Slope estimator
+     - lane
+     - Updates the 16 smoothed tap magnitudes and forms the early and late slopes
+   * - Operand formation
+     - lane
+     - Block exponent, 16-bit operands, power and the two numerators
+   * - Divider
+     - lane
+     - Pipelined, one quotient a cycle, two quotient bits a stage; normalises the
+       code and carrier numerators by the power
+   * - Loop filters
+     - lane
+     - Code and carrier loops; read the filter state at this stage and write it back
+   * - Output
+     - lane, then top
+     - Update to the south band, measurement to the north band; round-robin
+       collectors with FIFOs in front of the ``nco_`` and ``meas_`` ports
+
+``M`` is the lane parameter ``MULTIPLIERS`` in the package ``dlf_lane_pkg``. It is
+never overridden at instantiation; the top reads it from the same package.
+
+Lane arithmetic
+---------------
+
+All quantities are integers. ``>>>`` is an arithmetic right shift (rounding towards
+minus infinity) and ``sat32`` clamps a value to the range of a signed 32-bit word.
+
+Multiply array
+~~~~~~~~~~~~~~
+
+For tap ``k`` (0 to 15) the beat gives ``I[k]`` and ``Q[k]``. The channel's profile
+gives four weight sets ``W[s][k]``: set 0 early-minus-late, set 1 double-delta,
+set 2 strobe (prompt), set 3 slope. The array forms the eight sums
+
+.. code-block:: text
+
+   A[s][I] = sum over k of W[s][k] * I[k]
+   A[s][Q] = sum over k of W[s][k] * Q[k]
+
+exactly, in 40-bit two's complement (the largest magnitude is ``2^34``). The order
+in which the array takes the 128 products is free.
+
+Operand formation
+~~~~~~~~~~~~~~~~~
+
+The eight sums share one block exponent, so that the ratios below keep their
+precision over the whole dynamic range of the taps:
+
+.. code-block:: text
+
+   U = OR over the eight sums of (A xor (A >>> 39))      -- 40-bit ones' complement magnitudes
+   e = max(0, bitlength(U) - 15)                          -- 0 to 25; bitlength(0) = 0
+   x[s][c] = A[s][c] >>> e                                -- fits in 16 bits, signed
+
+   pw = x[2][I]^2 + x[2][Q]^2                             -- unsigned, at most 2^31
+   nc = (x[0][I] + x[1][I]) * x[2][I] + (x[0][Q] + x[1][Q]) * x[2][Q]
+   np = x[2][I] * x[2][Q]
+
+``nc`` is the dot-product code discriminator of the early-minus-late and
+double-delta sets against the prompt (a profile with zero double-delta weights
+gives the plain early-minus-late form). ``np`` is the Costas carrier
+discriminator.
+
+Divider
+~~~~~~~
+
+Both numerators are normalised by the power with one rule:
+
+.. code-block:: text
+
+   norm(n) = 0                         if pw = 0
+           = 32767                     if |n| >= pw
+           = floor(|n| * 2^15 / pw)    otherwise
+   disc(n) = -norm(n) if n < 0, else norm(n)     -- signed 16 bits
+
+   dc = disc(nc)
+   dp = disc(np)
+
+The first of the 16 quotient bits is the comparison ``|n| >= pw``; the other 15 are
+the fraction. The code and carrier divisions pass through the one divider in
+consecutive cycles.
+
+Loop filters
+~~~~~~~~~~~~
+
+The channel's gain set ``g`` selects one of the lane's eight gain-set registers,
+whose fields are shift counts from 0 to 31. A gain term is
+
+.. code-block:: text
+
+   term(d, k) = (d * 2^16) >>> k       -- 32-bit signed; d * 2^16 always fits
+
+With the filter state ``ci``, ``c1``, ``c2`` read at this stage:
+
+.. code-block:: text
+
+   ci' = sat32(ci + term(dc, code_k2))
+   code_rate = sat32(ci' + term(dc, code_k1))
+
+   c2' = sat32(c2 + term(dp, carr_k3))
+   c1' = sat32(c1 + sat32(c2' + term(dp, carr_k2)))
+   carr_rate = sat32(c1' + term(dp, carr_k1))
+
+``ci'``, ``c1'`` and ``c2'`` are written back. The update carries ``code_rate`` and
+``carr_rate``.
+
+Lock flags
+~~~~~~~~~~
+
+.. code-block:: text
+
+   present      = pw >= 2^20
+   code_lock    = present and |dc| < 2048
+   carrier_lock = present and |dp| < 2048
+
+The flags go into the measurement and into the filter state.
+
+Slope estimator
+~~~~~~~~~~~~~~~
+
+Each tap has a smoothed magnitude ``m[k]``, an unsigned 16-bit value in the
+magnitude memory:
+
+.. code-block:: text
+
+   mag[k] = (|I[k]| + |Q[k]|) >> 1                  -- 0 to 32768
+   m'[k]  = m[k] + ((mag[k] - m[k]) >>> 3)          -- written back, stays within 16 bits
+
+   slope_early = sum for k = 0..7  of c[k]     * m'[k]
+   slope_late  = sum for k = 8..15 of c[k - 8] * m'[k]
+   c = (-7, -5, -3, -1, 1, 3, 5, 7)
+
+Both slopes are least-squares fits (scaled by 2) of the correlation shape's two
+flanks; their difference shows multipath on the early or late side.
+
+Measurement
+~~~~~~~~~~~
+
+The measurement record holds the tag, the lock flags, ``e``, ``dc``, ``dp``,
+``pw`` and the two slopes (interface guide, section "NCO updates and
+measurements"). Slopes are sign-extended to 22 bits.
+
+Memories
+--------
+
+Every SRAM sits behind a wrapper (``sram_64x256``, ``sram_256x128``) around the kit
+macro. The macros have no write mask, so a 32-bit write from the AXI4-Lite slave
+is a read-modify-write done by the lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Count per lane
+     - Organisation
+   * - Weight profiles
+     - ``fakeram7_64x256``
+     - 2
+     - Row ``p * 2 + (s mod 2)`` of macro ``s div 2`` holds set ``s`` of profile
+       ``p``; weight ``k`` in bits ``16k+15:16k``
+   * - Smoothed tap magnitudes
+     - ``fakeram_256x128``
+     - 4
+     - Macro ``2 * (c div 256) + h`` holds taps ``8h`` to ``8h + 7`` of channel
+       ``c`` at row ``c mod 256``; tap ``8h + t`` in bits ``16t+15:16t``
+   * - Filter state
+     - ``fakeram_256x128``
+     - 2
+     - Macro ``c div 256``, row ``c mod 256``: ``ci`` in 31:0, ``c1`` in 63:32,
+       ``c2`` in 95:64, profile index in 100:96, gain set in 103:101, lock flags
+       in 106:104, zero in 127:107
+
+A macro reads on every rising edge with ``ce_in`` high and gives the word of
+that address (the old word on a write) after the edge; a write with ``we_in`` high
+replaces the whole word. The kit's Liberty for both macros is typical-only, so
+every figure that depends on their timing is an estimate and carries a 10% derate.
+The project keeps its own behavioural models of both macros.
+
+Filter-state access order
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each filter-state macro serves, for each vector of its channels, a prefetch read,
+a loop-filter read and a write-back, and the configuration path in between. The
+array's start times must never move, so the accesses have a fixed priority:
+
+#. Prefetch read. It is never delayed.
+#. Write-back. A write-back that meets a prefetch read waits in a one-entry write
+   buffer and is written in the next free cycle.
+#. Loop-filter read. It may take any free cycle in a window of at least six
+   cycles that ends two cycles before the loop filters need the word. The word is
+   then held in a register, and a write-back of the same channel that happens
+   later (from the write buffer or from the previous vector) replaces it.
+#. Configuration read-modify-write, in a free cycle, only while no vector of the
+   addressed channel is in flight. If a vector of that channel is prefetched
+   between the configuration read and its write, the write is dropped and the
+   access starts again once that vector has finished.
+
+Prefetch reads happen at most once a cycle and at most three times in any window
+of six cycles (the buffer holds three vectors), and write-backs at most once
+every ``P`` cycles, so the loop-filter read always finds a free cycle in its
+window.
+
+The profile index and the gain set are read once, at prefetch, and travel with
+the vector. The write-back writes back the values that the vector carries, which
+equal the stored ones because a configuration write never changes them while the
+channel is in flight.
+
+Magnitudes are read and written only by the slope estimator, whose
+read-modify-write of a channel ends within ``P`` cycles, and by the configuration
+path under the same in-flight rule.
+
+Admission
+---------
+
+A lane never stalls, so the ingress admits a beat by time. For each lane it keeps
+the cycle ``f`` at which the lane's array will be free. A beat whose vector
+reaches the lane's input register at edge ``a`` starts its first pass at
+``s = max(a + 4, f)``, and ``f`` becomes ``s + P``; the four cycles are the profile
+prefetch. The wait of the vector is ``s - a``.
+
+``tap_ready`` is registered. It is high in the next cycle only if, for each lane,
+a beat accepted then would wait at most ``W = 14`` cycles, and if the update FIFO
+and the measurement FIFO have an unreserved slot each. The ingress computes the
+next ``tap_ready`` for each possible lane of the beat being accepted and selects
+one with the accepted tag.
+
+``W`` must be at least ``P + 3`` for a lane to keep a vector waiting in a tag-order
+burst: the beat after a beat of lane ``L`` may be for lane ``L`` again and then
+waits ``P + 3`` cycles. With ``W = 14`` the array can have up to 16 multipliers and no
+fewer than 12 (``P`` from 8 to 11).
+
+Latency and throughput
+----------------------
+
+The bound is ``48 + P`` rising edges from the edge at which a beat is accepted to
+the edge at which its update is accepted, with ``nco_ready`` high, for any tag
+order. The table counts edges after the accepting edge, which loads the tap port
+register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Edges, farthest lane
+   * - Lane decode and admission register
+     - 1
+   * - Band pipeline (three stages to lanes 0 and 5) and lane input register
+     - 3 + 1
+   * - Wait for the array, profile prefetch included
+     - at most ``W`` = 14
+   * - Multiply passes
+     - ``P``
+   * - Adder tree, accumulator drain, operand formation, divider, loop filters
+       and the lane output register
+     - 17
+   * - Band return
+     - 3
+   * - Collector input register, round-robin wait (at most 5), ``nco_`` port
+       register and the handshake
+     - at most 8
+   * - Total
+     - at most ``47 + P``
+
+The lane fixes its own timing: the update leaves the lane output register at edge
+``s + P + 17`` for a vector that starts at ``s``. The stages inside that figure are
+the lane's choice.
+
+A lane takes a vector every ``P`` cycles. A 3,072-vector burst in tag order with
+both outputs ready drains in about ``512 * P + 50`` cycles: 5,682 at ``M`` = 12,
+against the limit of 5,760.
+
+The update and measurement FIFOs hold 48 entries each. Little's law gives about
+``6 / P * (47 + P)`` vectors in flight at the full rate, 32 at ``M`` = 12, so the
+credits never limit the burst.
+
+Configuration path
+------------------
+
+The AXI4-Lite protocol engine runs on ``reg_clk``. It passes one request at a time
+to a configuration engine in the core domain, which decodes the address and sends
+a one-cycle request over the north band to one lane, or to all six for the
+broadcast window, and waits for each lane's ``cfg_done``. The request reaches a
+lane's ``cfg_`` input register no earlier than five rising edges of ``core_clk``
+after its address handshake, so a beat accepted before that handshake is already
+in flight in its lane when the request arrives.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Domain
+   * - ``core_clk``
+     - port, shared with the correlator array
+     - 724 ps
+     - lanes, ingress, collectors, configuration engine, top registers
+   * - ``reg_clk``
+     - ``core_clk`` through a clock-gate wrapper whose enable toggles every cycle
+       (generated clock, divide by 2)
+     - 1,448 ps
+     - AXI4-Lite protocol engine
+   * - ``reg_clk_out``
+     - ``reg_clk`` forwarded to a north-edge port
+     - 1,448 ps
+     - clock of the navigation processor's AXI4-Lite manager; the ``s_axil_``
+       budgets count from this pin
+   * - shift clock
+     - port ``core_clk`` in scan shift
+     - 8,000 ps
+     - every scan flop; the register-clock gate is forced on by its test enable
+
+Both clocks share one root, so their crossing is synchronous and has no
+synchroniser. Every configuration register sits in the core domain, so a
+register-domain reset never changes what the lanes use.
+
+``core_rst_n`` and ``reg_rst_n`` are asynchronous inputs. Each passes through a
+two-stage synchroniser on its own clock and is then distributed as a registered
+synchronous reset, since no ASAP7 scan flop has an asynchronous reset. The
+core reset reaches the lanes through two more registers. The divider enable
+toggles through every reset, so both domains keep their clocks; the first cycle
+of a core reset sets its phase. Each reset must last at least 16 core cycles,
+which covers the synchroniser (2), the reset pipeline (3) and a margin for the
+register-domain handshakes.
+
+A core reset alone ends an accepted, unfinished AXI4-Lite access with SLVERR,
+after any outstanding write data has been taken. A register reset alone lets the
+core side finish an access that it has started and then drops its response;
+until then the reset protocol engine accepts no address.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Case analysis
+     - Derates
+   * - ``func``
+     - ``scan_en = 0``, ``test_mode = 0``
+     - 5% OCV early and late on cells and nets
+   * - ``func_aged``
+     - as ``func``
+     - as ``func``, plus 5% late aging on every cell delay
+   * - ``shift``
+     - ``scan_en = 1``, ``test_mode = 1``
+     - as ``func_aged``
+
+Setup binds at SS (0.63 V, 100 C) in ``func_aged``; hold is checked at SS and FF in
+all three modes. Clock uncertainty is 22 ps for setup and 8 ps for hold.
+
+The ``tap_`` and ``nco_`` budgets (290 ps) and the ``meas_`` budgets (326 ps)
+count from the mean clock arrival at the port registers, as
+the correlator array and the navigation processor see a clock with the same
+insertion delay. The ``s_axil_`` budgets (580 ps) count from the ``reg_clk_out``
+pin.
+
+Test
+----
+
+Full scan with eight chains at the top. A chain runs from ``scan_in[k]`` through
+the top's own segment, then through lanes 0 to 5 in order, to ``scan_out[k]``;
+each lane segment ends in a lockup latch. Flops are swapped to ``SDFHx1`` after
+the floorplan and stitched by location after global placement. Clock gates are
+the kit's ICG behind a ``clock_gate`` wrapper, with the test enable driven by
+``scan_en``.
