@@ -298,17 +298,17 @@ register.
      - ``P``
    * - Adder tree, accumulator drain, operand formation, divider, loop filters
        and the lane output register
-     - 17
+     - 18
    * - Band return
      - 3
    * - Collector input register, round-robin wait (at most 5), ``nco_`` port
        register and the handshake
      - at most 8
    * - Total
-     - at most ``47 + P``
+     - at most ``48 + P``
 
 The lane fixes its own timing: the update leaves the lane output register at edge
-``s + P + 17`` for a vector that starts at ``s``. The stages inside that figure are
+``s + P + 18`` for a vector that starts at ``s``. The stages inside that figure are
 the lane's choice.
 
 A lane takes a vector every ``P`` cycles. A 3,072-vector burst in tag order with

@@ -9,7 +9,7 @@ package dlf_lane_pkg;
   // lane timing seen by the ingress
   localparam int PREFETCH_CYCLES = 4;
   localparam int WAIT_ALLOWANCE = 14;
-  localparam int START_TO_UPDATE = PASSES + 17;
+  localparam int START_TO_UPDATE = PASSES + 18;
 
   // channel organisation
   localparam int LANES = 6;
