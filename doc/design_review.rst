@@ -1,0 +1,159 @@
+Milanor-DLF design review
+=========================
+
+The plan was reviewed before design work by engineers who had only the
+requirements and the plan. Each finding below was worked through a concrete case,
+and each names the fix in the specification and the test or run that must show
+it. R1 to R11 come from the first review of the plan, S1 to S6 from a second one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 25
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - high
+     - With credits returned through the lane output and the band, the next vector
+       read its filter state and weights only after the credit came back. In a
+       tag-order burst at M = 12 the array idled three cycles in every other
+       vector: about 6,440 cycles against 5,760, and tag 12 left after 60 cycles
+       against 59.
+     - Admission by time. The ingress models each lane's array from the fixed
+       pass count, with no returned credit; a lane buffers three vectors and
+       prefetches the profile while a vector waits.
+     - Testbench run ``workload``: ``epoch_cycles`` at most 5,760 and
+       ``update_latency`` at most 59
+   * - R2
+     - high
+     - Tags 0, 6 and 12 back to back, all for lane 0: a rule that looked only at
+       beats ahead of the next one accepted tag 12 behind two waiting vectors, and
+       it left after 61 cycles.
+     - ``tap_ready`` is high only when every lane could start one more vector
+       within the wait allowance and has output slots for it.
+     - Testbench run streaming every beat to one lane, with the latency assertion
+       on every vector
+   * - R3
+     - high
+     - The same tag at cycles 0 and 1: the second vector waited for the first's
+       write-back and left at cycle 71.
+     - Filter state is read at the loop filters, with a bypass from later
+       write-backs of the same channel, and magnitudes are updated within ``P``
+       cycles, so a repeated tag never waits.
+     - Testbench run with one tag repeated at gaps of 1 to 40 cycles
+   * - R4
+     - high
+     - Both resets asserted together stopped a divider that was held in reset, so
+       ``reg_clk`` stopped and the register domain's synchronous reset never took
+       effect.
+     - The divider toggles through every reset; the first cycle of a core reset
+       sets its phase. Each reset lasts at least 16 core cycles.
+     - Testbench reset runs; four-state simulation with no unknown control output
+       after reset
+   * - R5
+     - medium
+     - After a reset the divider could start on either core edge, and the
+       AXI4-Lite manager could not know which; its inputs would then have 122 ps
+       instead of 846 ps.
+     - ``reg_clk`` is forwarded on ``reg_clk_out``, and the ``s_axil_`` budgets count
+       from that pin.
+     - Sign-off timing of the ``s_axil_`` ports in ``func`` and ``func_aged``; the
+       testbench runs the manager on ``reg_clk_out``
+   * - R6
+     - medium
+     - A write of a channel's gain set while its vector was in flight was
+       overwritten by the lane's full-word write-back after OKAY had been
+       returned.
+     - A configuration access to a channel waits until no vector of that channel
+       is in flight, and is retried if a prefetch reads the word between its read
+       and its write.
+     - Testbench run writing the profile index and gain set at every cycle offset
+       of the channel's vector
+   * - R7
+     - medium
+     - ``meas_ready`` held low for 300 cycles in a burst stalled every lane with
+       its next update formed, and an update left about 280 cycles after its beat.
+     - A measurement slot is reserved at admission, so ``meas_ready`` only lowers
+       ``tap_ready`` and never holds an update.
+     - Testbench run with ``meas_ready`` held low and toggling
+   * - R8
+     - medium
+     - A 16-bit address reaches 64 KB, but the six lanes' memories and tables need
+       about 172 KB.
+     - 18-bit byte address, 32 KB a lane, and a broadcast window for profiles and
+       gain sets.
+     - Testbench run reading back the last word of every memory of every lane
+   * - R9
+     - medium
+     - The insertion budget of 300 ps a level with 46 ps kept was set without
+       derates. At SS in ``func_aged`` a 600 ps path that is 80% cell delay reads
+       654 ps, over 646.
+     - The sub-budgets are aged SS figures: top trunk 280 ps, lane 320 ps.
+     - The hierarchy clock script on each routed database, ``func_aged`` at SS
+   * - R10
+     - medium
+     - The latency table allowed a wait of one full vector, so the bound failed
+       for small ``M`` (94 cycles against 80 at M = 4).
+     - The wait allowance is stated (14 cycles) and bounds ``M`` from below.
+     - The testbench's latency runs at the chosen ``M``
+   * - R11
+     - medium
+     - The limits set ``cells`` to twice the estimates (100,000 and 56,000).
+     - Not changed. ``cells`` is the ceiling of the size check, and the sizing rule
+       and the outline at RTL freeze hold the design to 50,000 and 28,000.
+     - Cell counts at the first synthesis, in the run records
+   * - S1
+     - high
+     - With the allowance at 13 cycles, the beat after any accepted beat could be
+       for the same lane and would wait 14 cycles, so ``tap_ready`` fell after every
+       beat and the burst needed at least 6,143 cycles.
+     - The allowance is 14 cycles (``P + 3``). The lane's fixed stages are cut to
+       18 cycles, because the write-back is off the update path, and the next
+       ``tap_ready`` is computed for each possible lane and selected with the tag.
+     - Testbench run ``workload``
+   * - S2
+     - high
+     - A core reset alone, while an accepted AXI4-Lite read was on the
+       configuration path, lost the request, and ``RVALID`` never came.
+     - A core reset ends every accepted, unfinished access with SLVERR once its
+       write data has been taken.
+     - Testbench reset runs
+   * - S3
+     - high
+     - A register reset of 16 cycles during a held filter-state write: the core
+       side still completed the old write after the reset, and its completion was
+       taken as the response to the next access.
+     - After a register reset the slave accepts no address until the core side
+       is idle, and drops the old response.
+     - Testbench reset runs
+   * - S4
+     - medium
+     - The ``tap_``, ``nco_`` and ``meas_`` budgets named no reference edge. Counted
+       from the clock pin, an ``nco_`` output launched 600 ps after the pin cannot
+       meet 290 ps, and tap data would be captured one cycle early.
+     - The budgets count from the mean clock arrival at the port registers; the
+       correlator array and the navigation processor are clocked with the same
+       insertion delay, as the integration notes state.
+     - Sign-off timing with ``at_mean_arrival`` in the SDC, and its check of port
+       register arrivals
+   * - S5
+     - medium
+     - A prefetch read of one vector met the loop-filter read of another on the
+       same filter-state macro. Delaying the prefetch moved the array's start and
+       broke the ingress's model; delaying the loop filter stalled the pipeline.
+     - The prefetch read has fixed priority; the loop-filter read takes any free
+       cycle in a window of at least six cycles, and the write-back waits in a
+       write buffer with a bypass.
+     - Lane unit bench with forced collisions; testbench repeated-tag run
+   * - S6
+     - medium
+     - A write of profile index and gain set arrived between two vectors of one
+       channel. The second vector used the old profile's weights and the new gain
+       set.
+     - Profile index and gain set are read together at prefetch and carried with
+       the vector, and a configuration write waits until no vector of the channel
+       is in flight.
+     - Testbench run writing the profile index and gain set at every cycle offset
