@@ -200,16 +200,19 @@ Measurement record (``meas_data``):
      - Bit 12 signal present, bit 13 code lock, bit 14 carrier lock
    * - 19:15
      - ``exponent``
-     - Block exponent ``e`` of the accumulators, 0 to 25
+     - Block exponent ``e`` of the accumulators, 0 to 20
    * - 35:20
      - ``code_disc``
      - Normalised code discriminator, signed
    * - 51:36
      - ``carr_disc``
      - Normalised carrier discriminator, signed
-   * - 83:52
+   * - 67:52
      - ``power``
-     - Prompt power ``pw``, unsigned
+     - Prompt power ``min(pw >> 15, 65535)``, unsigned
+   * - 83:68
+     - ``slope_disc``
+     - Normalised slope discriminator, signed
    * - 105:84
      - ``slope_early``
      - Early slope of the smoothed tap magnitudes, signed
@@ -276,9 +279,9 @@ Lane map (offset ``A`` within the lane's 32 KB):
      - gain set ``g`` (0 to 7): ``A = 0x1000 + g * 4``
    * - ``0x1020``
      - ``CLEAR``
-     - write only; any write starts a memory clear of this lane
+     - any write starts a memory clear of this lane; reads return zero
    * - ``0x1024`` to ``0x1FFF``
-     - unmapped
+     - unmapped (SLVERR, also through the broadcast window)
      - 
    * - ``0x2000`` to ``0x3FFF``
      - Filter state
@@ -351,7 +354,7 @@ resets to zero.
    * - 31:25
      - Reserved, read as zero
 
-Top registers:
+Top registers. A write to a top register is ignored and gets OKAY.
 
 .. list-table::
    :header-rows: 1

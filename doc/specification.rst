@@ -100,11 +100,13 @@ precision over the whole dynamic range of the taps:
    pw = x[2][I]^2 + x[2][Q]^2                             -- unsigned, at most 2^31
    nc = (x[0][I] + x[1][I]) * x[2][I] + (x[0][Q] + x[1][Q]) * x[2][Q]
    np = x[2][I] * x[2][Q]
+   ns = x[3][I] * x[2][I] + x[3][Q] * x[2][Q]
 
 ``nc`` is the dot-product code discriminator of the early-minus-late and
 double-delta sets against the prompt (a profile with zero double-delta weights
 gives the plain early-minus-late form). ``np`` is the Costas carrier
-discriminator.
+discriminator. ``ns`` projects the slope set on the prompt and measures the
+slope of the correlation shape at the prompt.
 
 Divider
 ~~~~~~~
@@ -120,10 +122,11 @@ Both numerators are normalised by the power with one rule:
 
    dc = disc(nc)
    dp = disc(np)
+   ds = disc(ns)
 
 The first of the 16 quotient bits is the comparison ``|n| >= pw``; the other 15 are
-the fraction. The code and carrier divisions pass through the one divider in
-consecutive cycles.
+the fraction. The code, carrier and slope divisions pass through the one divider
+in consecutive cycles.
 
 Loop filters
 ~~~~~~~~~~~~
@@ -182,8 +185,9 @@ Measurement
 ~~~~~~~~~~~
 
 The measurement record holds the tag, the lock flags, ``e``, ``dc``, ``dp``,
-``pw`` and the two slopes (interface guide, section "NCO updates and
-measurements"). Slopes are sign-extended to 22 bits.
+``ds``, the power and the two slopes (interface guide, section "NCO updates and
+measurements"). The power field is ``min(pw >> 15, 65535)``; with ``e`` it gives the
+prompt power to 16 significant bits. Slopes are sign-extended to 22 bits.
 
 Memories
 --------

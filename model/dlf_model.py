@@ -19,6 +19,8 @@ PRESENT_POWER = 1 << 20
 LOCK_LIMIT = 2048
 SLOPE_COEFFICIENTS = (-7, -5, -3, -1, 1, 3, 5, 7)
 SLOPE_BITS = 22
+POWER_SHIFT = 15
+POWER_MAX = (1 << 16) - 1
 
 LOCK_PRESENT = 1
 LOCK_CODE = 2
@@ -162,10 +164,12 @@ def lane_vector(taps, weights, gains, state, mags):
     pw = x[(2, 'I')] ** 2 + x[(2, 'Q')] ** 2
     nc = (x[(0, 'I')] + x[(1, 'I')]) * x[(2, 'I')] + (x[(0, 'Q')] + x[(1, 'Q')]) * x[(2, 'Q')]
     np = x[(2, 'I')] * x[(2, 'Q')]
+    ns = x[(3, 'I')] * x[(2, 'I')] + x[(3, 'Q')] * x[(2, 'Q')]
 
     # divider
     dc = disc(nc, pw)
     dp = disc(np, pw)
+    ds = disc(ns, pw)
 
     # code loop
     ci_new = sat32(ci + term(dc, code_k2))
@@ -197,8 +201,11 @@ def lane_vector(taps, weights, gains, state, mags):
         'pw': pw,
         'nc': nc,
         'np': np,
+        'ns': ns,
         'dc': dc,
         'dp': dp,
+        'ds': ds,
+        'power': min(pw >> POWER_SHIFT, POWER_MAX),
         'lock': lock,
         'ci': ci_new,
         'c1': c1_new,
@@ -237,7 +244,8 @@ MEASUREMENT_FIELDS = (
     ('exponent', 15, 5, False),
     ('dc', 20, 16, True),
     ('dp', 36, 16, True),
-    ('pw', 52, 32, False),
+    ('power', 52, 16, False),
+    ('ds', 68, 16, True),
     ('slope_early', 84, SLOPE_BITS, True),
     ('slope_late', 106, SLOPE_BITS, True),
 )

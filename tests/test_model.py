@@ -243,15 +243,29 @@ def test_beat_layout():
 
 
 def test_measurement_layout():
-    fields = {'lock': 5, 'exponent': 20, 'dc': -1, 'dp': 1, 'pw': 1 << 31,
+    fields = {'lock': 5, 'exponent': 20, 'dc': -1, 'dp': 1, 'power': 0xFFFF, 'ds': -2,
               'slope_early': -1, 'slope_late': (1 << 21) - 1}
     word = pack_measurement(0xABC, fields)
-    expected = (0xABC | 5 << 12 | 20 << 15 | 0xFFFF << 20 | 1 << 36 | (1 << 31) << 52
+    expected = (0xABC | 5 << 12 | 20 << 15 | 0xFFFF << 20 | 1 << 36 | 0xFFFF << 52 | 0xFFFE << 68
                 | 0x3FFFFF << 84 | 0x1FFFFF << 106)
     assert word == expected
     assert unpack_measurement(word) == dict(fields, tag=0xABC)
     with pytest.raises(ValueError):
         pack_measurement(0, dict(fields, slope_late=1 << 21))
+
+
+def test_slope_discriminator_and_power_field():
+    taps = taps_with({0: (1000, 0)})
+    weights = weights_with({(2, 0): 2, (3, 0): 1})
+    result = lane_vector(taps, weights, ZERO_GAINS, ZERO_STATE, [0] * 16)
+    assert (result['pw'], result['ns'], result['ds'], result['power']) == (4000000, 2000000, 16384, 122)
+    weights = weights_with({(2, 0): 1, (3, 0): -1})
+    result = lane_vector(taps, weights, ZERO_GAINS, ZERO_STATE, [0] * 16)
+    assert (result['ns'], result['ds']) == (-1000000, -32767)
+    taps = taps_with({0: (-32768, -32768)})
+    weights = weights_with({(2, 0): 1})
+    result = lane_vector(taps, weights, ZERO_GAINS, ZERO_STATE, [0] * 16)
+    assert (result['pw'], result['power']) == (1 << 31, 0xFFFF)
 
 
 def test_measurement_round_trip():
@@ -260,7 +274,7 @@ def test_measurement_round_trip():
     result = lane_vector(taps, weights, ZERO_GAINS, ZERO_STATE, [40000] * 16)
     record = unpack_measurement(pack_measurement(3071, result))
     assert record['tag'] == 3071
-    for name in ('lock', 'exponent', 'dc', 'dp', 'pw', 'slope_early', 'slope_late'):
+    for name in ('lock', 'exponent', 'dc', 'dp', 'power', 'ds', 'slope_early', 'slope_late'):
         assert record[name] == result[name]
 
 
@@ -477,8 +491,8 @@ def test_vector_uses_profile_and_gain_set():
     update, measurement = engine.vector(13, beat)
     assert update == (13, 142601984, 0)
     record = unpack_measurement(measurement)
-    assert record == {'tag': 13, 'lock': 5, 'exponent': 0, 'dc': 32767, 'dp': 0, 'pw': 4000000,
-                      'slope_early': -434, 'slope_late': 0}
+    assert record == {'tag': 13, 'lock': 5, 'exponent': 0, 'dc': 32767, 'dp': 0, 'power': 122,
+                      'ds': 0, 'slope_early': -434, 'slope_late': 0}
     assert engine.axi_read(0x0A020) == (8388352, 'OKAY')
     assert engine.axi_read(0x0A02C) == (0x5C3, 'OKAY')
     assert engine.axi_read(0x0C040) == (62, 'OKAY')
