@@ -94,7 +94,7 @@ precision over the whole dynamic range of the taps:
 .. code-block:: text
 
    U = OR over the eight sums of (A xor (A >>> 39))      -- 40-bit ones' complement magnitudes
-   e = max(0, bitlength(U) - 15)                          -- 0 to 25; bitlength(0) = 0
+   e = max(0, bitlength(U) - 15)                          -- 0 to 20; bitlength(0) = 0
    x[s][c] = A[s][c] >>> e                                -- fits in 16 bits, signed
 
    pw = x[2][I]^2 + x[2][Q]^2                             -- unsigned, at most 2^31
