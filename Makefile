@@ -1,0 +1,109 @@
+# Milanor-DLF build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+all: synth-top
+
+THREADS ?= 4
+PYTHON ?= python3
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+STAMP := $(PYTHON) scripts/stamp.py
+SIGNOFF := signoff run -j $(THREADS)
+
+# Design files
+LANE_RTL := $(shell $(PYTHON) scripts/design_files.py designs/dlf_lane.json)
+TOP_RTL := $(shell $(PYTHON) scripts/design_files.py designs/dlf_top.json)
+MACROS := $(shell $(PYTHON) scripts/design_files.py designs/dlf_lane.json --macros)
+MACRO_MODELS := $(foreach macro,$(MACROS),rtl/macros/$(macro).sv)
+MACRO_LIBS := $(foreach macro,$(MACROS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
+
+# Stage outputs
+LANE_SYNTH := build/dlf_lane/synth
+TOP_SYNTH := build/dlf_top/synth
+LANE_NETLIST := $(LANE_SYNTH)/dlf_lane.v
+TOP_NETLIST := $(TOP_SYNTH)/dlf_top.v
+LANE_SYNTH_VIEW := $(LANE_SYNTH)/dlf_lane_synth.lib
+LANE_SLOW_VIEW := build/dlf_lane/views/dlf_lane_slow.lib
+LANE_PLACED := build/dlf_lane/place/dlf_lane.def
+TOP_PLACED := build/dlf_top/place/dlf_top.def
+
+include tools/tools.mk
+-include flow/layout.mk
+
+.PHONY: all ci rtl-lint synth-lane synth-top cells bench ci-checks early early-lane early-top clean FORCE
+FORCE:
+
+# RTL checks
+rtl-lint:
+	@mkdir -p build/lint
+	verilator --lint-only -Wall --top-module dlf_lane $(LANE_RTL) $(MACRO_MODELS) 2>&1 | tee build/lint/dlf_lane.log
+	verilator --lint-only -Wall --top-module dlf_top $(TOP_RTL) $(MACRO_MODELS) 2>&1 | tee build/lint/dlf_top.log
+	yosys -q -l build/lint/dlf_top_slang.log -p "read_slang --top dlf_top $(TOP_RTL) $(MACRO_MODELS); hierarchy -check"
+	@echo "rtl-lint: passed"
+
+# Lane synthesis
+$(LANE_SYNTH)/inputs.stamp: FORCE
+	@$(STAMP) $@ $(LANE_RTL) constraints/dlf_lane_func_aged.sdc $(SYNTH_INPUTS) --setting "$(SYNTH_SETTINGS)"
+
+$(LANE_NETLIST): $(LANE_SYNTH)/inputs.stamp
+	$(call synthesize,dlf_lane,$(LANE_RTL),constraints/dlf_lane_func_aged.sdc,$(LANE_SYNTH),$(MACRO_LIBS),)
+	$(PYTHON) scripts/cell_report.py $@ --json $(LANE_SYNTH)/cells.json
+
+synth-lane: $(LANE_NETLIST)
+
+# Lane view for the top, from the synthesized lane until the laid-out lane has views
+# Its arcs must not hold the clock port's driver, so the view's constraints leave out the driving cells.
+$(LANE_SYNTH)/view.stamp: $(LANE_NETLIST) FORCE
+	@$(STAMP) $@ $(LANE_NETLIST) constraints/dlf_lane_func_aged.sdc scripts/synth_view.tcl
+
+$(LANE_SYNTH_VIEW): $(LANE_SYNTH)/view.stamp
+	grep -v '^set_driving_cell' constraints/dlf_lane_func_aged.sdc > $(LANE_SYNTH)/view.sdc
+	VIEW_TOP=dlf_lane VIEW_NETLIST=$(LANE_NETLIST) VIEW_SDC=$(LANE_SYNTH)/view.sdc VIEW_LIB=$@ VIEW_MACROS="$(MACROS)" \
+		openroad -no_init -no_splash -threads $(THREADS) -exit scripts/synth_view.tcl 2>&1 | tee $(LANE_SYNTH)/view.log
+
+LANE_VIEW = $(if $(wildcard $(LANE_SLOW_VIEW)),$(LANE_SLOW_VIEW),$(LANE_SYNTH_VIEW))
+
+# Top synthesis, with each lane as a black box timed by its view
+$(TOP_SYNTH)/inputs.stamp: $(LANE_VIEW) FORCE
+	@$(STAMP) $@ $(TOP_RTL) constraints/dlf_top_func_aged.sdc $(LANE_VIEW) $(SYNTH_INPUTS) --setting "$(SYNTH_SETTINGS)"
+
+$(TOP_NETLIST): $(TOP_SYNTH)/inputs.stamp
+	$(call synthesize,dlf_top,$(TOP_RTL),constraints/dlf_top_func_aged.sdc,$(TOP_SYNTH),$(LANE_VIEW),dlf_lane)
+	$(PYTHON) scripts/cell_report.py $@ --json $(TOP_SYNTH)/cells.json
+
+synth-top: $(TOP_NETLIST)
+
+# Cell counts of both levels
+cells: $(LANE_NETLIST) $(TOP_NETLIST)
+	$(PYTHON) scripts/cell_report.py $(LANE_NETLIST)
+	$(PYTHON) scripts/cell_report.py $(TOP_NETLIST)
+
+# Testbench at each level
+bench:
+	$(SIGNOFF) signoff/dlf_lane.toml --only design,bench --out build/signoff/bench-lane
+	$(SIGNOFF) signoff/dlf_top.toml --only design,bench --out build/signoff/bench-top
+
+ci-checks:
+	$(SIGNOFF) signoff/dlf_lane.toml --only lock,design,bench --out build/signoff/ci-lane
+	$(SIGNOFF) signoff/dlf_top.toml --only lock,design,bench --out build/signoff/ci-top
+
+# Constraints and taps before routing, on the placed design where there is one
+early: early-lane early-top
+
+early-lane: $(LANE_NETLIST)
+	database=$$(test -f $(LANE_PLACED) && echo $(LANE_PLACED) || echo $(LANE_NETLIST)); \
+	$(SIGNOFF) signoff/dlf_lane.toml --early $$database --out build/signoff/early-lane
+
+early-top: $(TOP_NETLIST)
+	database=$$(test -f $(TOP_PLACED) && echo $(TOP_PLACED) || echo $(TOP_NETLIST)); \
+	$(SIGNOFF) signoff/dlf_top.toml --early $$database --out build/signoff/early-top
+
+# Continuous integration
+ci: rtl-lint ci-checks synth-lane synth-top place-lane place-top
+	$(MAKE) early
+
+clean:
+	rm -rf build/lint build/dlf_lane/synth build/dlf_top/synth build/signoff

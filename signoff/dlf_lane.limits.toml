@@ -1,0 +1,27 @@
+# Milanor-DLF lane partition: the specification's limits
+kind = "block"
+kit = "asap7"
+cells = 100000
+
+[limits]
+ir_drop_pct = 1.0
+clock_slew_ps = 55
+
+[timing]
+max_slew_ns = 0.110
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func", "func_aged"]
+period_ns = 0.724
+uncertainty_ns = [0.008, 0.022]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 8.0
+uncertainty_ns = [0.008, 0.022]
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"

@@ -1,0 +1,64 @@
+# Top level sign-off
+include = "signoff/dlf_top.limits.toml"
+design = "designs/dlf_top.json"
+
+[vars]
+lane = "build/dlf_lane/views"
+
+[files]
+synth = "build/dlf_top/synth/dlf_top.v"
+def = "build/dlf_top/final/dlf_top.def"
+gds = "build/dlf_top/final/dlf_top.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/dlf_top_func.sdc"]
+
+[[mode]]
+name = "func_aged"
+sdc = ["constraints/dlf_top_func_aged.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dlf_top_shift.sdc"]
+
+# Hardened lanes
+[[macro]]
+name = "dlf_lane"
+lef = "$lane/dlf_lane.lef"
+gds = "build/dlf_lane/final/dlf_lane.gds"
+lib = { slow = "$lane/dlf_lane_slow.lib", typical = "$lane/dlf_lane_typical.lib", fast = "$lane/dlf_lane_fast.lib" }
+
+# SRAMs inside the lanes, with the project's own models
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.sv"]
+
+# Resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["func", "func_aged"]
+reason = "asynchronous reset inputs, each through a two-stage synchroniser on its own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "in scan shift every flop loads its scan input, so the synchronisers' data inputs are not captured"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+[power]
+macro_mw.fakeram_256x128 = 3.0
+macro_mw.fakeram7_64x256 = 2.5
