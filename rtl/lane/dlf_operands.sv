@@ -1,0 +1,225 @@
+// Operand formation
+
+module dlf_operands (
+  input  logic             core_clk,
+  input  logic             sums_valid,
+  input  logic             products_valid,
+  input  logic [7:0][39:0] sums,
+  output logic [4:0]       exponent,
+  output logic [31:0]      power,
+  output logic [32:0]      code_magnitude,
+  output logic             code_negative,
+  output logic [30:0]      carrier_magnitude,
+  output logic             carrier_negative,
+  output logic [31:0]      slope_magnitude,
+  output logic             slope_negative
+);
+
+  // find the block exponent
+  logic [38:0] ones;
+  logic [4:0]  exponent_next;
+
+  always_comb begin
+    ones = '0;
+    for (int a = 0; a < 8; a++) begin
+      ones |= sums[a][38:0] ^ {39{sums[a][39]}};
+    end
+    exponent_next = '0;
+    for (int b = 15; b < 39; b++) begin
+      if (ones[b]) begin
+        exponent_next = 5'(b - 14);
+      end
+    end
+  end
+
+  // Copy the sums because the accumulators start the next vector in the following
+  // cycle; the exponent is held for the measurement.
+  logic [7:0][39:0] sums_q;
+  logic [4:0]       exponent_q;
+
+  always_ff @(posedge core_clk) begin
+    sums_q <= sums;
+    if (sums_valid) begin
+      exponent_q <= exponent_next;
+    end
+  end
+
+  assign exponent = exponent_q;
+
+  // scale the sums to 16 bits
+  logic [7:0][15:0] scaled;
+
+  always_comb begin
+    for (int a = 0; a < 8; a++) begin
+      scaled[a] = 16'($signed(sums_q[a]) >>> exponent_q);
+    end
+  end
+
+  // add the early-late and double-delta operands and encode the prompt
+  logic [1:0][15:0] prompt_q;
+  logic [1:0][15:0] slope_q;
+  logic [1:0][16:0] code_q;
+  logic [1:0][7:0]  booth_one_q;
+  logic [1:0][7:0]  booth_two_q;
+  logic [1:0][7:0]  booth_negate_q;
+
+  for (genvar c = 0; c < 2; c++) begin : gen_component
+    logic [7:0] one;
+    logic [7:0] two;
+    logic [7:0] negate;
+
+    dlf_booth_encode u_encode (
+      .multiplier (scaled[4+c]),
+      .one        (one),
+      .two        (two),
+      .negate     (negate)
+    );
+
+    always_ff @(posedge core_clk) begin
+      prompt_q[c] <= scaled[4+c];
+      slope_q[c] <= scaled[6+c];
+      code_q[c] <= 17'($signed(scaled[c])) + 17'($signed(scaled[2+c]));
+      booth_one_q[c] <= one;
+      booth_two_q[c] <= two;
+      booth_negate_q[c] <= negate;
+    end
+  end
+
+  // form the partial products of pw, nc, np and ns
+  logic [1:0][8:0][32:0] power_rows;
+  logic [1:0][8:0][33:0] code_rows;
+  logic [8:0][31:0]      carrier_rows;
+  logic [1:0][8:0][32:0] slope_rows;
+
+  for (genvar c = 0; c < 2; c++) begin : gen_rows
+    dlf_booth_rows #(
+      .MULTIPLICAND_WIDTH (16),
+      .WIDTH              (33)
+    ) u_power (
+      .multiplicand (prompt_q[c]),
+      .one          (booth_one_q[c]),
+      .two          (booth_two_q[c]),
+      .negate       (booth_negate_q[c]),
+      .rows         (power_rows[c])
+    );
+
+    dlf_booth_rows #(
+      .MULTIPLICAND_WIDTH (17),
+      .WIDTH              (34)
+    ) u_code (
+      .multiplicand (code_q[c]),
+      .one          (booth_one_q[c]),
+      .two          (booth_two_q[c]),
+      .negate       (booth_negate_q[c]),
+      .rows         (code_rows[c])
+    );
+
+    dlf_booth_rows #(
+      .MULTIPLICAND_WIDTH (16),
+      .WIDTH              (33)
+    ) u_slope (
+      .multiplicand (slope_q[c]),
+      .one          (booth_one_q[c]),
+      .two          (booth_two_q[c]),
+      .negate       (booth_negate_q[c]),
+      .rows         (slope_rows[c])
+    );
+  end
+
+  dlf_booth_rows #(
+    .MULTIPLICAND_WIDTH (16),
+    .WIDTH              (32)
+  ) u_carrier (
+    .multiplicand (prompt_q[0]),
+    .one          (booth_one_q[1]),
+    .two          (booth_two_q[1]),
+    .negate       (booth_negate_q[1]),
+    .rows         (carrier_rows)
+  );
+
+  // reduce each product sum to carry-save form
+  logic [1:0][32:0] power_reduced;
+  logic [1:0][33:0] code_reduced;
+  logic [1:0][31:0] carrier_reduced;
+  logic [1:0][32:0] slope_reduced;
+
+  dlf_csa_tree #(
+    .ROWS    (18),
+    .OUTPUTS (2),
+    .WIDTH   (33)
+  ) u_power_tree (
+    .rows (power_rows),
+    .sums (power_reduced)
+  );
+
+  dlf_csa_tree #(
+    .ROWS    (18),
+    .OUTPUTS (2),
+    .WIDTH   (34)
+  ) u_code_tree (
+    .rows (code_rows),
+    .sums (code_reduced)
+  );
+
+  dlf_csa_tree #(
+    .ROWS    (9),
+    .OUTPUTS (2),
+    .WIDTH   (32)
+  ) u_carrier_tree (
+    .rows (carrier_rows),
+    .sums (carrier_reduced)
+  );
+
+  dlf_csa_tree #(
+    .ROWS    (18),
+    .OUTPUTS (2),
+    .WIDTH   (33)
+  ) u_slope_tree (
+    .rows (slope_rows),
+    .sums (slope_reduced)
+  );
+
+  logic [1:0][32:0] power_reduced_q;
+  logic [1:0][33:0] code_reduced_q;
+  logic [1:0][31:0] carrier_reduced_q;
+  logic [1:0][32:0] slope_reduced_q;
+
+  always_ff @(posedge core_clk) begin
+    power_reduced_q <= power_reduced;
+    code_reduced_q <= code_reduced;
+    carrier_reduced_q <= carrier_reduced;
+    slope_reduced_q <= slope_reduced;
+  end
+
+  // Add each numerator and its negation side by side, so that the divider gets a
+  // magnitude without a further carry chain.
+  logic [32:0] power_sum;
+  logic [33:0] code_sum;
+  logic [33:0] code_negated;
+  logic [31:0] carrier_sum;
+  logic [31:0] carrier_negated;
+  logic [32:0] slope_sum;
+  logic [32:0] slope_negated;
+
+  assign power_sum = power_reduced_q[0] + power_reduced_q[1];
+  assign code_sum = code_reduced_q[0] + code_reduced_q[1];
+  assign code_negated = ~code_reduced_q[0] + ~code_reduced_q[1] + 34'd2;
+  assign carrier_sum = carrier_reduced_q[0] + carrier_reduced_q[1];
+  assign carrier_negated = ~carrier_reduced_q[0] + ~carrier_reduced_q[1] + 32'd2;
+  assign slope_sum = slope_reduced_q[0] + slope_reduced_q[1];
+  assign slope_negated = ~slope_reduced_q[0] + ~slope_reduced_q[1] + 33'd2;
+
+  // hold the numerators while the divider takes them in turn
+  always_ff @(posedge core_clk) begin
+    if (products_valid) begin
+      power <= power_sum[31:0];
+      code_negative <= code_sum[33];
+      code_magnitude <= code_sum[33] ? code_negated[32:0] : code_sum[32:0];
+      carrier_negative <= carrier_sum[31];
+      carrier_magnitude <= carrier_sum[31] ? carrier_negated[30:0] : carrier_sum[30:0];
+      slope_negative <= slope_sum[32];
+      slope_magnitude <= slope_sum[32] ? slope_negated[31:0] : slope_sum[31:0];
+    end
+  end
+
+endmodule
