@@ -1,0 +1,1270 @@
+// Engine top-level testbench
+
+module dlf_tb;
+  import dlf_lane_pkg::*;
+
+  localparam int LATENCY_BOUND = 48 + PASSES;
+  localparam int EPOCH_LIMIT = 5760;
+  localparam int FIFO_ENTRIES = 48;
+  localparam int TAGS = 4096;
+  localparam int MAX_PROGRAM = 16384;
+  localparam int MAX_BEATS = 8192;
+  localparam int MAX_ROWS = 8192;
+  localparam int QUEUE_SIZE = 8192;
+  localparam int FOREVER = 32'h3FFF_FFFF;
+  localparam int AXI_TIMEOUT = 5000;
+  localparam int MAX_REPORTED = 40;
+  localparam int MAX_ERRORS = 400;
+
+  // Edges after a reset input falls from which the outputs must be low
+  localparam int CORE_LOW_EDGE = 2;
+  localparam int REG_LOW_EDGE = 3;
+
+  // An address may still be taken in the first four edges of a core reset, since the slave sees the reset through its own register
+  localparam int CORE_ADDRESS_EDGE = 4;
+
+  // A response within six edges of a core reset may still carry the access's own result
+  localparam int CORE_RESPONSE_EDGE = 6;
+
+  // program operations, as written by the case generator
+  localparam bit [7:0] OP_BEAT = 8'h01;
+  localparam bit [7:0] OP_DRAIN = 8'h02;
+  localparam bit [7:0] OP_WRITE = 8'h03;
+  localparam bit [7:0] OP_READ = 8'h04;
+  localparam bit [7:0] OP_WAIT = 8'h05;
+  localparam bit [7:0] OP_READY = 8'h06;
+  localparam bit [7:0] OP_LATENCY = 8'h07;
+  localparam bit [7:0] OP_EPOCH = 8'h08;
+  localparam bit [7:0] OP_RESET = 8'h09;
+  localparam bit [7:0] OP_RESET_ACCESS = 8'h0A;
+  localparam bit [7:0] OP_RACE = 8'h0B;
+  localparam bit [7:0] OP_PAIR = 8'h0C;
+  localparam bit [7:0] OP_PEAK = 8'h0D;
+  localparam bit [7:0] OP_WATCHDOG = 8'h0E;
+  localparam bit [7:0] OP_END = 8'hFF;
+
+  localparam int READY_HIGH = 0;
+  localparam int READY_LOW = 1;
+  localparam int READY_RANDOM = 2;
+  localparam int READY_ALTERNATE = 3;
+
+  localparam int RESET_CORE = 1;
+  localparam int RESET_REG = 2;
+
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  // clocks and resets
+  real period_ns = 0.724;
+  real quarter_ns = 0.181;
+  logic core_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic reg_rst_n = 1'b0;
+  int cycle = 0;
+  int watchdog_limit = 400000;
+  string test_name = "";
+
+  // correlator array side
+  logic tap_valid = 1'b0;
+  logic tap_ready;
+  logic [11:0] tap_tag = '0;
+  logic [511:0] tap_data = '0;
+  logic nco_valid;
+  logic nco_ready = 1'b1;
+  logic [11:0] nco_tag;
+  logic [31:0] nco_code_rate;
+  logic [31:0] nco_carr_rate;
+
+  // navigation processor side
+  logic meas_valid;
+  logic meas_ready = 1'b1;
+  logic [127:0] meas_data;
+  logic reg_clk_out;
+  logic s_axil_awvalid = 1'b0;
+  logic s_axil_awready;
+  logic [17:0] s_axil_awaddr = '0;
+  logic s_axil_wvalid = 1'b0;
+  logic s_axil_wready;
+  logic [31:0] s_axil_wdata = '0;
+  logic [3:0] s_axil_wstrb = '0;
+  logic s_axil_bvalid;
+  logic s_axil_bready = 1'b1;
+  logic [1:0] s_axil_bresp;
+  logic s_axil_arvalid = 1'b0;
+  logic s_axil_arready;
+  logic [17:0] s_axil_araddr = '0;
+  logic s_axil_rvalid;
+  logic s_axil_rready = 1'b1;
+  logic [31:0] s_axil_rdata;
+  logic [1:0] s_axil_rresp;
+
+  // scan held off
+  logic [7:0] scan_in = '0;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [7:0] scan_out;
+
+  dlf_top dut (.*);
+
+  // stimulus and expected results
+  logic [127:0] program_mem [MAX_PROGRAM];
+  logic [511:0] beat_mem [MAX_BEATS];
+  logic [191:0] expect_mem [MAX_ROWS];
+
+  // beats by index
+  int beat_tag [MAX_BEATS];
+  int beat_row [MAX_BEATS];
+  int beat_gap [MAX_BEATS];
+  int beat_not_before [MAX_BEATS];
+  int beat_accept [MAX_BEATS];
+  int beat_race [MAX_BEATS];
+  int beat_link [MAX_BEATS];
+  bit beat_timed [MAX_BEATS];
+  int next_beat = 0;
+
+  // outstanding beats of each tag, in beat order
+  int head_update [TAGS];
+  int head_measure [TAGS];
+  int tail [TAGS];
+
+  // beats waiting to be offered
+  int queue_beat [QUEUE_SIZE];
+  int queue_head = 0;
+  int queue_tail = 0;
+  bit queue_flush = 1'b0;
+  int current_beat = -1;
+  int last_accept = -FOREVER;
+
+  // counts
+  int errors = 0;
+  int beats_accepted = 0;
+  int updates_seen = 0;
+  int measurements_seen = 0;
+  int dropped_seen = 0;
+  int pending_updates = 0;
+  int pending_measurements = 0;
+  int peak_updates = 0;
+  int peak_measurements = 0;
+  int run_peak_updates = 0;
+  int run_peak_measurements = 0;
+  int max_latency = 0;
+  int timed_vectors = 0;
+  bit latency_on = 1'b1;
+
+  // workload figures
+  bit epoch_on = 1'b0;
+  int epoch_first = -1;
+  int epoch_last = -1;
+  int epoch_max_latency = 0;
+  real epoch_first_ns = 0.0;
+  real epoch_last_ns = 0.0;
+
+  // ready patterns
+  int nco_mode = READY_HIGH;
+  int meas_mode = READY_HIGH;
+  int bready_mode = READY_HIGH;
+  int rready_mode = READY_HIGH;
+  bit [31:0] pattern_state = 32'h1234_5678;
+
+  // core outputs as sampled before the next edge
+  bit sampled_tap_ready = 1'b0;
+  bit sampled_nco_valid = 1'b0;
+  logic [11:0] sampled_nco_tag = '0;
+  logic [31:0] sampled_nco_code = '0;
+  logic [31:0] sampled_nco_carr = '0;
+  bit sampled_meas_valid = 1'b0;
+  logic [127:0] sampled_meas_data = '0;
+  bit nco_held = 1'b0;
+  bit meas_held = 1'b0;
+
+  // Outputs are judged only after the power-up reset, since the start state is arbitrary.
+  localparam int POWER_UP_EDGES = 8;
+  bit judging = 1'b0;
+
+  // reset windows, in core edges
+  int core_fall = 0;
+  int core_window_start = POWER_UP_EDGES;
+  int core_window_end = FOREVER;
+  int core_address_start = 5;
+  int core_address_end = FOREVER;
+  int flush_edge = -1;
+  int reg_fall = 0;
+  int reg_window_start = POWER_UP_EDGES;
+  int reg_window_end = FOREVER;
+
+  // AXI4-Lite manager
+  bit write_request = 1'b0;
+  logic [17:0] write_addr = '0;
+  logic [31:0] write_data = '0;
+  logic [3:0] write_strb = '0;
+  int write_aw_delay = 0;
+  int write_w_delay = 0;
+  bit write_busy = 1'b0;
+  bit write_aw_done = 1'b0;
+  bit write_w_done = 1'b0;
+  bit write_finished = 1'b0;
+  bit write_aborted = 1'b0;
+  bit write_stale = 1'b0;
+  logic [1:0] write_resp = '0;
+  int write_start_edge = 0;
+  int write_aw_edge = 0;
+  int write_b_edge = 0;
+  int write_aw_wait = 0;
+  int write_w_wait = 0;
+  bit read_request = 1'b0;
+  logic [17:0] read_addr = '0;
+  bit read_busy = 1'b0;
+  bit read_ar_done = 1'b0;
+  bit read_finished = 1'b0;
+  bit read_aborted = 1'b0;
+  bit read_stale = 1'b0;
+  logic [1:0] read_resp = '0;
+  logic [31:0] read_data = '0;
+  int read_start_edge = 0;
+  int read_ar_edge = 0;
+  int read_r_edge = 0;
+
+  // AXI4-Lite outputs as sampled before the next register edge
+  bit sampled_awready = 1'b0;
+  bit sampled_wready = 1'b0;
+  bit sampled_bvalid = 1'b0;
+  logic [1:0] sampled_bresp = '0;
+  bit sampled_arready = 1'b0;
+  bit sampled_rvalid = 1'b0;
+  logic [31:0] sampled_rdata = '0;
+  logic [1:0] sampled_rresp = '0;
+  bit b_held = 1'b0;
+  bit r_held = 1'b0;
+  int reg_edges = 0;
+  int reg_edges_served = 0;
+  int last_reg_edge = -FOREVER;
+
+  // race trial
+  bit race_active = 1'b0;
+  int race_count = 0;
+  int race_base = 0;
+  int race_first = 0;
+  int race_candidates = 0;
+  int race_trials = 0;
+  int race_offset_min = FOREVER;
+  int race_offset_max = -FOREVER;
+  bit [127:0] race_offsets_hit = '0;
+  int race_outcome_new = 0;
+  int race_outcome_old = 0;
+
+  // reset trials
+  logic [31:0] target_value = '0;
+  bit target_known = 1'b0;
+  int reset_trials = 0;
+  int reset_slverr = 0;
+
+  // reporting
+
+  function automatic void report_error(string text);
+    errors++;
+    if (errors <= MAX_REPORTED)
+      $display("ERROR at cycle %0d: %s", cycle, text);
+  endfunction
+
+  task automatic fail_now(string text);
+    $display("BENCH FAIL: %s (cycle %0d, %0d errors before)", text, cycle, errors);
+    $finish;
+
+    // The time step still runs to its end after $finish, so the caller must not go on.
+    forever
+      @(negedge core_clk);
+  endtask
+
+  function automatic bit pattern_bit(int mode);
+    pattern_state = pattern_state ^ (pattern_state << 13);
+    pattern_state = pattern_state ^ (pattern_state >> 17);
+    pattern_state = pattern_state ^ (pattern_state << 5);
+    case (mode)
+      READY_LOW: return 1'b0;
+      READY_RANDOM: return pattern_state[7] | pattern_state[19];
+      READY_ALTERNATE: return cycle[0];
+      default: return 1'b1;
+    endcase
+  endfunction
+
+  // clock, counters and watchdog
+
+  always @(posedge core_clk) begin
+    cycle <= cycle + 1;
+    if (cycle > watchdog_limit) begin
+      $display("BENCH FAIL: watchdog expired at cycle %0d", cycle);
+      $finish;
+    end
+  end
+
+  always @(posedge reg_clk_out)
+    reg_edges <= reg_edges + 1;
+
+  // expected results
+
+  function automatic logic [191:0] expected_row(int row);
+    if (row < 0 || row >= MAX_ROWS)
+      return '0;
+    return expect_mem[row];
+  endfunction
+
+  function automatic int race_row(int split, int position);
+    return race_base + split * (race_count + 1) + position;
+  endfunction
+
+  function automatic void race_update(int position, logic [31:0] code, logic [31:0] carr, int tag);
+    int matched = 0;
+    logic [191:0] row;
+    for (int split = 0; split <= race_count; split++) begin
+      row = expected_row(race_row(split, position));
+      if (race_candidates[split] && row[191:160] == code && row[159:128] == carr)
+        matched |= 1 << split;
+    end
+    if (matched == 0) begin
+      row = expected_row(race_row(0, position));
+      report_error($sformatf("update of tag %0d, vector %0d of its race trial: code %08x carr %08x matches no permitted order (all old: %08x %08x)",
+                             tag, position, code, carr, row[191:160], row[159:128]));
+    end else
+      race_candidates = matched;
+  endfunction
+
+  function automatic void race_measure(int position, logic [127:0] data);
+    int matched = 0;
+    logic [191:0] row;
+    for (int split = 0; split <= race_count; split++) begin
+      row = expected_row(race_row(split, position));
+      if (race_candidates[split] && row[127:0] == data)
+        matched |= 1 << split;
+    end
+    if (matched == 0) begin
+      row = expected_row(race_row(0, position));
+      report_error($sformatf("measurement of tag %0d, vector %0d of its race trial: %032x matches no permitted order (all old: %032x)",
+                             data[11:0], position, data, row[127:0]));
+    end else
+      race_candidates = matched;
+  endfunction
+
+  function automatic void note_output(int edge_number);
+    if (epoch_on) begin
+      epoch_last = edge_number;
+      epoch_last_ns = $realtime - quarter_ns;
+    end
+  endfunction
+
+  function automatic void take_update(int edge_number);
+    int tag = int'(sampled_nco_tag);
+    int beat;
+    int latency;
+    logic [191:0] row;
+    updates_seen++;
+    note_output(edge_number);
+    if (tag >= VALID_TAGS || head_update[tag] < 0) begin
+      report_error($sformatf("update for tag %0d with no vector of that tag outstanding (code %08x carr %08x)",
+                             tag, sampled_nco_code, sampled_nco_carr));
+      return;
+    end
+    beat = head_update[tag];
+    head_update[tag] = beat_link[beat];
+    pending_updates--;
+    latency = edge_number - beat_accept[beat];
+    if (beat_timed[beat]) begin
+      timed_vectors++;
+      if (latency > max_latency)
+        max_latency = latency;
+      if (epoch_on && latency > epoch_max_latency)
+        epoch_max_latency = latency;
+      if (latency > LATENCY_BOUND)
+        report_error($sformatf("update of tag %0d (beat %0d) took %0d edges, bound %0d", tag, beat, latency, LATENCY_BOUND));
+    end
+    if (beat_race[beat] >= 0) begin
+      race_update(beat_race[beat], sampled_nco_code, sampled_nco_carr, tag);
+      return;
+    end
+    row = expected_row(beat_row[beat]);
+    if (row[191:160] != sampled_nco_code || row[159:128] != sampled_nco_carr)
+      report_error($sformatf("update of tag %0d (beat %0d): code %08x carr %08x, expected %08x %08x",
+                             tag, beat, sampled_nco_code, sampled_nco_carr, row[191:160], row[159:128]));
+  endfunction
+
+  function automatic void take_measurement(int edge_number);
+    int tag = int'(sampled_meas_data[11:0]);
+    int beat;
+    logic [191:0] row;
+    measurements_seen++;
+    note_output(edge_number);
+    if (tag >= VALID_TAGS || head_measure[tag] < 0) begin
+      report_error($sformatf("measurement for tag %0d with no vector of that tag outstanding (%032x)", tag, sampled_meas_data));
+      return;
+    end
+    beat = head_measure[tag];
+    head_measure[tag] = beat_link[beat];
+    pending_measurements--;
+    if (beat_race[beat] >= 0) begin
+      race_measure(beat_race[beat], sampled_meas_data);
+      return;
+    end
+    row = expected_row(beat_row[beat]);
+    if (row[127:0] != sampled_meas_data)
+      report_error($sformatf("measurement of tag %0d (beat %0d): %032x, expected %032x", tag, beat, sampled_meas_data, row[127:0]));
+  endfunction
+
+  function automatic void accept_beat(int edge_number);
+    int beat = current_beat;
+    int tag = beat_tag[beat];
+    beat_accept[beat] = edge_number;
+    beat_timed[beat] = latency_on;
+    beats_accepted++;
+    last_accept = edge_number;
+    current_beat = -1;
+    if (epoch_on && epoch_first < 0) begin
+      epoch_first = edge_number;
+      epoch_first_ns = $realtime - quarter_ns;
+    end
+    if (tag >= VALID_TAGS) begin
+      dropped_seen++;
+      return;
+    end
+
+    // append to the tag's list
+    beat_link[beat] = -1;
+    if (tail[tag] >= 0)
+      beat_link[tail[tag]] = beat;
+    tail[tag] = beat;
+    if (head_update[tag] < 0)
+      head_update[tag] = beat;
+    if (head_measure[tag] < 0)
+      head_measure[tag] = beat;
+    pending_updates++;
+    pending_measurements++;
+    if (pending_updates > peak_updates)
+      peak_updates = pending_updates;
+    if (pending_measurements > peak_measurements)
+      peak_measurements = pending_measurements;
+    if (pending_updates > run_peak_updates)
+      run_peak_updates = pending_updates;
+    if (pending_measurements > run_peak_measurements)
+      run_peak_measurements = pending_measurements;
+
+    // One entry more than the FIFO is allowed for the port register behind it.
+    if (pending_updates > FIFO_ENTRIES + 1 || pending_measurements > FIFO_ENTRIES + 1)
+      report_error($sformatf("beat %0d accepted with %0d updates and %0d measurements outstanding, over the %0d FIFO entries",
+                             beat, pending_updates, pending_measurements, FIFO_ENTRIES));
+  endfunction
+
+  function automatic void flush_expectations();
+    for (int tag = 0; tag < TAGS; tag++) begin
+      head_update[tag] = -1;
+      head_measure[tag] = -1;
+      tail[tag] = -1;
+    end
+    pending_updates = 0;
+    pending_measurements = 0;
+  endfunction
+
+  function automatic void offer_beat(int edge_number);
+    int beat;
+    if (current_beat < 0 && queue_head != queue_tail) begin
+      beat = queue_beat[queue_head % QUEUE_SIZE];
+      if (edge_number + 1 >= last_accept + beat_gap[beat] && edge_number + 1 >= beat_not_before[beat]) begin
+        queue_head++;
+        current_beat = beat;
+        tap_valid = 1'b1;
+        tap_tag = 12'(beat_tag[beat]);
+        tap_data = beat_mem[beat];
+      end
+    end
+    if (current_beat < 0) begin
+      tap_valid = 1'b0;
+      tap_tag = 12'($urandom);
+      tap_data = {16{$urandom}};
+    end
+  endfunction
+
+  // core-side drive and sample
+
+  function automatic bit in_core_window(int edge_number);
+    return edge_number >= core_window_start && edge_number <= core_window_end;
+  endfunction
+
+  function automatic void core_drive();
+    int edge_number = cycle;
+
+    // handshakes at this edge
+    nco_held = judging && sampled_nco_valid && !nco_ready;
+    meas_held = judging && sampled_meas_valid && !meas_ready;
+    if (judging && sampled_nco_valid && nco_ready)
+      take_update(edge_number);
+    if (judging && sampled_meas_valid && meas_ready)
+      take_measurement(edge_number);
+    if (judging && tap_valid && sampled_tap_ready)
+      accept_beat(edge_number);
+
+    // vectors in flight are lost once a core reset acts
+    if (edge_number == flush_edge)
+      flush_expectations();
+    if (queue_flush) begin
+      queue_head = queue_tail;
+      current_beat = -1;
+      queue_flush = 1'b0;
+    end
+
+    // next beat and ready levels
+    offer_beat(edge_number);
+    nco_ready = pattern_bit(nco_mode);
+    meas_ready = pattern_bit(meas_mode);
+  endfunction
+
+  function automatic void core_sample();
+    int edge_number = cycle;
+    bit quiet = core_rst_n && edge_number > core_window_end;
+
+    // held outputs keep their payload
+    if (nco_held && quiet && (!nco_valid || nco_tag != sampled_nco_tag || nco_code_rate != sampled_nco_code ||
+                              nco_carr_rate != sampled_nco_carr))
+      report_error($sformatf("update of tag %0d changed or left while nco_ready was low", sampled_nco_tag));
+    if (meas_held && quiet && (!meas_valid || meas_data != sampled_meas_data))
+      report_error($sformatf("measurement of tag %0d changed or left while meas_ready was low", sampled_meas_data[11:0]));
+
+    sampled_tap_ready = tap_ready;
+    sampled_nco_valid = nco_valid;
+    sampled_nco_tag = nco_tag;
+    sampled_nco_code = nco_code_rate;
+    sampled_nco_carr = nco_carr_rate;
+    sampled_meas_valid = meas_valid;
+    sampled_meas_data = meas_data;
+
+    // outputs during a core reset
+    if (in_core_window(edge_number) && (tap_ready || nco_valid || meas_valid))
+      report_error($sformatf("core reset fell before edge %0d: tap_ready %0b nco_valid %0b meas_valid %0b after edge %0d",
+                             core_fall, tap_ready, nco_valid, meas_valid, edge_number));
+  endfunction
+
+  always begin
+    @(posedge core_clk);
+    #(quarter_ns);
+    core_drive();
+    #(2.0 * quarter_ns);
+    core_sample();
+    if (errors >= MAX_ERRORS)
+      fail_now("too many errors");
+  end
+
+  // AXI4-Lite manager on reg_clk_out
+
+  function automatic void check_address_edge(int edge_number, string channel);
+    if (edge_number >= core_address_start && edge_number <= core_address_end)
+      report_error($sformatf("%s address taken at edge %0d, while the core domain was in reset (fell before edge %0d)",
+                             channel, edge_number, core_fall));
+  endfunction
+
+  function automatic void axi_drive();
+    int edge_number = cycle;
+    reg_edges_served++;
+    if (reg_edges_served != reg_edges)
+      report_error($sformatf("reg_clk_out edge missed: %0d edges, %0d served", reg_edges, reg_edges_served));
+    if (edge_number - last_reg_edge < 2)
+      report_error($sformatf("reg_clk_out period of %0d core cycles", edge_number - last_reg_edge));
+    last_reg_edge = edge_number;
+    b_held = judging && sampled_bvalid && !s_axil_bready;
+    r_held = judging && sampled_rvalid && !s_axil_rready;
+
+    // handshakes at this edge
+    if (s_axil_awvalid && sampled_awready) begin
+      write_aw_done = 1'b1;
+      write_aw_edge = edge_number;
+      s_axil_awvalid = 1'b0;
+      check_address_edge(edge_number, "write");
+    end
+    if (s_axil_wvalid && sampled_wready) begin
+      write_w_done = 1'b1;
+      s_axil_wvalid = 1'b0;
+    end
+    if (judging && sampled_bvalid && s_axil_bready) begin
+      if (write_busy) begin
+        if (!write_aw_done || !write_w_done)
+          report_error($sformatf("write response before its address and data were taken (address %05x)", write_addr));
+        write_resp = sampled_bresp;
+        write_b_edge = edge_number;
+        write_busy = 1'b0;
+        write_finished = 1'b1;
+      end else if (write_stale)
+        write_stale = 1'b0;
+      else
+        report_error("write response with no write outstanding");
+    end
+    if (s_axil_arvalid && sampled_arready) begin
+      read_ar_done = 1'b1;
+      read_ar_edge = edge_number;
+      s_axil_arvalid = 1'b0;
+      check_address_edge(edge_number, "read");
+    end
+    if (judging && sampled_rvalid && s_axil_rready) begin
+      if (read_busy) begin
+        if (!read_ar_done)
+          report_error($sformatf("read data before its address was taken (address %05x)", read_addr));
+        read_resp = sampled_rresp;
+        read_data = sampled_rdata;
+        read_r_edge = edge_number;
+        read_busy = 1'b0;
+        read_finished = 1'b1;
+      end else if (read_stale)
+        read_stale = 1'b0;
+      else
+        report_error("read data with no read outstanding");
+    end
+
+    // The manager shares ARESETn, so it drops its requests while the register domain is in reset.
+    if (!reg_rst_n) begin
+      s_axil_awvalid = 1'b0;
+      s_axil_wvalid = 1'b0;
+      s_axil_arvalid = 1'b0;
+      if (write_busy) begin
+        write_busy = 1'b0;
+        write_aborted = 1'b1;
+        write_stale = 1'b1;
+        write_finished = 1'b1;
+      end
+      if (read_busy) begin
+        read_busy = 1'b0;
+        read_aborted = 1'b1;
+        read_stale = 1'b1;
+        read_finished = 1'b1;
+      end
+    end else begin
+
+      // start requests
+      if (write_request && !write_busy) begin
+        write_request = 1'b0;
+        write_busy = 1'b1;
+        write_aw_done = 1'b0;
+        write_w_done = 1'b0;
+        write_aborted = 1'b0;
+        write_start_edge = edge_number;
+        write_aw_wait = write_aw_delay;
+        write_w_wait = write_w_delay;
+      end
+      if (read_request && !read_busy) begin
+        read_request = 1'b0;
+        read_busy = 1'b1;
+        read_ar_done = 1'b0;
+        read_aborted = 1'b0;
+        read_start_edge = edge_number;
+      end
+
+      // drive address and data
+      if (write_busy && !write_aw_done && !s_axil_awvalid) begin
+        if (write_aw_wait == 0) begin
+          s_axil_awvalid = 1'b1;
+          s_axil_awaddr = write_addr;
+        end else
+          write_aw_wait--;
+      end
+      if (write_busy && !write_w_done && !s_axil_wvalid) begin
+        if (write_w_wait == 0) begin
+          s_axil_wvalid = 1'b1;
+          s_axil_wdata = write_data;
+          s_axil_wstrb = write_strb;
+        end else
+          write_w_wait--;
+      end
+      if (read_busy && !read_ar_done && !s_axil_arvalid) begin
+        s_axil_arvalid = 1'b1;
+        s_axil_araddr = read_addr;
+      end
+    end
+
+    // idle channels carry noise
+    if (!s_axil_awvalid)
+      s_axil_awaddr = 18'($urandom);
+    if (!s_axil_wvalid) begin
+      s_axil_wdata = $urandom;
+      s_axil_wstrb = 4'($urandom);
+    end
+    if (!s_axil_arvalid)
+      s_axil_araddr = 18'($urandom);
+    s_axil_bready = pattern_bit(bready_mode);
+    s_axil_rready = pattern_bit(rready_mode);
+  endfunction
+
+  function automatic void axi_sample();
+    int edge_number = cycle;
+    bit quiet = reg_rst_n && edge_number > reg_window_end;
+
+    // held responses keep their payload
+    if (b_held && quiet && (!s_axil_bvalid || s_axil_bresp != sampled_bresp))
+      report_error("write response changed or left while bready was low");
+    if (r_held && quiet && (!s_axil_rvalid || s_axil_rresp != sampled_rresp || s_axil_rdata != sampled_rdata))
+      report_error("read data changed or left while rready was low");
+
+    sampled_awready = s_axil_awready;
+    sampled_wready = s_axil_wready;
+    sampled_bvalid = s_axil_bvalid;
+    sampled_bresp = s_axil_bresp;
+    sampled_arready = s_axil_arready;
+    sampled_rvalid = s_axil_rvalid;
+    sampled_rdata = s_axil_rdata;
+    sampled_rresp = s_axil_rresp;
+
+    // responses during a register reset
+    if (edge_number >= reg_window_start && edge_number <= reg_window_end && (s_axil_bvalid || s_axil_rvalid))
+      report_error($sformatf("register reset fell before edge %0d: bvalid %0b rvalid %0b after edge %0d",
+                             reg_fall, s_axil_bvalid, s_axil_rvalid, edge_number));
+  endfunction
+
+  // The sample point is 1.75 core periods after the register edge, before the next one at two periods or later.
+  always begin
+    @(posedge reg_clk_out);
+    #(quarter_ns);
+    axi_drive();
+    #(6.0 * quarter_ns);
+    axi_sample();
+  end
+
+  // program steps
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  // Return at a quarter period after the given edge, or at three quarters for phase 1.
+  task automatic wait_edge(int edge_number, int phase);
+    forever begin
+      @(posedge core_clk);
+      #(quarter_ns);
+      if (cycle >= edge_number)
+        break;
+    end
+    if (phase != 0)
+      #(2.0 * quarter_ns);
+  endtask
+
+  task automatic wait_axi_idle();
+    int start = cycle;
+    while (write_busy || write_request || read_busy || read_request) begin
+      @(negedge core_clk);
+      if (cycle - start > AXI_TIMEOUT)
+        fail_now("AXI4-Lite manager never became idle");
+    end
+  endtask
+
+  task automatic start_write(logic [17:0] addr, logic [31:0] data, logic [3:0] strb, int aw_delay, int w_delay);
+    write_addr = addr;
+    write_data = data;
+    write_strb = strb;
+    write_aw_delay = aw_delay;
+    write_w_delay = w_delay;
+    write_finished = 1'b0;
+    write_aborted = 1'b0;
+    write_request = 1'b1;
+  endtask
+
+  task automatic start_read(logic [17:0] addr);
+    read_addr = addr;
+    read_finished = 1'b0;
+    read_aborted = 1'b0;
+    read_request = 1'b1;
+  endtask
+
+  task automatic finish_write();
+    int start = cycle;
+    while (!write_finished) begin
+      @(negedge core_clk);
+      if (cycle - start > AXI_TIMEOUT)
+        fail_now($sformatf("write to %05x got no response", write_addr));
+    end
+  endtask
+
+  task automatic finish_read();
+    int start = cycle;
+    while (!read_finished) begin
+      @(negedge core_clk);
+      if (cycle - start > AXI_TIMEOUT)
+        fail_now($sformatf("read of %05x got no response", read_addr));
+    end
+  endtask
+
+  task automatic axi_write(logic [17:0] addr, logic [31:0] data, logic [3:0] strb, int aw_delay, int w_delay);
+    wait_axi_idle();
+    start_write(addr, data, strb, aw_delay, w_delay);
+    finish_write();
+  endtask
+
+  task automatic axi_read(logic [17:0] addr);
+    wait_axi_idle();
+    start_read(addr);
+    finish_read();
+  endtask
+
+  task automatic check_write(logic [1:0] expected);
+    if (write_aborted)
+      report_error($sformatf("write to %05x was cut off by a register reset", write_addr));
+    else if (write_resp != expected)
+      report_error($sformatf("write to %05x: response %02b, expected %02b", write_addr, write_resp, expected));
+  endtask
+
+  task automatic check_read(logic [31:0] expected, logic [31:0] mask, logic [1:0] expected_resp);
+    if (read_aborted)
+      report_error($sformatf("read of %05x was cut off by a register reset", read_addr));
+    else if (read_resp != expected_resp || ((read_data ^ expected) & mask) != 0)
+      report_error($sformatf("read of %05x: %08x response %02b, expected %08x response %02b (mask %08x)",
+                             read_addr, read_data, read_resp, expected, expected_resp, mask));
+  endtask
+
+  task automatic push_beat(int beat);
+    while (queue_tail - queue_head >= QUEUE_SIZE)
+      @(negedge core_clk);
+    queue_beat[queue_tail % QUEUE_SIZE] = beat;
+    queue_tail++;
+  endtask
+
+  task automatic drain(int timeout);
+    int start = cycle;
+    while (queue_head != queue_tail || current_beat >= 0 || pending_updates != 0 || pending_measurements != 0) begin
+      @(negedge core_clk);
+      if (cycle - start > timeout)
+        fail_now($sformatf("drain timed out: %0d beats queued, %0d updates and %0d measurements outstanding",
+                           queue_tail - queue_head, pending_updates, pending_measurements));
+    end
+  endtask
+
+  // resets
+
+  task automatic assert_reset(int kind);
+    int fall = cycle + 1;
+    if (kind & RESET_CORE) begin
+      core_rst_n = 1'b0;
+      core_fall = fall;
+      core_window_start = fall + CORE_LOW_EDGE - 1;
+      core_window_end = FOREVER;
+      core_address_start = fall + CORE_ADDRESS_EDGE;
+      core_address_end = FOREVER;
+      flush_edge = fall + 1;
+      queue_flush = 1'b1;
+    end
+    if (kind & RESET_REG) begin
+      reg_rst_n = 1'b0;
+      reg_fall = fall;
+      reg_window_start = fall + REG_LOW_EDGE - 1;
+      reg_window_end = FOREVER;
+    end
+  endtask
+
+  task automatic release_reset(int kind);
+    int rise = cycle + 1;
+    if (kind & RESET_CORE) begin
+      core_rst_n = 1'b1;
+      core_window_end = rise + 1;
+      core_address_end = rise + 1;
+    end
+    if (kind & RESET_REG) begin
+      reg_rst_n = 1'b1;
+      reg_window_end = rise;
+      write_stale = 1'b0;
+      read_stale = 1'b0;
+    end
+  endtask
+
+  function automatic string reset_name(int kind);
+    return kind == RESET_CORE ? "core" : kind == RESET_REG ? "register" : "core and register";
+  endfunction
+
+  task automatic apply_reset(int kind, int phase, int length, int delay);
+    int fall = 1;
+
+    // The power-up reset is low from time zero, so it holds for exactly length edges.
+    if (!judging) begin
+      wait_edge(length, phase);
+      judging = 1'b1;
+    end else begin
+      wait_cycles(delay);
+      wait_edge(cycle + 1, phase);
+      assert_reset(kind);
+      fall = cycle + 1;
+      wait_edge(fall + length - 1, phase);
+    end
+    release_reset(kind);
+    $display("%s reset low for %0d edges from edge %0d; %0d beats, %0d updates, %0d measurements so far",
+             reset_name(kind), length, fall, beats_accepted, updates_seen, measurements_seen);
+  endtask
+
+  // A reset in a given cycle of an access, then an access in the first cycle after it.
+  task automatic reset_access(int kind, int phase, bit is_read, int offset, logic [17:0] addr, logic [31:0] data);
+    int fall;
+    int address_edge;
+    int response_edge;
+    bit completed;
+    bit taken;
+    logic [1:0] resp;
+    bit allow_old;
+    bit allow_new;
+
+    // learn the target word once
+    if (!target_known) begin
+      axi_read(addr);
+      check_read('0, '0, OKAY);
+      target_value = read_data;
+      target_known = 1'b1;
+    end
+    wait_axi_idle();
+    @(posedge reg_clk_out);
+    @(negedge core_clk);
+    if (is_read)
+      start_read(addr);
+    else
+      start_write(addr, data, 4'hF, 0, 0);
+    while (is_read ? !(read_busy || read_finished) : !(write_busy || write_finished))
+      @(negedge core_clk);
+
+    // assert the reset offset edges after the request started
+    wait_edge((is_read ? read_start_edge : write_start_edge) + offset, phase);
+    assert_reset(kind);
+    fall = cycle + 1;
+    wait_edge(fall + 15, phase);
+    release_reset(kind);
+
+    // the access ends with a response, or is dropped with the register domain
+    if (kind == RESET_CORE) begin
+      if (is_read)
+        finish_read();
+      else
+        finish_write();
+    end
+    completed = is_read ? read_finished && !read_aborted : write_finished && !write_aborted;
+    taken = is_read ? read_ar_done : write_aw_done;
+    resp = is_read ? read_resp : write_resp;
+    address_edge = is_read ? read_ar_edge : write_aw_edge;
+    response_edge = is_read ? read_r_edge : write_b_edge;
+    if (completed) begin
+      if (resp == SLVERR)
+        reset_slverr++;
+      if (resp != OKAY && resp != SLVERR)
+        report_error($sformatf("reset trial: response %02b", resp));
+      else if (!(kind & RESET_CORE) || response_edge < fall) begin
+        if (resp != OKAY)
+          report_error($sformatf("access ended with SLVERR at edge %0d before the reset fell at edge %0d", response_edge, fall));
+      end else if (address_edge > fall + CORE_ADDRESS_EDGE - 1) begin
+        if (resp != OKAY)
+          report_error($sformatf("access taken at edge %0d, after the core reset at edge %0d, ended with SLVERR", address_edge, fall));
+      end else if (response_edge > fall + CORE_RESPONSE_EDGE && resp != SLVERR)
+        report_error($sformatf("access taken at edge %0d and answered at edge %0d across a core reset at edge %0d ended with OKAY",
+                               address_edge, response_edge, fall));
+      if (is_read && resp == OKAY && read_data != target_value)
+        report_error($sformatf("read of %05x around a reset returned %08x, expected %08x", addr, read_data, target_value));
+    end
+
+    // which values the word may now hold
+    allow_old = is_read || !(completed && resp == OKAY);
+    allow_new = !is_read && taken;
+
+    // access in the first cycle after the reset
+    axi_read(addr);
+    check_read('0, '0, OKAY);
+    if (!((allow_old && read_data == target_value) || (allow_new && read_data == data)))
+      report_error($sformatf("%s reset at offset %0d of a %s: word %05x holds %08x, old %08x, new %08x, old allowed %0b, new allowed %0b",
+                             reset_name(kind), offset, is_read ? "read" : "write", addr, read_data, target_value, data,
+                             allow_old, allow_new));
+    target_value = read_data;
+    reset_trials++;
+  endtask
+
+  // An access against vectors of its channel; each order that the access rules permit has its own expected results.
+  task automatic race(logic [127:0] first_word, logic [127:0] second_word);
+    int tag = int'(first_word[107:96]);
+    int count = int'(first_word[111:108]);
+    bit shared = first_word[112];
+    bit is_read = first_word[116];
+    int axi_delay = int'(first_word[95:64]);
+    logic [17:0] addr = first_word[49:32];
+    logic [31:0] data = first_word[31:0];
+    logic [3:0] strb = second_word[99:96];
+    int delays [2];
+    int start;
+    int address_edge;
+    int response_edge;
+    int offset;
+    int permitted = 0;
+    bit ok;
+    logic [191:0] row;
+    delays[0] = int'(second_word[63:32]);
+    delays[1] = int'(second_word[31:0]);
+
+    // racing vectors, then one after the response
+    race_active = 1'b1;
+    race_count = count;
+    race_base = int'(second_word[95:64]);
+    race_first = next_beat;
+    race_candidates = (1 << (count + 1)) - 1;
+    for (int j = 0; j <= count; j++) begin
+      beat_tag[next_beat + j] = tag;
+      beat_row[next_beat + j] = -1;
+      beat_gap[next_beat + j] = 1;
+      beat_not_before[next_beat + j] = 0;
+      beat_race[next_beat + j] = j;
+    end
+    next_beat += count + 1;
+
+    // start from a register edge, so that the offsets are repeatable
+    wait_axi_idle();
+    @(posedge reg_clk_out);
+    @(negedge core_clk);
+    start = cycle;
+    for (int j = 0; j < count; j++) begin
+      beat_not_before[race_first + j] = start + 2 + delays[j];
+      push_beat(race_first + j);
+    end
+    wait_cycles(axi_delay);
+    if (is_read) begin
+      start_read(addr);
+      finish_read();
+      address_edge = read_ar_edge;
+      response_edge = read_r_edge;
+      if (read_resp != OKAY)
+        report_error($sformatf("race read of %05x: response %02b", addr, read_resp));
+      permitted = 0;
+      for (int split = 0; split <= count; split++) begin
+        row = expected_row(race_base + (count + 1) * (count + 1) + split);
+        if (race_candidates[split] && row[191:160] == read_data)
+          permitted |= 1 << split;
+      end
+      if (permitted == 0)
+        report_error($sformatf("race read of %05x returned %08x, which no permitted order gives", addr, read_data));
+      race_candidates = permitted;
+    end else begin
+      start_write(addr, data, strb, 0, 0);
+      finish_write();
+      address_edge = write_aw_edge;
+      response_edge = write_b_edge;
+      check_write(OKAY);
+    end
+    push_beat(race_first + count);
+    drain(4000);
+
+    // keep the orders that agree with the handshake times
+    permitted = 0;
+    for (int split = 0; split <= count; split++) begin
+      ok = race_candidates[split];
+      for (int j = 0; j < count; j++) begin
+        if (!shared && beat_accept[race_first + j] < address_edge && j >= split)
+          ok = 1'b0;
+        if (beat_accept[race_first + j] > response_edge && j < split)
+          ok = 1'b0;
+      end
+      if (ok)
+        permitted |= 1 << split;
+    end
+    if (permitted == 0)
+      report_error($sformatf("race on %05x, tag %0d: results fit orders %b only, against beats at edges %0d/%0d, address at %0d, response at %0d",
+                             addr, tag, race_candidates, beat_accept[race_first], count > 1 ? beat_accept[race_first + 1] : -1,
+                             address_edge, response_edge));
+    if (permitted[0])
+      race_outcome_new++;
+    else
+      race_outcome_old++;
+
+    // record the offset of the address handshake from the first beat
+    offset = address_edge - beat_accept[race_first];
+    if (offset < race_offset_min)
+      race_offset_min = offset;
+    if (offset > race_offset_max)
+      race_offset_max = offset;
+    if (!shared && offset >= -16 && offset < 112)
+      race_offsets_hit[offset + 16] = 1'b1;
+    race_trials++;
+    race_active = 1'b0;
+    for (int j = 0; j <= count; j++)
+      beat_race[race_first + j] = -1;
+  endtask
+
+  task automatic print_figures();
+    int epoch_cycles = epoch_last - epoch_first;
+    $display("FIGURE epoch_cycles %0d", epoch_cycles);
+    $display("FIGURE update_latency %0d", epoch_max_latency);
+    $display("FIGURE epoch_start_ns %0d", $rtoi(epoch_first_ns));
+    $display("FIGURE epoch_end_ns %0d", $rtoi(epoch_last_ns + 0.999));
+    $display("epoch: first beat at edge %0d, last output at edge %0d, limit %0d cycles; longest update latency %0d, bound %0d",
+             epoch_first, epoch_last, EPOCH_LIMIT, epoch_max_latency, LATENCY_BOUND);
+    if (epoch_first < 0 || epoch_last < 0)
+      report_error("epoch saw no beat or no output");
+    if (epoch_cycles > EPOCH_LIMIT)
+      report_error($sformatf("epoch took %0d cycles, limit %0d", epoch_cycles, EPOCH_LIMIT));
+    if (epoch_max_latency > LATENCY_BOUND)
+      report_error($sformatf("longest update latency %0d, bound %0d", epoch_max_latency, LATENCY_BOUND));
+    epoch_on = 1'b0;
+  endtask
+
+  task automatic finish_run();
+    int missing = 0;
+    drain(20000);
+    wait_cycles(200);
+    wait_axi_idle();
+    if (race_trials > 0) begin
+      for (int offset = -8; offset <= 64; offset++)
+        if (!race_offsets_hit[offset + 16]) begin
+          missing++;
+          $display("race offset %0d not reached", offset);
+        end
+      $display("race trials %0d: address handshake from %0d to %0d edges after the first beat, %0d offsets of -8 to 64 not reached; %0d took the new values first, %0d the old",
+               race_trials, race_offset_min, race_offset_max, missing, race_outcome_new, race_outcome_old);
+    end
+    if (reset_trials > 0)
+      $display("reset trials %0d, %0d of them ended with SLVERR", reset_trials, reset_slverr);
+    $display("summary: %0d beats (%0d dropped), %0d updates, %0d measurements, longest latency %0d of %0d timed vectors (bound %0d), peak outstanding %0d updates %0d measurements, %0d cycles",
+             beats_accepted, dropped_seen, updates_seen, measurements_seen, max_latency, timed_vectors, LATENCY_BOUND,
+             run_peak_updates, run_peak_measurements, cycle);
+    if (errors != 0)
+      $display("BENCH FAIL: %0d errors", errors);
+    else
+      $display("BENCH PASS");
+    $finish;
+    forever
+      @(negedge core_clk);
+  endtask
+
+  task automatic run_program();
+    int pc = 0;
+    int peak;
+    logic [127:0] word;
+    logic [127:0] second;
+    logic [7:0] op;
+    logic [23:0] a;
+    logic [31:0] b;
+    logic [31:0] c;
+    logic [31:0] d;
+    forever begin
+      if (pc >= MAX_PROGRAM)
+        fail_now("program has no end");
+      word = program_mem[pc];
+      pc++;
+      op = word[127:120];
+      a = word[119:96];
+      b = word[95:64];
+      c = word[63:32];
+      d = word[31:0];
+      case (op)
+        OP_BEAT: begin
+          if (next_beat >= MAX_BEATS)
+            fail_now("too many beats");
+          beat_tag[next_beat] = int'(a[11:0]);
+          beat_row[next_beat] = c == '1 ? -1 : int'(c);
+          beat_gap[next_beat] = int'(b);
+          beat_not_before[next_beat] = 0;
+          beat_race[next_beat] = -1;
+          push_beat(next_beat);
+          next_beat++;
+        end
+        OP_DRAIN: begin
+          drain(int'(b));
+        end
+        OP_WRITE: begin
+          axi_write(a[17:0], b, c[3:0], int'(c[23:16]), int'(c[31:24]));
+          check_write(c[9:8]);
+        end
+        OP_READ: begin
+          axi_read(a[17:0]);
+          check_read(b, c, d[1:0]);
+        end
+        OP_PAIR: begin
+          second = program_mem[pc];
+          pc++;
+          wait_axi_idle();
+          start_write(a[17:0], b, c[3:0], 0, 0);
+          start_read(second[113:96]);
+          finish_write();
+          finish_read();
+          check_write(c[9:8]);
+          check_read(second[95:64], second[63:32], second[1:0]);
+          if (read_ar_edge <= write_aw_edge || read_r_edge <= write_b_edge || read_ar_edge < write_b_edge)
+            report_error($sformatf("read taken at edge %0d and answered at %0d, write taken at %0d and answered at %0d: the write must go first",
+                                   read_ar_edge, read_r_edge, write_aw_edge, write_b_edge));
+        end
+        OP_WAIT: begin
+          wait_cycles(int'(b));
+        end
+        OP_READY: begin
+          nco_mode = int'(a[3:0]);
+          meas_mode = int'(a[7:4]);
+          bready_mode = int'(a[11:8]);
+          rready_mode = int'(a[15:12]);
+          pattern_state = b | 32'h1;
+        end
+        OP_LATENCY: begin
+          latency_on = a[0];
+        end
+        OP_EPOCH: begin
+          if (a[0])
+            print_figures();
+          else begin
+            epoch_on = 1'b1;
+            epoch_first = -1;
+            epoch_last = -1;
+            epoch_max_latency = 0;
+          end
+        end
+        OP_RESET: begin
+          apply_reset(int'(a[1:0]), int'(a[4]), int'(b), int'(c));
+        end
+        OP_RESET_ACCESS: begin
+          reset_access(int'(a[1:0]), int'(a[4]), a[8], int'(b), c[17:0], d);
+        end
+        OP_RACE: begin
+          second = program_mem[pc];
+          pc++;
+          race(word, second);
+        end
+        OP_PEAK: begin
+          peak = a[0] ? peak_measurements : peak_updates;
+          $display("peak of %0d outstanding %s while %s was held back", peak, a[0] ? "measurements" : "updates",
+                   a[0] ? "meas_ready" : "nco_ready");
+          if (peak < int'(b))
+            report_error($sformatf("only %0d %s outstanding, so the FIFO credits were never used up", peak,
+                                   a[0] ? "measurements" : "updates"));
+          peak_updates = pending_updates;
+          peak_measurements = pending_measurements;
+        end
+        OP_WATCHDOG: begin
+          watchdog_limit = cycle + int'(b);
+        end
+        OP_END: begin
+          finish_run();
+        end
+        default: fail_now($sformatf("unknown operation %02x at program word %0d", op, pc - 1));
+      endcase
+    end
+  endtask
+
+  // run selection
+
+  initial begin
+    string folder;
+    if (!$value$plusargs("test=%s", test_name))
+      fail_now("no +test= given");
+    if ($value$plusargs("period_ns=%f", period_ns) == 0)
+      period_ns = 0.724;
+    quarter_ns = period_ns / 4.0;
+    for (int tag = 0; tag < TAGS; tag++) begin
+      head_update[tag] = -1;
+      head_measure[tag] = -1;
+      tail[tag] = -1;
+    end
+    for (int beat = 0; beat < MAX_BEATS; beat++) begin
+      beat_race[beat] = -1;
+      beat_accept[beat] = 0;
+      beat_link[beat] = -1;
+      beat_timed[beat] = 1'b0;
+    end
+    for (int index = 0; index < MAX_PROGRAM; index++)
+      program_mem[index] = '0;
+    folder = "tb/vectors/";
+    $readmemh({folder, test_name, ".prog"}, program_mem);
+    $readmemh({folder, test_name, ".beats"}, beat_mem);
+    $readmemh({folder, test_name, ".expect"}, expect_mem);
+    if (program_mem[0][127:120] == 8'h00)
+      fail_now($sformatf("no program for test %s", test_name));
+    $display("test %s: core clock %0.3f ns, latency bound %0d edges (P = %0d)", test_name, period_ns, LATENCY_BOUND, PASSES);
+    fork
+      forever #(2.0 * quarter_ns) core_clk = ~core_clk;
+    join_none
+    run_program();
+  end
+
+endmodule
