@@ -32,6 +32,7 @@ OP_RACE = 0x0B
 OP_PAIR = 0x0C
 OP_PEAK = 0x0D
 OP_WATCHDOG = 0x0E
+OP_SCAN = 0x0F
 OP_END = 0xFF
 
 # ready patterns
@@ -465,7 +466,7 @@ def config_race(multipliers):
         return axi_delay, axi_delay - offset
 
     # profile index and gain set of the channel against one or two of its vectors
-    for offset in range(-10, 67):
+    for offset in range(-12, 67):
         tag = fresh_tag()
         count = 2 if offset % 4 == 1 else 1
         axi_delay, beat_delay = delays(offset)
@@ -601,6 +602,16 @@ def readback(multipliers):
         case.read(state_address(n, 300, 0))
         case.read(magnitude_address(n, 300, 1))
     case.drain()
+
+    # scan shift, then both resets and traffic again
+    case.emit(OP_SCAN, 0, 24)
+    case.reset(BOTH, 16)
+    case.read(0x3F000)
+    for g, word in enumerate(GAIN_SETS):
+        case.write(BROADCAST + GAIN_BASE + 4 * g, word)
+    for n in range(60):
+        case.beat(6 * (n % 60) + n % 6)
+    case.drain()
     return case
 
 
@@ -621,6 +632,39 @@ def invalid_tags(multipliers):
         if n == 600:
             case.drain()
             case.read(DROPPED)
+    case.drain()
+    case.read(DROPPED)
+    return case
+
+
+def random_order(multipliers):
+    case = Case('random_order', 111, multipliers)
+    setup(case)
+    case.latency(True)
+    rng = case.rng
+
+    # uniform random tags, back to back
+    for n in range(1500):
+        case.beat(rng.randrange(3072))
+    case.drain()
+
+    # most beats to the lanes at the ends of the strip
+    for n in range(600):
+        lane = rng.choice([0, 0, 0, 5, 5, 5, 2])
+        case.beat(6 * rng.randrange(512) + lane)
+    case.drain()
+
+    # a few hot channels, random gaps and invalid tags
+    hot = rng.sample(range(3072), 8)
+    for n in range(800):
+        draw = rng.random()
+        if draw < 0.4:
+            tag = rng.choice(hot)
+        elif draw < 0.9:
+            tag = rng.randrange(3072)
+        else:
+            tag = rng.randrange(3072, 4096)
+        case.beat(tag, gap=rng.choice([1, 1, 1, 1, 2, 3, 7, 15]))
     case.drain()
     case.read(DROPPED)
     return case
@@ -660,7 +704,7 @@ def reset_core(multipliers, offsets):
     case.reset(CORE, 40, delay=90, phase=1)
     case.taint(range(600, 800))
     case.beat(2500)
-    case.write(BROADCAST + GAIN_BASE, GAIN_SETS[0])
+    case.write(BROADCAST + GAIN_BASE + 20, GAIN_SETS[5])
     case.drain()
     case.clear_all()
     for g, word in enumerate(GAIN_SETS):
@@ -723,13 +767,13 @@ def reset_both(multipliers, offsets):
 def main():
     parser = argparse.ArgumentParser(description='Write the testbench stimulus and expected results.')
     parser.add_argument('--out', type=Path, default=ROOT / 'tb' / 'vectors')
-    parser.add_argument('--reset-offsets', type=int, default=28)
+    parser.add_argument('--reset-offsets', type=int, default=30)
     args = parser.parse_args()
     multipliers = multipliers_from_package()
     print(f'generating bench cases for MULTIPLIERS = {multipliers}')
     offsets = range(args.reset_offsets)
     cases = [workload(multipliers), one_lane(multipliers), repeat(multipliers), backpressure(multipliers),
-             config_race(multipliers), readback(multipliers), invalid_tags(multipliers),
+             config_race(multipliers), readback(multipliers), invalid_tags(multipliers), random_order(multipliers),
              reset_core(multipliers, offsets), reset_reg(multipliers, offsets), reset_both(multipliers, offsets)]
     for case in cases:
         case.save(args.out)

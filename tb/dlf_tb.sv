@@ -41,6 +41,7 @@ module dlf_tb;
   localparam bit [7:0] OP_PAIR = 8'h0C;
   localparam bit [7:0] OP_PEAK = 8'h0D;
   localparam bit [7:0] OP_WATCHDOG = 8'h0E;
+  localparam bit [7:0] OP_SCAN = 8'h0F;
   localparam bit [7:0] OP_END = 8'hFF;
 
   localparam int READY_HIGH = 0;
@@ -98,11 +99,12 @@ module dlf_tb;
   logic [31:0] s_axil_rdata;
   logic [1:0] s_axil_rresp;
 
-  // scan held off
+  // scan held off but for the clock-gate check
   logic [7:0] scan_in = '0;
   logic scan_en = 1'b0;
   logic test_mode = 1'b0;
   logic [7:0] scan_out;
+  bit scan_active = 1'b0;
 
   dlf_top dut (.*);
 
@@ -150,6 +152,7 @@ module dlf_tb;
   int max_latency = 0;
   int timed_vectors = 0;
   bit latency_on = 1'b1;
+  int reported_beats = 0;
 
   // workload figures
   bit epoch_on = 1'b0;
@@ -251,6 +254,11 @@ module dlf_tb;
   bit [127:0] race_offsets_hit = '0;
   int race_outcome_new = 0;
   int race_outcome_old = 0;
+
+  // access times, from the request to its response
+  int accesses = 0;
+  int access_longest = 0;
+  int access_shortest = FOREVER;
 
   // reset trials
   logic [31:0] target_value = '0;
@@ -445,8 +453,7 @@ module dlf_tb;
     if (pending_measurements > run_peak_measurements)
       run_peak_measurements = pending_measurements;
 
-    // One entry more than the FIFO is allowed for the port register behind it.
-    if (pending_updates > FIFO_ENTRIES + 1 || pending_measurements > FIFO_ENTRIES + 1)
+    if (pending_updates > FIFO_ENTRIES || pending_measurements > FIFO_ENTRIES)
       report_error($sformatf("beat %0d accepted with %0d updates and %0d measurements outstanding, over the %0d FIFO entries",
                              beat, pending_updates, pending_measurements, FIFO_ENTRIES));
   endfunction
@@ -559,6 +566,11 @@ module dlf_tb;
 
   function automatic void axi_drive();
     int edge_number = cycle;
+    if (scan_active) begin
+      reg_edges_served = reg_edges;
+      last_reg_edge = edge_number;
+      return;
+    end
     reg_edges_served++;
     if (reg_edges_served != reg_edges)
       report_error($sformatf("reg_clk_out edge missed: %0d edges, %0d served", reg_edges, reg_edges_served));
@@ -689,6 +701,8 @@ module dlf_tb;
   function automatic void axi_sample();
     int edge_number = cycle;
     bit quiet = reg_rst_n && edge_number > reg_window_end;
+    if (scan_active)
+      return;
 
     // held responses keep their payload
     if (b_held && quiet && (!s_axil_bvalid || s_axil_bresp != sampled_bresp))
@@ -795,6 +809,14 @@ module dlf_tb;
     finish_read();
   endtask
 
+  function automatic void note_access(int start_edge, int response_edge);
+    accesses++;
+    if (response_edge - start_edge > access_longest)
+      access_longest = response_edge - start_edge;
+    if (response_edge - start_edge < access_shortest)
+      access_shortest = response_edge - start_edge;
+  endfunction
+
   task automatic check_write(logic [1:0] expected);
     if (write_aborted)
       report_error($sformatf("write to %05x was cut off by a register reset", write_addr));
@@ -865,7 +887,11 @@ module dlf_tb;
   endtask
 
   function automatic string reset_name(int kind);
-    return kind == RESET_CORE ? "core" : kind == RESET_REG ? "register" : "core and register";
+    if (kind == RESET_CORE)
+      return "core";
+    if (kind == RESET_REG)
+      return "register";
+    return "core and register";
   endfunction
 
   task automatic apply_reset(int kind, int phase, int length, int delay);
@@ -897,6 +923,10 @@ module dlf_tb;
     logic [1:0] resp;
     bit allow_old;
     bit allow_new;
+    string access = "write";
+
+    if (is_read)
+      access = "read";
 
     // learn the target word once
     if (!target_known) begin
@@ -961,10 +991,31 @@ module dlf_tb;
     check_read('0, '0, OKAY);
     if (!((allow_old && read_data == target_value) || (allow_new && read_data == data)))
       report_error($sformatf("%s reset at offset %0d of a %s: word %05x holds %08x, old %08x, new %08x, old allowed %0b, new allowed %0b",
-                             reset_name(kind), offset, is_read ? "read" : "write", addr, read_data, target_value, data,
+                             reset_name(kind), offset, access, addr, read_data, target_value, data,
                              allow_old, allow_new));
     target_value = read_data;
     reset_trials++;
+  endtask
+
+  // Scan shift forces the register-clock gate on, so reg_clk_out follows every core edge.
+  task automatic scan_shift(int length);
+    int first;
+    wait_axi_idle();
+    drain(4000);
+    scan_active = 1'b1;
+    @(negedge core_clk);
+    scan_en = 1'b1;
+    test_mode = 1'b1;
+    wait_cycles(2);
+    first = reg_edges;
+    wait_cycles(length);
+    if (reg_edges - first != length)
+      report_error($sformatf("reg_clk_out rose %0d times in %0d core cycles of scan shift", reg_edges - first, length));
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    wait_cycles(4);
+    scan_active = 1'b0;
+    $display("scan shift for %0d cycles done", length);
   endtask
 
   // An access against vectors of its channel; each order that the access rules permit has its own expected results.
@@ -1108,6 +1159,8 @@ module dlf_tb;
     end
     if (reset_trials > 0)
       $display("reset trials %0d, %0d of them ended with SLVERR", reset_trials, reset_slverr);
+    if (accesses > 0)
+      $display("AXI4-Lite accesses %0d, from %0d to %0d edges from request to response", accesses, access_shortest, access_longest);
     $display("summary: %0d beats (%0d dropped), %0d updates, %0d measurements, longest latency %0d of %0d timed vectors (bound %0d), peak outstanding %0d updates %0d measurements, %0d cycles",
              beats_accepted, dropped_seen, updates_seen, measurements_seen, max_latency, timed_vectors, LATENCY_BOUND,
              run_peak_updates, run_peak_measurements, cycle);
@@ -1123,6 +1176,7 @@ module dlf_tb;
   task automatic run_program();
     int pc = 0;
     int peak;
+    string outputs;
     logic [127:0] word;
     logic [127:0] second;
     logic [7:0] op;
@@ -1154,14 +1208,25 @@ module dlf_tb;
         end
         OP_DRAIN: begin
           drain(int'(b));
+          if (beats_accepted - reported_beats >= 500) begin
+            $display("cycle %0d: %0d beats, %0d updates, %0d measurements, longest latency %0d", cycle, beats_accepted,
+                     updates_seen, measurements_seen, max_latency);
+            reported_beats = beats_accepted;
+          end
+        end
+        OP_SCAN: begin
+          scan_shift(int'(b));
         end
         OP_WRITE: begin
           axi_write(a[17:0], b, c[3:0], int'(c[23:16]), int'(c[31:24]));
           check_write(c[9:8]);
+          if (c[31:16] == 0 && a[12:2] != 11'h408)
+            note_access(write_start_edge, write_b_edge);
         end
         OP_READ: begin
           axi_read(a[17:0]);
           check_read(b, c, d[1:0]);
+          note_access(read_start_edge, read_r_edge);
         end
         OP_PAIR: begin
           second = program_mem[pc];
@@ -1213,11 +1278,12 @@ module dlf_tb;
         end
         OP_PEAK: begin
           peak = a[0] ? peak_measurements : peak_updates;
-          $display("peak of %0d outstanding %s while %s was held back", peak, a[0] ? "measurements" : "updates",
-                   a[0] ? "meas_ready" : "nco_ready");
+          outputs = "updates";
+          if (a[0])
+            outputs = "measurements";
+          $display("peak of %0d outstanding %s while its ready was held low", peak, outputs);
           if (peak < int'(b))
-            report_error($sformatf("only %0d %s outstanding, so the FIFO credits were never used up", peak,
-                                   a[0] ? "measurements" : "updates"));
+            report_error($sformatf("only %0d %s outstanding, so the FIFO credits were never used up", peak, outputs));
           peak_updates = pending_updates;
           peak_measurements = pending_measurements;
         end
