@@ -159,18 +159,18 @@ module dlf_datapath
   logic [15:0]      quotient;
   logic [2:0][31:0] term;
   logic [2:0]       term_carry;
-  logic [31:0]      divided_power;
+  logic [31:15]     divided_power;
 
   dlf_divider u_divider (
-    .core_clk    (core_clk),
-    .numerator   (numerator),
-    .negative    (negative),
-    .divisor     (power),
-    .shift       (shift_q),
-    .quotient    (quotient),
-    .term        (term),
-    .term_carry  (term_carry),
-    .divisor_out (divided_power)
+    .core_clk     (core_clk),
+    .numerator    (numerator),
+    .negative     (negative),
+    .divisor      (power),
+    .shift        (shift_q),
+    .quotient     (quotient),
+    .term         (term),
+    .term_carry   (term_carry),
+    .divisor_high (divided_power)
   );
 
   // loop filters
@@ -187,7 +187,7 @@ module dlf_datapath
     .quotient      (quotient),
     .term          (term),
     .term_carry    (term_carry),
-    .power         (divided_power),
+    .present       (divided_power[31:20] != 12'd0),
     .state         (fs_rdata),
     .code_rate     (code_rate),
     .carrier_rate  (carrier_rate),

@@ -9,7 +9,7 @@ module dlf_divider (
   output logic [15:0]      quotient,
   output logic [2:0][31:0] term,
   output logic [2:0]       term_carry,
-  output logic [31:0]      divisor_out
+  output logic [31:15]     divisor_high
 );
 
   localparam int STAGES = 8;
@@ -117,7 +117,7 @@ module dlf_divider (
     quotient <= signed_quotient;
     term <= term_next;
     term_carry <= carry_next;
-    divisor_out <= divisor_q[STAGES-1];
+    divisor_high <= divisor_q[STAGES-1][31:15];
   end
 
 endmodule

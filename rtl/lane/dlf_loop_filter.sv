@@ -6,7 +6,7 @@ module dlf_loop_filter (
   input  logic [15:0]      quotient,
   input  logic [2:0][31:0] term,
   input  logic [2:0]       term_carry,
-  input  logic [31:0]      power,
+  input  logic             present,
   input  logic [95:0]      state,
   output logic [31:0]      code_rate,
   output logic [31:0]      carrier_rate,
@@ -95,12 +95,9 @@ module dlf_loop_filter (
   end
 
   // collect the new state and the lock flags
-  logic present;
-
   assign state_next = {acceleration_q, carrier_integrator_out_q, code_integrator_out_q};
   assign code_disc = code_disc_q;
   assign carrier_disc = carrier_disc_q;
-  assign present = power[31:20] != 12'd0;
   assign lock = {present && below_lock_limit(carrier_disc_q), present && below_lock_limit(code_disc_q), present};
 
 endmodule

@@ -72,8 +72,8 @@ module dlf_mul_array
   // select each weight lane's operand for the pass
   logic [WEIGHT_LANES-1:0][15:0] weight_operand;
 
-  always_comb begin
-    for (int lane = 0; lane < WEIGHT_LANES; lane++) begin
+  for (genvar lane = 0; lane < WEIGHT_LANES; lane++) begin : gen_weight_select
+    always_comb begin
       weight_operand[lane] = '0;
       for (int pass = 0; pass < PASSES; pass++) begin
         if (product_of(pass, lane_multiplier(lane)) < PRODUCTS) begin
@@ -86,18 +86,19 @@ module dlf_mul_array
   // select each multiplier's tap operand for the pass
   logic [MULTIPLIERS-1:0][15:0] tap_operand;
 
-  always_comb begin
-    for (int i = 0; i < MULTIPLIERS; i++) begin
+  for (genvar i = 0; i < MULTIPLIERS; i++) begin : gen_tap_select
+    logic [31:0] select;
+
+    always_comb begin
+      select = '0;
+      for (int pass = 0; pass < PASSES; pass++) begin
+        if (product_of(pass, i) < PRODUCTS) begin
+          select[product_of(pass, i) % 32] = select[product_of(pass, i) % 32] | phase[pass];
+        end
+      end
       tap_operand[i] = '0;
       for (int word = 0; word < 32; word++) begin
-        logic select;
-        select = 1'b0;
-        for (int pass = 0; pass < PASSES; pass++) begin
-          if (product_of(pass, i) < PRODUCTS && product_of(pass, i) % 32 == word) begin
-            select |= phase[pass];
-          end
-        end
-        tap_operand[i] |= {16{select}} & tap_words[word];
+        tap_operand[i] |= {16{select[word]}} & tap_words[word];
       end
     end
   end

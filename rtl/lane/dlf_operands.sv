@@ -86,7 +86,7 @@ module dlf_operands (
   end
 
   // form the partial products of pw, nc, np and ns
-  logic [1:0][8:0][32:0] power_rows;
+  logic [1:0][8:0][31:0] power_rows;
   logic [1:0][8:0][33:0] code_rows;
   logic [8:0][31:0]      carrier_rows;
   logic [1:0][8:0][32:0] slope_rows;
@@ -94,7 +94,7 @@ module dlf_operands (
   for (genvar c = 0; c < 2; c++) begin : gen_rows
     dlf_booth_rows #(
       .MULTIPLICAND_WIDTH (16),
-      .WIDTH              (33)
+      .WIDTH              (32)
     ) u_power (
       .multiplicand (prompt_q[c]),
       .one          (booth_one_q[c]),
@@ -138,7 +138,7 @@ module dlf_operands (
   );
 
   // reduce each product sum to carry-save form
-  logic [1:0][32:0] power_reduced;
+  logic [1:0][31:0] power_reduced;
   logic [1:0][33:0] code_reduced;
   logic [1:0][31:0] carrier_reduced;
   logic [1:0][32:0] slope_reduced;
@@ -146,7 +146,7 @@ module dlf_operands (
   dlf_csa_tree #(
     .ROWS    (18),
     .OUTPUTS (2),
-    .WIDTH   (33)
+    .WIDTH   (32)
   ) u_power_tree (
     .rows (power_rows),
     .sums (power_reduced)
@@ -179,7 +179,7 @@ module dlf_operands (
     .sums (slope_reduced)
   );
 
-  logic [1:0][32:0] power_reduced_q;
+  logic [1:0][31:0] power_reduced_q;
   logic [1:0][33:0] code_reduced_q;
   logic [1:0][31:0] carrier_reduced_q;
   logic [1:0][32:0] slope_reduced_q;
@@ -193,32 +193,32 @@ module dlf_operands (
 
   // Add each numerator and its negation side by side, so that the divider gets a
   // magnitude without a further carry chain.
-  logic [32:0] power_sum;
+  logic [31:0] power_sum;
   logic [33:0] code_sum;
-  logic [33:0] code_negated;
+  logic [32:0] code_negated;
   logic [31:0] carrier_sum;
-  logic [31:0] carrier_negated;
+  logic [30:0] carrier_negated;
   logic [32:0] slope_sum;
-  logic [32:0] slope_negated;
+  logic [31:0] slope_negated;
 
   assign power_sum = power_reduced_q[0] + power_reduced_q[1];
   assign code_sum = code_reduced_q[0] + code_reduced_q[1];
-  assign code_negated = ~code_reduced_q[0] + ~code_reduced_q[1] + 34'd2;
+  assign code_negated = ~code_reduced_q[0][32:0] + ~code_reduced_q[1][32:0] + 33'd2;
   assign carrier_sum = carrier_reduced_q[0] + carrier_reduced_q[1];
-  assign carrier_negated = ~carrier_reduced_q[0] + ~carrier_reduced_q[1] + 32'd2;
+  assign carrier_negated = ~carrier_reduced_q[0][30:0] + ~carrier_reduced_q[1][30:0] + 31'd2;
   assign slope_sum = slope_reduced_q[0] + slope_reduced_q[1];
-  assign slope_negated = ~slope_reduced_q[0] + ~slope_reduced_q[1] + 33'd2;
+  assign slope_negated = ~slope_reduced_q[0][31:0] + ~slope_reduced_q[1][31:0] + 32'd2;
 
   // hold the numerators while the divider takes them in turn
   always_ff @(posedge core_clk) begin
     if (products_valid) begin
-      power <= power_sum[31:0];
+      power <= power_sum;
       code_negative <= code_sum[33];
-      code_magnitude <= code_sum[33] ? code_negated[32:0] : code_sum[32:0];
+      code_magnitude <= code_sum[33] ? code_negated : code_sum[32:0];
       carrier_negative <= carrier_sum[31];
-      carrier_magnitude <= carrier_sum[31] ? carrier_negated[30:0] : carrier_sum[30:0];
+      carrier_magnitude <= carrier_sum[31] ? carrier_negated : carrier_sum[30:0];
       slope_negative <= slope_sum[32];
-      slope_magnitude <= slope_sum[32] ? slope_negated[31:0] : slope_sum[31:0];
+      slope_magnitude <= slope_sum[32] ? slope_negated : slope_sum[31:0];
     end
   end
 

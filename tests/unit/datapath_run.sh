@@ -8,6 +8,16 @@ out=$root/build/unit
 vectors=${VECTORS:-2000}
 seed=${SEED:-1}
 cd "$root"
+package=rtl/lane/dlf_lane_pkg.sv
+
+# take another array size from a copy of the lane package
+if [ -n "${MULTIPLIERS:-}" ]; then
+  out=$out/m$MULTIPLIERS
+  mkdir -p "$out"
+  sed -E "s/(localparam int MULTIPLIERS = )[0-9]+;/\1$MULTIPLIERS;/" $package > "$out/dlf_lane_pkg.sv"
+  package=$out/dlf_lane_pkg.sv
+  grep -q "MULTIPLIERS = $MULTIPLIERS;" "$package"
+fi
 mkdir -p "$out"
 
 # generate the cases from the reference model
@@ -17,7 +27,7 @@ count=$(cat "$out/datapath_count.txt")
 # build the bench
 echo "datapath_run: building the bench"
 verilator --binary --timing -j 4 -Wno-fatal --top-module datapath_tb -Mdir "$out/datapath_obj" \
-  rtl/lane/dlf_lane_pkg.sv \
+  "$package" \
   rtl/lane/dlf_booth_encode.sv \
   rtl/lane/dlf_booth_rows.sv \
   rtl/lane/dlf_csa_tree.sv \
