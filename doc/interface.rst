@@ -448,17 +448,23 @@ Resets
    * - ``core_rst_n`` low
      - Clears the ingress, the lanes' pipelines, the collectors, the gain tables,
        ``DROPPED`` and the core side of the configuration path. Vectors in flight
-       are lost. ``tap_ready``, ``nco_valid`` and ``meas_valid`` are low from the
-       second rising edge after ``core_rst_n`` falls until the third rising edge
-       after it rises. An AXI4-Lite access that was accepted and has not had its
-       response ends with SLVERR; for a write, whether it took effect is not
-       defined. While the core domain is in reset the slave accepts no address.
+       are lost. ``tap_ready``, ``nco_valid`` and ``meas_valid`` go low at the
+       fourth rising edge of ``core_clk`` after ``core_rst_n`` falls, and
+       ``tap_ready`` can rise again at the fourth rising edge after it rises, so
+       the first beat can be accepted at the fifth. An AXI4-Lite access that was
+       accepted and has not had its response ends with SLVERR; for a write,
+       whether it took effect is not defined. The slave takes no address at the
+       fifth or a later rising edge of ``core_clk`` after ``core_rst_n`` falls,
+       and the first address after the reset can be taken at the fifth rising
+       edge after it rises.
    * - ``reg_rst_n`` low
-     - Clears the AXI4-Lite protocol engine; ``BVALID`` and ``RVALID`` are low
-       from the third rising edge of ``core_clk`` after ``reg_rst_n`` falls. The
+     - Clears the AXI4-Lite protocol engine. ``BVALID``, ``RVALID`` and the three
+       ready outputs go low at the third rising edge of ``reg_clk_out`` after
+       ``reg_rst_n`` falls (the fifth to seventh rising edge of ``core_clk``). The
        lanes keep tracking. An access that the core side has already started is
-       finished there and its response is discarded; after the reset the slave
-       accepts no address until that access has ended.
+       finished there and its response is discarded. The first address after
+       the reset can be taken at the fifth rising edge of ``reg_clk_out`` after
+       ``reg_rst_n`` rises, or once that access has ended if that is later.
    * - Both low
      - Both of the above.
 
