@@ -66,7 +66,12 @@ module dlf_config_engine
 
   engine_state_t engine_state;
 
-  // request register
+  // port register and held request
+  logic        port_valid;
+  logic        port_write;
+  logic [12:0] port_addr;
+  logic [31:0] port_wdata;
+  logic [3:0]  port_strb;
   logic        request_valid;
   logic        request_write;
   logic [12:0] request_addr;
@@ -98,21 +103,28 @@ module dlf_config_engine
   logic [31:0]      gain_word;
   logic [24:0]      gain_merged;
 
-  // Register the request
+  // Register the port, then hold the request; the port register has no
+  // enable so that cfg_valid drives no wide fanout in its half period.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
+      port_valid <= 1'b0;
       request_valid <= 1'b0;
     end else begin
-      request_valid <= cfg_valid;
+      port_valid <= cfg_valid;
+      request_valid <= port_valid;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    if (cfg_valid) begin
-      request_write <= cfg_write;
-      request_addr <= cfg_addr;
-      request_wdata <= cfg_wdata;
-      request_strb <= cfg_wstrb;
+    port_write <= cfg_write;
+    port_addr <= cfg_addr;
+    port_wdata <= cfg_wdata;
+    port_strb <= cfg_wstrb;
+    if (port_valid) begin
+      request_write <= port_write;
+      request_addr <= port_addr;
+      request_wdata <= port_wdata;
+      request_strb <= port_strb;
     end
   end
 
@@ -281,6 +293,6 @@ module dlf_config_engine
 
   // Check that requests come one at a time
   one_request: assert property (@(posedge core_clk) disable iff (!rst_n)
-    !cfg_valid || (engine_state == IDLE && !request_valid));
+    !cfg_valid || (engine_state == IDLE && !port_valid && !request_valid));
 
 endmodule

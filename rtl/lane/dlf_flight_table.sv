@@ -8,12 +8,12 @@ module dlf_flight_table
 
   // vectors before the array
   input  logic                input_valid,
-  input  logic [2:0]          slot_valid,
-  input  logic [2:0][8:0]     slot_channel,
+  input  logic [1:0]          slot_valid,
+  input  logic [1:0][8:0]     slot_channel,
 
-  // vectors in the datapath
-  input  logic                start,
-  input  logic [8:0]          start_channel,
+  // vectors in the array and the datapath
+  input  logic                launch,
+  input  logic [8:0]          launch_channel,
   input  logic                fs_wr,
   input  logic [8:0]          fs_wr_channel,
   input  logic                parked_valid,
@@ -37,7 +37,7 @@ module dlf_flight_table
   logic [RECORDS-1:0][8:0]   record_channel;
   logic [POINTER_BITS-1:0]   push_ptr;
   logic [POINTER_BITS-1:0]   pop_ptr;
-  logic [2:0]                slot_match;
+  logic [1:0]                slot_match;
   logic [RECORDS-1:0]        record_match;
 
   // Retire records in start order
@@ -51,7 +51,7 @@ module dlf_flight_table
         record_valid[pop_ptr] <= 1'b0;
         pop_ptr <= next_record(pop_ptr);
       end
-      if (start) begin
+      if (launch) begin
         record_valid[push_ptr] <= 1'b1;
         push_ptr <= next_record(push_ptr);
       end
@@ -59,13 +59,13 @@ module dlf_flight_table
   end
 
   always_ff @(posedge core_clk) begin
-    if (start) begin
-      record_channel[push_ptr] <= start_channel;
+    if (launch) begin
+      record_channel[push_ptr] <= launch_channel;
     end
   end
 
   // Compare the queried channel with every vector in flight
-  for (genvar i = 0; i < 3; i++) begin : g_slot
+  for (genvar i = 0; i < 2; i++) begin : g_slot
     assign slot_match[i] = slot_valid[i] & (slot_channel[i] == query_channel);
   end
 
@@ -80,7 +80,7 @@ module dlf_flight_table
 
   // Check the record count and the write-back order
   record_room: assert property (@(posedge core_clk) disable iff (!rst_n)
-    !start || !record_valid[push_ptr] || (fs_wr && pop_ptr == push_ptr));
+    !launch || !record_valid[push_ptr] || (fs_wr && pop_ptr == push_ptr));
 
   record_order: assert property (@(posedge core_clk) disable iff (!rst_n)
     !fs_wr || (record_valid[pop_ptr] && record_channel[pop_ptr] == fs_wr_channel));

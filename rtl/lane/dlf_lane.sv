@@ -48,8 +48,10 @@ module dlf_lane
   logic                weight_read;
   logic [5:0]          weight_row;
   logic                input_valid;
-  logic [2:0]          slot_valid;
-  logic [2:0][8:0]     slot_channel;
+  logic [1:0]          slot_valid;
+  logic [1:0][8:0]     slot_channel;
+  logic                launch;
+  logic [8:0]          launch_channel;
 
   // datapath
   logic                start;
@@ -144,6 +146,8 @@ module dlf_lane
     .input_valid    (input_valid),
     .slot_valid     (slot_valid),
     .slot_channel   (slot_channel),
+    .launch         (launch),
+    .launch_channel (launch_channel),
     .start          (start),
     .start_tag      (start_tag),
     .start_channel  (start_channel),
@@ -262,8 +266,8 @@ module dlf_lane
     .input_valid    (input_valid),
     .slot_valid     (slot_valid),
     .slot_channel   (slot_channel),
-    .start          (start),
-    .start_channel  (start_channel),
+    .launch         (launch),
+    .launch_channel (launch_channel),
     .fs_wr          (fs_wr),
     .fs_wr_channel  (fs_wr_channel),
     .parked_valid   (parked_valid),

@@ -22,10 +22,12 @@ module dlf_vector_buffer
   output logic [5:0]          weight_row,
   input  logic [1:0][255:0]   weight_rdata,
 
-  // vectors held here
+  // vectors waiting here, and the one about to start
   output logic                input_valid,
-  output logic [2:0]          slot_valid,
-  output logic [2:0][8:0]     slot_channel,
+  output logic [1:0]          slot_valid,
+  output logic [1:0][8:0]     slot_channel,
+  output logic                launch,
+  output logic [8:0]          launch_channel,
 
   // datapath start
   output logic                start,
@@ -37,7 +39,8 @@ module dlf_vector_buffer
   output logic [1023:0]       weights
 );
 
-  localparam int SLOTS = 3;
+  // Two entries wait; the third entry is the active register set that feeds the array.
+  localparam int SLOTS = 2;
   localparam int COUNT_BITS = $clog2(PASSES);
   localparam logic [COUNT_BITS-1:0] LAST_PASS = COUNT_BITS'(PASSES - 1);
   localparam logic [3:0] AGE_LIMIT = 4'd15;
@@ -45,10 +48,6 @@ module dlf_vector_buffer
 
   // With five prefetch cycles the channel is registered before the prefetch read.
   localparam bit STAGED = (PREFETCH_CYCLES > 4);
-
-  function automatic logic [1:0] next_slot(input logic [1:0] slot);
-    next_slot = (slot == 2'd2) ? 2'd0 : slot + 2'd1;
-  endfunction
 
   // lane input register
   logic         in_valid;
@@ -61,32 +60,28 @@ module dlf_vector_buffer
   logic         read_valid;
   logic [7:0]   read_row;
   logic         read_macro;
-  logic [1:0]   read_slot;
+  logic         read_slot;
 
-  // buffer entries
+  // waiting entries
   logic [SLOTS-1:0]          slot_known;
   logic [SLOTS-1:0]          slot_fetched;
-  logic [SLOTS-1:0]          slot_started;
-  logic [SLOTS-1:0]          slot_buffer;
   logic [SLOTS-1:0][3:0]     slot_age;
   logic [SLOTS-1:0][11:0]    slot_tag;
   logic [SLOTS-1:0][511:0]   slot_taps;
   logic [SLOTS-1:0][4:0]     slot_profile;
   logic [SLOTS-1:0][2:0]     slot_gain_set;
-  logic [1:0]                load_ptr;
-  logic [1:0]                start_ptr;
-  logic [1:0]                active_ptr;
+  logic                      load_ptr;
+  logic                      start_ptr;
 
   // state word on the macro output one cycle after the prefetch read
   logic         fresh_valid;
-  logic [1:0]   fresh_ptr;
+  logic         fresh_ptr;
   logic         fresh_macro;
   logic [4:0]   fresh_profile;
   logic [2:0]   fresh_gain_set;
 
   // weight reads
-  logic [1:0]   fetch_ptr;
-  logic [1:0]   fetch_after;
+  logic         fetch_ptr;
   logic         fetch_ready;
   logic         fetch_fresh;
   logic [4:0]   fetch_held;
@@ -94,26 +89,21 @@ module dlf_vector_buffer
   logic [4:0]   fetch_profile;
   logic         stay_ready;
   logic         move_ready;
-  logic [4:0]   stay_profile;
   logic [4:0]   move_profile;
   logic         odd_phase;
   logic [4:0]   odd_profile;
-  logic         odd_buffer;
   logic         odd_capture;
-  logic         capture_buffer;
 
-  // weight buffers
-  logic [1:0][3:0][255:0] weight_buffer;
-  logic [1:0]             buffer_busy;
-  logic [1:0]             buffer_ready;
-  logic                   buffer_next;
+  // weights of the next vector, and of the active one
+  logic [3:0][255:0] next_weights;
+  logic              next_busy;
+  logic              next_ready;
+  logic [3:0][255:0] active_weights;
+  logic [511:0]      active_taps;
 
   // array schedule
-  logic                   active;
-  logic                   active_buffer;
-  logic [COUNT_BITS-1:0]  array_count;
   logic                   start_ready;
-  logic                   release_active;
+  logic [COUNT_BITS-1:0]  array_count;
 
   // Register the lane inputs
   always_ff @(posedge core_clk) begin
@@ -143,7 +133,7 @@ module dlf_vector_buffer
     logic       stage_valid;
     logic [7:0] stage_row;
     logic       stage_macro;
-    logic [1:0] stage_slot;
+    logic       stage_slot;
 
     always_ff @(posedge core_clk) begin
       if (!rst_n) begin
@@ -178,8 +168,9 @@ module dlf_vector_buffer
   assign fresh_profile = state_rdata[fresh_macro][100:96];
   assign fresh_gain_set = state_rdata[fresh_macro][103:101];
 
-  // Read the weights of the oldest entry without them, into a free buffer
-  assign fetch_first = fetch_ready & ~odd_phase & ~buffer_busy[buffer_next];
+  // Read the weights of the oldest entry without them once the next-vector
+  // buffer is free, which is when its owner starts.
+  assign fetch_first = fetch_ready & ~odd_phase & ~next_busy;
   assign weight_read = fetch_first | odd_phase;
 
   // Take the profile index straight from the macro in the cycle after the
@@ -189,94 +180,72 @@ module dlf_vector_buffer
   assign weight_row = (fetch_fresh & ~odd_phase) ? {fresh_profile, 1'b0} : (odd_phase ? {odd_profile, 1'b1} : {fetch_held, 1'b0});
 
   // Look ahead at the entry of the next weight read, both for the entry now
-  // waiting and for the one after it, and let fetch_first pick at the end.
-  assign fetch_after = next_slot(fetch_ptr);
+  // waiting and for the other one, and let fetch_first pick at the end.
   assign stay_ready = fetch_ready | (read_valid & (read_slot == fetch_ptr));
-  assign move_ready = (read_valid & (read_slot == fetch_after)) | (slot_valid[fetch_after] & slot_known[fetch_after] & ~slot_fetched[fetch_after]);
-  assign stay_profile = fetch_fresh ? fresh_profile : fetch_held;
-  assign move_profile = (fresh_valid && fresh_ptr == fetch_after) ? fresh_profile : slot_profile[fetch_after];
+  assign move_ready = (read_valid & (read_slot == ~fetch_ptr)) | (slot_valid[~fetch_ptr] & slot_known[~fetch_ptr] & ~slot_fetched[~fetch_ptr]);
+  assign move_profile = (fresh_valid && fresh_ptr == ~fetch_ptr) ? fresh_profile : slot_profile[~fetch_ptr];
 
   // Schedule the array: s = max(a + PREFETCH_CYCLES, previous s + P)
-  assign start_ready = slot_valid[start_ptr] & ~slot_started[start_ptr] & (slot_age[start_ptr] >= AGE_READY) & (array_count == '0);
-  assign release_active = active & (array_count == '0);
+  assign start_ready = slot_valid[start_ptr] & (slot_age[start_ptr] >= AGE_READY) & (array_count == '0);
+  assign launch = start_ready;
+  assign launch_channel = slot_channel[start_ptr];
 
-  // Track entries, weight buffers and the array
+  // Track entries, weight reads and the array
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       slot_valid <= '0;
       slot_known <= '0;
       slot_fetched <= '0;
-      slot_started <= '0;
-      slot_buffer <= '0;
       slot_age <= '0;
-      load_ptr <= '0;
-      start_ptr <= '0;
-      active_ptr <= '0;
+      load_ptr <= 1'b0;
+      start_ptr <= 1'b0;
       fresh_valid <= 1'b0;
-      fresh_ptr <= '0;
+      fresh_ptr <= 1'b0;
       fresh_macro <= 1'b0;
-      fetch_ptr <= '0;
+      fetch_ptr <= 1'b0;
       fetch_ready <= 1'b0;
       fetch_fresh <= 1'b0;
       odd_phase <= 1'b0;
-      odd_buffer <= 1'b0;
       odd_capture <= 1'b0;
-      capture_buffer <= 1'b0;
-      buffer_busy <= '0;
-      buffer_ready <= '0;
-      buffer_next <= 1'b0;
-      active <= 1'b0;
-      active_buffer <= 1'b0;
+      next_busy <= 1'b0;
+      next_ready <= 1'b0;
       array_count <= '0;
       start <= 1'b0;
     end else begin
       // count the wait of every entry
       for (int i = 0; i < SLOTS; i++) begin
-        if (slot_valid[i] && !slot_started[i] && slot_age[i] != AGE_LIMIT) begin
+        if (slot_valid[i] && slot_age[i] != AGE_LIMIT) begin
           slot_age[i] <= slot_age[i] + 4'd1;
         end
       end
 
-      // free the entry and weight buffer after the last pass
-      if (release_active) begin
-        slot_valid[active_ptr] <= 1'b0;
-        buffer_busy[active_buffer] <= 1'b0;
-        buffer_ready[active_buffer] <= 1'b0;
-        active <= 1'b0;
-      end
-
-      // start the next vector
-      start <= start_ready;
-      if (start_ready) begin
-        active <= 1'b1;
-        active_ptr <= start_ptr;
-        active_buffer <= slot_buffer[start_ptr];
-        slot_started[start_ptr] <= 1'b1;
-        start_ptr <= next_slot(start_ptr);
-        array_count <= LAST_PASS;
-      end else if (array_count != '0) begin
-        array_count <= array_count - 1'b1;
-      end
-
-      // issue the two weight reads and move to the next entry
+      // issue the two weight reads and move to the other entry
       odd_phase <= fetch_first;
       odd_capture <= odd_phase;
-      capture_buffer <= odd_buffer;
       if (fetch_first) begin
         slot_fetched[fetch_ptr] <= 1'b1;
-        slot_buffer[fetch_ptr] <= buffer_next;
-        buffer_busy[buffer_next] <= 1'b1;
-        buffer_next <= ~buffer_next;
-        odd_buffer <= buffer_next;
-        fetch_ptr <= fetch_after;
+        next_busy <= 1'b1;
+        fetch_ptr <= ~fetch_ptr;
         fetch_ready <= move_ready;
-        fetch_fresh <= read_valid & (read_slot == fetch_after);
+        fetch_fresh <= read_valid & (read_slot == ~fetch_ptr);
       end else begin
         fetch_ready <= stay_ready;
         fetch_fresh <= read_valid & (read_slot == fetch_ptr);
       end
       if (odd_capture) begin
-        buffer_ready[capture_buffer] <= 1'b1;
+        next_ready <= 1'b1;
+      end
+
+      // start the next vector, which frees its entry and the next-vector buffer
+      start <= start_ready;
+      if (start_ready) begin
+        slot_valid[start_ptr] <= 1'b0;
+        start_ptr <= ~start_ptr;
+        next_busy <= 1'b0;
+        next_ready <= 1'b0;
+        array_count <= LAST_PASS;
+      end else if (array_count != '0) begin
+        array_count <= array_count - 1'b1;
       end
 
       // load an arriving vector
@@ -284,9 +253,8 @@ module dlf_vector_buffer
         slot_valid[load_ptr] <= 1'b1;
         slot_known[load_ptr] <= 1'b0;
         slot_fetched[load_ptr] <= 1'b0;
-        slot_started[load_ptr] <= 1'b0;
         slot_age[load_ptr] <= 4'd1;
-        load_ptr <= next_slot(load_ptr);
+        load_ptr <= ~load_ptr;
       end
 
       // mark the entry whose state word the macro shows next cycle
@@ -314,29 +282,40 @@ module dlf_vector_buffer
       odd_profile <= fetch_profile;
       fetch_held <= move_profile;
     end else begin
-      fetch_held <= stay_profile;
+      fetch_held <= fetch_profile;
     end
     if (odd_phase) begin
-      weight_buffer[odd_buffer][0] <= weight_rdata[0];
-      weight_buffer[odd_buffer][2] <= weight_rdata[1];
+      next_weights[0] <= weight_rdata[0];
+      next_weights[2] <= weight_rdata[1];
     end
     if (odd_capture) begin
-      weight_buffer[capture_buffer][1] <= weight_rdata[0];
-      weight_buffer[capture_buffer][3] <= weight_rdata[1];
+      next_weights[1] <= weight_rdata[0];
+      next_weights[3] <= weight_rdata[1];
     end
   end
 
-  // Drive the active vector to the datapath
-  assign start_tag = slot_tag[active_ptr];
-  assign start_channel = slot_channel[active_ptr];
-  assign start_profile = slot_profile[active_ptr];
-  assign start_gain_set = slot_gain_set[active_ptr];
-  assign taps = slot_taps[active_ptr];
-  assign weights = weight_buffer[active_buffer];
+  // Load the active register set at the start. The odd rows may arrive at the
+  // start edge itself, so they bypass the next-vector buffer then.
+  always_ff @(posedge core_clk) begin
+    if (start_ready) begin
+      start_tag <= slot_tag[start_ptr];
+      start_channel <= slot_channel[start_ptr];
+      start_profile <= slot_profile[start_ptr];
+      start_gain_set <= slot_gain_set[start_ptr];
+      active_taps <= slot_taps[start_ptr];
+      active_weights[0] <= next_weights[0];
+      active_weights[2] <= next_weights[2];
+      active_weights[1] <= odd_capture ? weight_rdata[0] : next_weights[1];
+      active_weights[3] <= odd_capture ? weight_rdata[1] : next_weights[3];
+    end
+  end
+
+  assign taps = active_taps;
+  assign weights = active_weights;
 
   // Check the admission guarantees and the prefetch deadline
   buffer_room: assert property (@(posedge core_clk) disable iff (!rst_n)
-    !in_valid || !slot_valid[load_ptr] || (release_active && active_ptr == load_ptr));
+    !in_valid || !slot_valid[load_ptr] || (start_ready && start_ptr == load_ptr));
 
   wait_allowance: assert property (@(posedge core_clk) disable iff (!rst_n)
     !start_ready || slot_age[start_ptr] < 4'(WAIT_ALLOWANCE));
@@ -345,6 +324,6 @@ module dlf_vector_buffer
     fetch_ready == (slot_valid[fetch_ptr] && slot_known[fetch_ptr] && !slot_fetched[fetch_ptr]));
 
   weights_on_time: assert property (@(posedge core_clk) disable iff (!rst_n)
-    !start || buffer_ready[active_buffer]);
+    !start_ready || (next_busy && slot_fetched[start_ptr] && (next_ready || odd_capture)));
 
 endmodule

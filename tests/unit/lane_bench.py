@@ -22,6 +22,9 @@ STATE_WORD = 0x800
 MAGNITUDE_WORD = 0x1000
 IDLE_CYCLES = 100
 
+# cycles from a request on the configuration port to its first macro access
+ACCESS_DELAY = 3
+
 
 def read_package(path):
     text = Path(path).read_text()
@@ -333,9 +336,10 @@ def config_in_flight(package, seed):
 
     # a vector arriving against the request: before the read, between read and write, after the write;
     # a prefetch read in the arrival cycle blocks the write one cycle later than a staged one
-    state_cut = 3 if package['PREFETCH_CYCLES'] == 4 else 2
+    state_cut = ACCESS_DELAY + (1 if package['PREFETCH_CYCLES'] == 4 else 0)
     for channel in channels:
-        for offset, after in ((0, True), (1, True), (2, state_cut > 2), (3, False), (5, False)):
+        for offset in range(ACCESS_DELAY + 3):
+            after = offset < state_cut
             scenario.write(state_word(channel, 3), scenario.random_selection(), exact=True,
                            after_next_vector=after)
             scenario.vector(offset, channel, exact=True)
@@ -344,7 +348,8 @@ def config_in_flight(package, seed):
                            after_next_vector=after)
             scenario.vector(offset, channel, exact=True)
             scenario.idle()
-        for offset, after in ((0, True), (1, True), (2, False), (4, False)):
+        for offset in range(ACCESS_DELAY + 2):
+            after = offset < ACCESS_DELAY
             scenario.write(magnitude_word(channel, rand.randrange(8)), rand.getrandbits(32), exact=True,
                            after_next_vector=after)
             scenario.vector(offset, channel, exact=True)

@@ -201,7 +201,7 @@ module lane_tb;
       if (u_lane.u_buffer.fetch_ready && !u_lane.u_buffer.fetch_first && !u_lane.u_buffer.odd_phase) begin
         fetch_delayed++;
       end
-      if (&u_lane.u_buffer.slot_valid) begin
+      if (&u_lane.u_buffer.slot_valid && u_lane.u_buffer.array_count != 0) begin
         buffer_full++;
       end
     end
