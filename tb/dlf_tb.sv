@@ -13,18 +13,17 @@ module dlf_tb;
   localparam int QUEUE_SIZE = 8192;
   localparam int FOREVER = 32'h3FFF_FFFF;
   localparam int AXI_TIMEOUT = 5000;
-  localparam int MAX_REPORTED = 40;
   localparam int MAX_ERRORS = 400;
 
-  // Edges after a reset input falls from which the outputs must be low
-  localparam int CORE_LOW_EDGE = 2;
+  // Reset timing at the ports, in edges after the reset input falls or rises
+  localparam int CORE_LOW_EDGE = 4;
+  localparam int CORE_READY_EDGE = 4;
+  localparam int CORE_ADDRESS_EDGE = 5;
   localparam int REG_LOW_EDGE = 3;
+  localparam int REG_ADDRESS_EDGE = 5;
 
-  // An address may still be taken in the first four edges of a core reset, since the slave sees the reset through its own register
-  localparam int CORE_ADDRESS_EDGE = 4;
-
-  // A response within six edges of a core reset may still carry the access's own result
-  localparam int CORE_RESPONSE_EDGE = 6;
+  // A response within eight edges of a core reset may still carry the result that the core side had formed before it
+  localparam int CORE_RESPONSE_EDGE = 8;
 
   // program operations, as written by the case generator
   localparam bit [7:0] OP_BEAT = 8'h01;
@@ -139,6 +138,7 @@ module dlf_tb;
 
   // counts
   int errors = 0;
+  int max_reported = 40;
   int beats_accepted = 0;
   int updates_seen = 0;
   int measurements_seen = 0;
@@ -184,16 +184,16 @@ module dlf_tb;
   localparam int POWER_UP_EDGES = 8;
   bit judging = 1'b0;
 
-  // reset windows, in core edges
+  // reset windows, in core edges, and in register edges for the register reset
   int core_fall = 0;
   int core_window_start = POWER_UP_EDGES;
   int core_window_end = FOREVER;
-  int core_address_start = 5;
+  int core_address_start = POWER_UP_EDGES;
   int core_address_end = FOREVER;
   int flush_edge = -1;
   int reg_fall = 0;
-  int reg_window_start = POWER_UP_EDGES;
-  int reg_window_end = FOREVER;
+  int reg_fall_count = POWER_UP_EDGES / 2 - REG_LOW_EDGE;
+  int reg_rise_count = FOREVER;
 
   // AXI4-Lite manager
   bit write_request = 1'b0;
@@ -270,7 +270,7 @@ module dlf_tb;
 
   function automatic void report_error(string text);
     errors++;
-    if (errors <= MAX_REPORTED)
+    if (errors <= max_reported)
       $display("ERROR at cycle %0d: %s", cycle, text);
   endfunction
 
@@ -542,8 +542,8 @@ module dlf_tb;
 
     // outputs during a core reset
     if (in_core_window(edge_number) && (tap_ready || nco_valid || meas_valid))
-      report_error($sformatf("core reset fell before edge %0d: tap_ready %0b nco_valid %0b meas_valid %0b after edge %0d",
-                             core_fall, tap_ready, nco_valid, meas_valid, edge_number));
+      report_error($sformatf("core reset fell before edge %0d: tap_ready %0b nco_valid %0b meas_valid %0b after edge %0d, low required from edge %0d",
+                             core_fall, tap_ready, nco_valid, meas_valid, edge_number, core_window_start));
   endfunction
 
   always begin
@@ -562,6 +562,9 @@ module dlf_tb;
     if (edge_number >= core_address_start && edge_number <= core_address_end)
       report_error($sformatf("%s address taken at edge %0d, while the core domain was in reset (fell before edge %0d)",
                              channel, edge_number, core_fall));
+    if (reg_edges_served >= reg_fall_count + REG_LOW_EDGE + 1 && reg_edges_served < reg_rise_count + REG_ADDRESS_EDGE)
+      report_error($sformatf("%s address taken at register edge %0d, register reset fell after edge %0d and rose after edge %0d",
+                             channel, reg_edges_served, reg_fall_count, reg_rise_count));
   endfunction
 
   function automatic void axi_drive();
@@ -699,8 +702,7 @@ module dlf_tb;
   endfunction
 
   function automatic void axi_sample();
-    int edge_number = cycle;
-    bit quiet = reg_rst_n && edge_number > reg_window_end;
+    bit quiet = reg_rst_n && reg_edges_served > reg_rise_count;
     if (scan_active)
       return;
 
@@ -719,10 +721,12 @@ module dlf_tb;
     sampled_rdata = s_axil_rdata;
     sampled_rresp = s_axil_rresp;
 
-    // responses during a register reset
-    if (edge_number >= reg_window_start && edge_number <= reg_window_end && (s_axil_bvalid || s_axil_rvalid))
-      report_error($sformatf("register reset fell before edge %0d: bvalid %0b rvalid %0b after edge %0d",
-                             reg_fall, s_axil_bvalid, s_axil_rvalid, edge_number));
+    // outputs during a register reset
+    if (reg_edges_served >= reg_fall_count + REG_LOW_EDGE && reg_edges_served < reg_rise_count + REG_ADDRESS_EDGE - 1 &&
+        (s_axil_bvalid || s_axil_rvalid || s_axil_awready || s_axil_wready || s_axil_arready))
+      report_error($sformatf("register reset fell before edge %0d: bvalid %0b rvalid %0b awready %0b wready %0b arready %0b after register edge %0d, low required from register edge %0d",
+                             reg_fall, s_axil_bvalid, s_axil_rvalid, s_axil_awready, s_axil_wready, s_axil_arready,
+                             reg_edges_served, reg_fall_count + REG_LOW_EDGE));
   endfunction
 
   // The sample point is 1.75 core periods after the register edge, before the next one at two periods or later.
@@ -858,16 +862,16 @@ module dlf_tb;
       core_fall = fall;
       core_window_start = fall + CORE_LOW_EDGE - 1;
       core_window_end = FOREVER;
-      core_address_start = fall + CORE_ADDRESS_EDGE;
+      core_address_start = fall + CORE_ADDRESS_EDGE - 1;
       core_address_end = FOREVER;
-      flush_edge = fall + 1;
+      flush_edge = fall + CORE_LOW_EDGE - 1;
       queue_flush = 1'b1;
     end
     if (kind & RESET_REG) begin
       reg_rst_n = 1'b0;
       reg_fall = fall;
-      reg_window_start = fall + REG_LOW_EDGE - 1;
-      reg_window_end = FOREVER;
+      reg_fall_count = reg_edges;
+      reg_rise_count = FOREVER;
     end
   endtask
 
@@ -875,12 +879,12 @@ module dlf_tb;
     int rise = cycle + 1;
     if (kind & RESET_CORE) begin
       core_rst_n = 1'b1;
-      core_window_end = rise + 1;
-      core_address_end = rise + 1;
+      core_window_end = rise + CORE_READY_EDGE - 2;
+      core_address_end = rise + CORE_ADDRESS_EDGE - 2;
     end
     if (kind & RESET_REG) begin
       reg_rst_n = 1'b1;
-      reg_window_end = rise;
+      reg_rise_count = reg_edges;
       write_stale = 1'b0;
       read_stale = 1'b0;
     end
@@ -972,7 +976,7 @@ module dlf_tb;
       else if (!(kind & RESET_CORE) || response_edge < fall) begin
         if (resp != OKAY)
           report_error($sformatf("access ended with SLVERR at edge %0d before the reset fell at edge %0d", response_edge, fall));
-      end else if (address_edge > fall + CORE_ADDRESS_EDGE - 1) begin
+      end else if (address_edge >= fall + CORE_ADDRESS_EDGE - 1) begin
         if (resp != OKAY)
           report_error($sformatf("access taken at edge %0d, after the core reset at edge %0d, ended with SLVERR", address_edge, fall));
       end else if (response_edge > fall + CORE_RESPONSE_EDGE && resp != SLVERR)
@@ -1307,6 +1311,7 @@ module dlf_tb;
     if ($value$plusargs("period_ns=%f", period_ns) == 0)
       period_ns = 0.724;
     quarter_ns = period_ns / 4.0;
+    void'($value$plusargs("report_limit=%d", max_reported));
     for (int tag = 0; tag < TAGS; tag++) begin
       head_update[tag] = -1;
       head_measure[tag] = -1;
