@@ -65,9 +65,9 @@ module dlf_datapath
   } identity_t;
 
   identity_t [CONTEXT_STAGES-1:0]  identity_q;
-  logic [CONTEXT_STAGES-1:1][43:0] slopes_q;
-  logic [21:0]                     slope_early;
-  logic [21:0]                     slope_late;
+  logic [CONTEXT_STAGES-1:1][41:0] slopes_q;
+  logic [20:0]                     slope_early;
+  logic [20:0]                     slope_late;
 
   always_ff @(posedge core_clk) begin
     if (start) begin
@@ -228,6 +228,7 @@ module dlf_datapath
   // filter state
   identity_t   finished;
   logic [15:0] power_field;
+  logic [41:0] slopes;
 
   assign finished = identity_q[context_at(LAST)];
   assign fs_rd = phase[FS_READ_OPEN];
@@ -243,7 +244,8 @@ module dlf_datapath
   assign upd_code_rate = code_rate;
   assign upd_carr_rate = carrier_rate;
   assign msr_valid = phase[LAST];
-  assign msr_data = {slopes_q[context_at(LAST)], quotient, power_field, carrier_disc, code_disc,
-                     exponent_q, lock, finished.tag};
+  assign slopes = slopes_q[context_at(LAST)];
+  assign msr_data = {22'($signed(slopes[41:21])), 22'($signed(slopes[20:0])), quotient, power_field,
+                     carrier_disc, code_disc, exponent_q, lock, finished.tag};
 
 endmodule

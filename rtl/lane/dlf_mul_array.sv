@@ -2,12 +2,13 @@
 
 module dlf_mul_array
   import dlf_lane_pkg::*;
+  import dlf_datapath_pkg::*;
 (
-  input  logic                 core_clk,
-  input  logic [PASSES+2:0]    phase,
-  input  logic [511:0]         taps,
-  input  logic [1023:0]        weights,
-  output logic [7:0][39:0]     sums
+  input  logic              core_clk,
+  input  logic [PASSES+2:0] phase,
+  input  logic [511:0]      taps,
+  input  logic [1023:0]     weights,
+  output logic [7:0][39:0]  sums
 );
 
   // Product n of a vector takes tap word n mod 32 and weight word n div 2, so the
@@ -16,9 +17,9 @@ module dlf_mul_array
   localparam int PRODUCTS = 128;
   localparam bit SHARED_WEIGHTS = (MULTIPLIERS % 2) == 0;
   localparam int WEIGHT_LANES = SHARED_WEIGHTS ? MULTIPLIERS / 2 : MULTIPLIERS;
-  localparam int TREE_INPUTS = SHARED_WEIGHTS ? MULTIPLIERS / 2 : MULTIPLIERS;
-  localparam int TREE_ROWS = (TREE_INPUTS < 4) ? TREE_INPUTS : 4;
-  localparam int TREE_WIDTH = 36;
+
+  // A product lies in [-2^30 + 2^15, 2^30], so n of them need 31 + clog2(n + 1) bits.
+  localparam int ACCUMULATOR_WIDTH = 31 + $clog2(16 + 1);
 
   // schedule
   function automatic int product_of(int pass, int multiplier);
@@ -37,15 +38,45 @@ module dlf_mul_array
     return SHARED_WEIGHTS ? multiplier / 2 : multiplier;
   endfunction
 
-  function automatic int tree_multiplier(int component, int index);
-    return SHARED_WEIGHTS ? 2 * index + component : index;
-  endfunction
-
   function automatic bit routed(int pass, int multiplier, int upper, int component);
     int product;
     product = product_of(pass, multiplier);
     return product < PRODUCTS && product % 2 == component
         && (product / 32 != lower_set(pass)) == (upper != 0);
+  endfunction
+
+  function automatic bit routable(int upper, int component, int multiplier);
+    bit found;
+    found = 1'b0;
+    for (int pass = 0; pass < PASSES; pass++) begin
+      found |= routed(pass, multiplier, upper, component);
+    end
+    return found;
+  endfunction
+
+  function automatic int route_count(int upper, int component);
+    int count;
+    count = 0;
+    for (int i = 0; i < MULTIPLIERS; i++) begin
+      count += int'(routable(upper, component, i));
+    end
+    return count;
+  endfunction
+
+  function automatic int route_multiplier(int upper, int component, int index);
+    int count;
+    int found;
+    count = 0;
+    found = 0;
+    for (int i = 0; i < MULTIPLIERS; i++) begin
+      if (routable(upper, component, i)) begin
+        if (count == index) begin
+          found = i;
+        end
+        count++;
+      end
+    end
+    return found;
   endfunction
 
   function automatic bit takes_upper(int pass, int set);
@@ -59,9 +90,20 @@ module dlf_mul_array
     return found;
   endfunction
 
+  function automatic bit ever_upper(int set);
+    bit found;
+    found = 1'b0;
+    for (int pass = 0; pass < PASSES; pass++) begin
+      found |= takes_upper(pass, set);
+    end
+    return found;
+  endfunction
+
   function automatic bit opens_set(int pass, int set);
     return pass == 32 * set / MULTIPLIERS;
   endfunction
+
+  localparam support_t PARTIAL_LIVE = csa_support(booth_support(1, 32), 9, 3, 32);
 
   logic [31:0][15:0] tap_words;
   logic [63:0][15:0] weight_words;
@@ -69,22 +111,38 @@ module dlf_mul_array
   assign tap_words = taps;
   assign weight_words = weights;
 
-  // select each weight lane's operand for the pass
-  logic [WEIGHT_LANES-1:0][15:0] weight_operand;
+  // Select pass 0 whenever no later pass runs, so that a start needs no select
+  // path of its own.
+  logic [PASSES-1:0] next_pass;
 
-  for (genvar lane = 0; lane < WEIGHT_LANES; lane++) begin : gen_weight_select
+  assign next_pass[0] = !(|phase[PASSES-2:0]);
+  assign next_pass[PASSES-1:1] = phase[PASSES-2:0];
+
+  // select each weight lane's operands from its own copy of the pass
+  logic [WEIGHT_LANES-1:0][15:0]        weight_operand;
+  logic [MULTIPLIERS-1:0][15:0]         tap_operand;
+  logic [WEIGHT_LANES-1:0][PASSES-1:0]  pass_q;
+
+  for (genvar lane = 0; lane < WEIGHT_LANES; lane++) begin : gen_lane
+    for (genvar pass = 0; pass < PASSES; pass++) begin : gen_pass
+      if (product_of(pass, lane_multiplier(lane)) < PRODUCTS) begin : gen_used
+        always_ff @(posedge core_clk) begin
+          pass_q[lane][pass] <= next_pass[pass];
+        end
+      end else begin : gen_unused
+        assign pass_q[lane][pass] = 1'b0;
+      end
+    end
+
     always_comb begin
       weight_operand[lane] = '0;
       for (int pass = 0; pass < PASSES; pass++) begin
         if (product_of(pass, lane_multiplier(lane)) < PRODUCTS) begin
-          weight_operand[lane] |= {16{phase[pass]}} & weight_words[product_of(pass, lane_multiplier(lane)) / 2];
+          weight_operand[lane] |= {16{pass_q[lane][pass]}} & weight_words[product_of(pass, lane_multiplier(lane)) / 2];
         end
       end
     end
   end
-
-  // select each multiplier's tap operand for the pass
-  logic [MULTIPLIERS-1:0][15:0] tap_operand;
 
   for (genvar i = 0; i < MULTIPLIERS; i++) begin : gen_tap_select
     logic [31:0] select;
@@ -93,7 +151,7 @@ module dlf_mul_array
       select = '0;
       for (int pass = 0; pass < PASSES; pass++) begin
         if (product_of(pass, i) < PRODUCTS) begin
-          select[product_of(pass, i) % 32] = select[product_of(pass, i) % 32] | phase[pass];
+          select[product_of(pass, i) % 32] = select[product_of(pass, i) % 32] | pass_q[lane_of(i)][pass];
         end
       end
       tap_operand[i] = '0;
@@ -103,160 +161,207 @@ module dlf_mul_array
     end
   end
 
-  // encode each weight lane once
-  logic [WEIGHT_LANES-1:0][7:0] booth_one;
-  logic [WEIGHT_LANES-1:0][7:0] booth_two;
-  logic [WEIGHT_LANES-1:0][7:0] booth_negate;
-
-  for (genvar lane = 0; lane < WEIGHT_LANES; lane++) begin : gen_lane
-    dlf_booth_encode u_encode (
-      .multiplier (weight_operand[lane]),
-      .one        (booth_one[lane]),
-      .two        (booth_two[lane]),
-      .negate     (booth_negate[lane])
-    );
-  end
-
-  // reduce each multiplier's rows to carry-save form
-  logic [MULTIPLIERS-1:0][31:0] partial_sum_q;
-  logic [MULTIPLIERS-1:0][31:0] partial_carry_q;
+  // Encode the weight for each multiplier, which halves the load on each digit, and
+  // reduce the multiplier's rows to three.
+  logic [MULTIPLIERS-1:0][2:0][31:0] partial_q;
 
   for (genvar i = 0; i < MULTIPLIERS; i++) begin : gen_multiplier
+    logic [7:0]       one;
+    logic [7:0]       two;
+    logic [7:0]       negate;
     logic [8:0][31:0] rows;
-    logic [1:0][31:0] reduced;
+    logic [2:0][31:0] reduced;
+
+    dlf_booth_encode u_encode (
+      .multiplier (weight_operand[lane_of(i)]),
+      .one        (one),
+      .two        (two),
+      .negate     (negate)
+    );
 
     dlf_booth_rows #(
       .MULTIPLICAND_WIDTH (16),
       .WIDTH              (32)
     ) u_rows (
       .multiplicand (tap_operand[i]),
-      .one          (booth_one[lane_of(i)]),
-      .two          (booth_two[lane_of(i)]),
-      .negate       (booth_negate[lane_of(i)]),
+      .one          (one),
+      .two          (two),
+      .negate       (negate),
       .rows         (rows)
     );
 
     dlf_csa_tree #(
       .ROWS    (9),
-      .OUTPUTS (2),
+      .OUTPUTS (3),
       .WIDTH   (32)
     ) u_tree (
       .rows (rows),
       .sums (reduced)
     );
 
-    always_ff @(posedge core_clk) begin
-      partial_sum_q[i] <= reduced[0];
-      partial_carry_q[i] <= reduced[1];
-    end
+    dlf_row_register #(
+      .ROWS  (3),
+      .WIDTH (32),
+      .LIVE  (PARTIAL_LIVE)
+    ) u_partial (
+      .core_clk (core_clk),
+      .rows     (reduced),
+      .rows_q   (partial_q[i])
+    );
   end
 
-  // add each product and route it to the lower or upper set of the pass
+  // finish each product
   logic [MULTIPLIERS-1:0][31:0] product;
 
   always_comb begin
     for (int i = 0; i < MULTIPLIERS; i++) begin
-      product[i] = partial_sum_q[i] + partial_carry_q[i];
+      product[i] = (partial_q[i][0] ^ partial_q[i][1] ^ partial_q[i][2])
+                 + (((partial_q[i][0] & partial_q[i][1]) | (partial_q[i][0] & partial_q[i][2])
+                   | (partial_q[i][1] & partial_q[i][2])) << 1);
     end
   end
 
-  logic [1:0][1:0][TREE_ROWS-1:0][TREE_WIDTH-1:0] tree_rows_q;
+  // Route each product to the lower or the upper set of the pass, add it in
+  // triples and finish the pass sum in the next cycle. A triple's sum sign-extends
+  // from bit 31 and its carry from bit 32, so those bits carry the whole value. Only
+  // the multipliers that some pass routes to a half have an input in its tree.
+  logic [1:0][1:0][ACCUMULATOR_WIDTH-1:0] pass_sum;
 
   for (genvar upper = 0; upper < 2; upper++) begin : gen_half
     for (genvar component = 0; component < 2; component++) begin : gen_component
-      logic [TREE_INPUTS-1:0][TREE_WIDTH-1:0] inputs;
-      logic [TREE_ROWS-1:0][TREE_WIDTH-1:0] reduced;
+      localparam int INPUTS = route_count(upper, component);
+      localparam int TRIPLES = INPUTS / 3;
+      localparam int SINGLES = INPUTS - 3 * TRIPLES;
+      localparam int TREE_ROWS = 2 * TRIPLES + SINGLES;
+      localparam int TERMS = (INPUTS < 16) ? INPUTS : 16;
+      localparam int PASS_WIDTH = 31 + $clog2(TERMS + 1);
 
-      always_comb begin
-        for (int index = 0; index < TREE_INPUTS; index++) begin
-          logic route;
-          route = 1'b0;
-          for (int pass = 0; pass < PASSES; pass++) begin
-            if (routed(pass, tree_multiplier(component, index), upper, component)) begin
-              route |= phase[pass+1];
+      if (INPUTS > 0) begin : gen_tree
+        logic [INPUTS-1:0][31:0]              masked;
+        logic [TREE_ROWS-1:0][PASS_WIDTH-1:0] rows;
+        logic [1:0][PASS_WIDTH-1:0]           reduced;
+        logic [PASS_WIDTH-1:0]                pass_sum_q;
+
+        always_comb begin
+          for (int index = 0; index < INPUTS; index++) begin
+            logic route;
+            route = 1'b0;
+            for (int pass = 0; pass < PASSES; pass++) begin
+              if (routed(pass, route_multiplier(upper, component, index), upper, component)) begin
+                route |= phase[pass+1];
+              end
             end
+            masked[index] = {32{route}} & product[route_multiplier(upper, component, index)];
           end
-          inputs[index] = {TREE_WIDTH{route}} & TREE_WIDTH'($signed(product[tree_multiplier(component, index)]));
         end
-      end
 
-      dlf_csa_tree #(
-        .ROWS    (TREE_INPUTS),
-        .OUTPUTS (TREE_ROWS),
-        .WIDTH   (TREE_WIDTH)
-      ) u_tree (
-        .rows (inputs),
-        .sums (reduced)
-      );
+        for (genvar t = 0; t < TRIPLES; t++) begin : gen_triple
+          logic [31:0] a;
+          logic [31:0] b;
+          logic [31:0] c;
+          logic [31:0] sum_q;
+          logic [32:1] carry_q;
 
-      always_ff @(posedge core_clk) begin
-        tree_rows_q[upper][component] <= reduced;
-      end
-    end
-  end
+          assign a = masked[3*t];
+          assign b = masked[3*t+1];
+          assign c = masked[3*t+2];
 
-  // finish each pass sum
-  logic [1:0][1:0][TREE_WIDTH-1:0] pass_sum_q;
+          always_ff @(posedge core_clk) begin
+            sum_q <= a ^ b ^ c;
+            carry_q <= (a & b) | (a & c) | (b & c);
+          end
 
-  for (genvar upper = 0; upper < 2; upper++) begin : gen_pass_half
-    for (genvar component = 0; component < 2; component++) begin : gen_pass_component
-      logic [1:0][TREE_WIDTH-1:0] reduced;
+          assign rows[2*t] = PASS_WIDTH'($signed(sum_q));
+          assign rows[2*t+1] = PASS_WIDTH'($signed({carry_q, 1'b0}));
+        end
 
-      dlf_csa_tree #(
-        .ROWS    (TREE_ROWS),
-        .OUTPUTS (2),
-        .WIDTH   (TREE_WIDTH)
-      ) u_tree (
-        .rows (tree_rows_q[upper][component]),
-        .sums (reduced)
-      );
+        for (genvar k = 0; k < SINGLES; k++) begin : gen_single
+          logic [31:0] single_q;
 
-      always_ff @(posedge core_clk) begin
-        pass_sum_q[upper][component] <= reduced[0] + reduced[1];
+          always_ff @(posedge core_clk) begin
+            single_q <= masked[3*TRIPLES+k];
+          end
+
+          assign rows[2*TRIPLES+k] = PASS_WIDTH'($signed(single_q));
+        end
+
+        dlf_csa_tree #(
+          .ROWS    (TREE_ROWS),
+          .OUTPUTS (2),
+          .WIDTH   (PASS_WIDTH)
+        ) u_tree (
+          .rows (rows),
+          .sums (reduced)
+        );
+
+        always_ff @(posedge core_clk) begin
+          pass_sum_q <= reduced[0] + reduced[1];
+        end
+
+        assign pass_sum[upper][component] = ACCUMULATOR_WIDTH'($signed(pass_sum_q));
+      end else begin : gen_unused
+        assign pass_sum[upper][component] = '0;
       end
     end
   end
 
   // accumulate into the sets that the pass touched
-  logic [7:0][39:0] accumulator_q;
+  logic [7:0][ACCUMULATOR_WIDTH-1:0] accumulator_q;
 
   for (genvar set = 0; set < 4; set++) begin : gen_set
     logic take_lower;
     logic take_upper;
     logic restart;
+    logic take_lower_q;
+    logic take_upper_q;
+    logic restart_q;
 
+    // decode the pass one cycle ahead
     always_comb begin
       take_lower = 1'b0;
       take_upper = 1'b0;
       restart = 1'b0;
       for (int pass = 0; pass < PASSES; pass++) begin
         if (lower_set(pass) == set) begin
-          take_lower |= phase[pass+3];
+          take_lower |= phase[pass+2];
         end
         if (takes_upper(pass, set)) begin
-          take_upper |= phase[pass+3];
+          take_upper |= phase[pass+2];
         end
         if (opens_set(pass, set)) begin
-          restart |= phase[pass+3];
+          restart |= phase[pass+2];
         end
       end
+    end
+
+    always_ff @(posedge core_clk) begin
+      take_lower_q <= take_lower;
+      restart_q <= restart;
+    end
+
+    if (ever_upper(set)) begin : gen_upper
+      always_ff @(posedge core_clk) begin
+        take_upper_q <= take_upper;
+      end
+    end else begin : gen_lower_only
+      assign take_upper_q = 1'b0;
     end
 
     for (genvar component = 0; component < 2; component++) begin : gen_component
-      logic [39:0] addend;
-      logic [39:0] base;
+      logic [ACCUMULATOR_WIDTH-1:0] addend;
+      logic [ACCUMULATOR_WIDTH-1:0] base;
 
-      assign addend = take_upper ? 40'($signed(pass_sum_q[1][component])) : 40'($signed(pass_sum_q[0][component]));
-      assign base = restart ? '0 : accumulator_q[2*set+component];
+      assign addend = take_upper_q ? pass_sum[1][component] : pass_sum[0][component];
+      assign base = restart_q ? '0 : accumulator_q[2*set+component];
 
       always_ff @(posedge core_clk) begin
-        if (take_lower || take_upper) begin
+        if (take_lower_q || take_upper_q) begin
           accumulator_q[2*set+component] <= base + addend;
         end
       end
+
+      assign sums[2*set+component] = 40'($signed(accumulator_q[2*set+component]));
     end
   end
-
-  assign sums = accumulator_q;
 
 endmodule

@@ -1,6 +1,8 @@
 // Operand formation
 
-module dlf_operands (
+module dlf_operands
+  import dlf_datapath_pkg::*;
+(
   input  logic             core_clk,
   input  logic             sums_valid,
   input  logic             products_valid,
@@ -33,12 +35,15 @@ module dlf_operands (
   end
 
   // Copy the sums because the accumulators start the next vector in the following
-  // cycle; the exponent is held for the measurement.
-  logic [7:0][39:0] sums_q;
+  // cycle; the exponent is held for the measurement. A sum is at most 2^34 in
+  // magnitude, so 36 bits hold it.
+  logic [7:0][35:0] sums_q;
   logic [4:0]       exponent_q;
 
   always_ff @(posedge core_clk) begin
-    sums_q <= sums;
+    for (int a = 0; a < 8; a++) begin
+      sums_q[a] <= sums[a][35:0];
+    end
     if (sums_valid) begin
       exponent_q <= exponent_next;
     end
@@ -59,29 +64,37 @@ module dlf_operands (
   logic [1:0][15:0] prompt_q;
   logic [1:0][15:0] slope_q;
   logic [1:0][16:0] code_q;
-  logic [1:0][7:0]  booth_one_q;
+  logic [1:0][7:1]  booth_one_q;
   logic [1:0][7:0]  booth_two_q;
-  logic [1:0][7:0]  booth_negate_q;
+
+  // A digit's negation is the upper bit of its triple, and the first digit's
+  // single step is bit 0, so those come from the operand.
+  logic [1:0][7:0] booth_negate;
+  logic [1:0][7:0] booth_one;
 
   for (genvar c = 0; c < 2; c++) begin : gen_component
     logic [7:0] one;
     logic [7:0] two;
-    logic [7:0] negate;
 
     dlf_booth_encode u_encode (
       .multiplier (scaled[4+c]),
       .one        (one),
       .two        (two),
-      .negate     (negate)
+      .negate     ()
     );
+
+    for (genvar d = 0; d < 8; d++) begin : gen_digit
+      assign booth_negate[c][d] = prompt_q[c][2*d+1];
+    end
+
+    assign booth_one[c] = {booth_one_q[c][7:1], prompt_q[c][0]};
 
     always_ff @(posedge core_clk) begin
       prompt_q[c] <= scaled[4+c];
       slope_q[c] <= scaled[6+c];
       code_q[c] <= 17'($signed(scaled[c])) + 17'($signed(scaled[2+c]));
-      booth_one_q[c] <= one;
+      booth_one_q[c][7:1] <= one[7:1];
       booth_two_q[c] <= two;
-      booth_negate_q[c] <= negate;
     end
   end
 
@@ -97,9 +110,9 @@ module dlf_operands (
       .WIDTH              (32)
     ) u_power (
       .multiplicand (prompt_q[c]),
-      .one          (booth_one_q[c]),
+      .one          (booth_one[c]),
       .two          (booth_two_q[c]),
-      .negate       (booth_negate_q[c]),
+      .negate       (booth_negate[c]),
       .rows         (power_rows[c])
     );
 
@@ -108,9 +121,9 @@ module dlf_operands (
       .WIDTH              (34)
     ) u_code (
       .multiplicand (code_q[c]),
-      .one          (booth_one_q[c]),
+      .one          (booth_one[c]),
       .two          (booth_two_q[c]),
-      .negate       (booth_negate_q[c]),
+      .negate       (booth_negate[c]),
       .rows         (code_rows[c])
     );
 
@@ -119,9 +132,9 @@ module dlf_operands (
       .WIDTH              (33)
     ) u_slope (
       .multiplicand (slope_q[c]),
-      .one          (booth_one_q[c]),
+      .one          (booth_one[c]),
       .two          (booth_two_q[c]),
-      .negate       (booth_negate_q[c]),
+      .negate       (booth_negate[c]),
       .rows         (slope_rows[c])
     );
   end
@@ -131,21 +144,31 @@ module dlf_operands (
     .WIDTH              (32)
   ) u_carrier (
     .multiplicand (prompt_q[0]),
-    .one          (booth_one_q[1]),
+    .one          (booth_one[1]),
     .two          (booth_two_q[1]),
-    .negate       (booth_negate_q[1]),
+    .negate       (booth_negate[1]),
     .rows         (carrier_rows)
   );
 
-  // reduce each product sum to carry-save form
-  logic [1:0][31:0] power_reduced;
-  logic [1:0][33:0] code_reduced;
-  logic [1:0][31:0] carrier_reduced;
-  logic [1:0][32:0] slope_reduced;
+  // Reduce each sum of products to four rows, and the rows to two in the next
+  // cycle, to share the tree's depth between the two stages.
+  localparam support_t POWER_LIVE = csa_support(booth_support(2, 32), 18, 4, 32);
+  localparam support_t CODE_LIVE = csa_support(booth_support(2, 34), 18, 4, 34);
+  localparam support_t CARRIER_LIVE = csa_support(booth_support(1, 32), 9, 4, 32);
+  localparam support_t SLOPE_LIVE = csa_support(booth_support(2, 33), 18, 4, 33);
+
+  logic [3:0][31:0] power_reduced;
+  logic [3:0][33:0] code_reduced;
+  logic [3:0][31:0] carrier_reduced;
+  logic [3:0][32:0] slope_reduced;
+  logic [3:0][31:0] power_rows_q;
+  logic [3:0][33:0] code_rows_q;
+  logic [3:0][31:0] carrier_rows_q;
+  logic [3:0][32:0] slope_rows_q;
 
   dlf_csa_tree #(
     .ROWS    (18),
-    .OUTPUTS (2),
+    .OUTPUTS (4),
     .WIDTH   (32)
   ) u_power_tree (
     .rows (power_rows),
@@ -154,7 +177,7 @@ module dlf_operands (
 
   dlf_csa_tree #(
     .ROWS    (18),
-    .OUTPUTS (2),
+    .OUTPUTS (4),
     .WIDTH   (34)
   ) u_code_tree (
     .rows (code_rows),
@@ -163,7 +186,7 @@ module dlf_operands (
 
   dlf_csa_tree #(
     .ROWS    (9),
-    .OUTPUTS (2),
+    .OUTPUTS (4),
     .WIDTH   (32)
   ) u_carrier_tree (
     .rows (carrier_rows),
@@ -172,24 +195,93 @@ module dlf_operands (
 
   dlf_csa_tree #(
     .ROWS    (18),
-    .OUTPUTS (2),
+    .OUTPUTS (4),
     .WIDTH   (33)
   ) u_slope_tree (
     .rows (slope_rows),
     .sums (slope_reduced)
   );
 
-  logic [1:0][31:0] power_reduced_q;
-  logic [1:0][33:0] code_reduced_q;
-  logic [1:0][31:0] carrier_reduced_q;
-  logic [1:0][32:0] slope_reduced_q;
+  dlf_row_register #(
+    .ROWS  (4),
+    .WIDTH (32),
+    .LIVE  (POWER_LIVE)
+  ) u_power_register (
+    .core_clk (core_clk),
+    .rows     (power_reduced),
+    .rows_q   (power_rows_q)
+  );
 
-  always_ff @(posedge core_clk) begin
-    power_reduced_q <= power_reduced;
-    code_reduced_q <= code_reduced;
-    carrier_reduced_q <= carrier_reduced;
-    slope_reduced_q <= slope_reduced;
-  end
+  dlf_row_register #(
+    .ROWS  (4),
+    .WIDTH (34),
+    .LIVE  (CODE_LIVE)
+  ) u_code_register (
+    .core_clk (core_clk),
+    .rows     (code_reduced),
+    .rows_q   (code_rows_q)
+  );
+
+  dlf_row_register #(
+    .ROWS  (4),
+    .WIDTH (32),
+    .LIVE  (CARRIER_LIVE)
+  ) u_carrier_register (
+    .core_clk (core_clk),
+    .rows     (carrier_reduced),
+    .rows_q   (carrier_rows_q)
+  );
+
+  dlf_row_register #(
+    .ROWS  (4),
+    .WIDTH (33),
+    .LIVE  (SLOPE_LIVE)
+  ) u_slope_register (
+    .core_clk (core_clk),
+    .rows     (slope_reduced),
+    .rows_q   (slope_rows_q)
+  );
+
+  logic [1:0][31:0] power_pair;
+  logic [1:0][33:0] code_pair;
+  logic [1:0][31:0] carrier_pair;
+  logic [1:0][32:0] slope_pair;
+
+  dlf_csa_tree #(
+    .ROWS    (4),
+    .OUTPUTS (2),
+    .WIDTH   (32)
+  ) u_power_pair (
+    .rows (power_rows_q),
+    .sums (power_pair)
+  );
+
+  dlf_csa_tree #(
+    .ROWS    (4),
+    .OUTPUTS (2),
+    .WIDTH   (34)
+  ) u_code_pair (
+    .rows (code_rows_q),
+    .sums (code_pair)
+  );
+
+  dlf_csa_tree #(
+    .ROWS    (4),
+    .OUTPUTS (2),
+    .WIDTH   (32)
+  ) u_carrier_pair (
+    .rows (carrier_rows_q),
+    .sums (carrier_pair)
+  );
+
+  dlf_csa_tree #(
+    .ROWS    (4),
+    .OUTPUTS (2),
+    .WIDTH   (33)
+  ) u_slope_pair (
+    .rows (slope_rows_q),
+    .sums (slope_pair)
+  );
 
   // Add each numerator and its negation side by side, so that the divider gets a
   // magnitude without a further carry chain.
@@ -201,13 +293,13 @@ module dlf_operands (
   logic [32:0] slope_sum;
   logic [31:0] slope_negated;
 
-  assign power_sum = power_reduced_q[0] + power_reduced_q[1];
-  assign code_sum = code_reduced_q[0] + code_reduced_q[1];
-  assign code_negated = ~code_reduced_q[0][32:0] + ~code_reduced_q[1][32:0] + 33'd2;
-  assign carrier_sum = carrier_reduced_q[0] + carrier_reduced_q[1];
-  assign carrier_negated = ~carrier_reduced_q[0][30:0] + ~carrier_reduced_q[1][30:0] + 31'd2;
-  assign slope_sum = slope_reduced_q[0] + slope_reduced_q[1];
-  assign slope_negated = ~slope_reduced_q[0][31:0] + ~slope_reduced_q[1][31:0] + 32'd2;
+  assign power_sum = power_pair[0] + power_pair[1];
+  assign code_sum = code_pair[0] + code_pair[1];
+  assign code_negated = ~code_pair[0][32:0] + ~code_pair[1][32:0] + 33'd2;
+  assign carrier_sum = carrier_pair[0] + carrier_pair[1];
+  assign carrier_negated = ~carrier_pair[0][30:0] + ~carrier_pair[1][30:0] + 31'd2;
+  assign slope_sum = slope_pair[0] + slope_pair[1];
+  assign slope_negated = ~slope_pair[0][31:0] + ~slope_pair[1][31:0] + 32'd2;
 
   // hold the numerators while the divider takes them in turn
   always_ff @(posedge core_clk) begin

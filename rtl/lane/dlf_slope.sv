@@ -5,20 +5,18 @@ module dlf_slope (
   input  logic [31:0][15:0]   taps,
   input  logic [15:0][15:0]   magnitudes,
   output logic [15:0][15:0]   smoothed,
-  output logic [21:0]         slope_early,
-  output logic [21:0]         slope_late
+  output logic [20:0]         slope_early,
+  output logic [20:0]         slope_late
 );
 
-  function automatic logic [15:0] absolute(logic [15:0] value);
-    return value[15] ? -value : value;
-  endfunction
-
-  // form the tap magnitudes
+  // Form the tap magnitudes as (I xor sI) + (Q xor sQ) + sI + sQ, so that both
+  // absolute values share one carry chain.
   logic [15:0][15:0] magnitude_q;
 
   always_ff @(posedge core_clk) begin
     for (int k = 0; k < 16; k++) begin
-      magnitude_q[k] <= 16'((17'(absolute(taps[2*k])) + 17'(absolute(taps[2*k+1]))) >> 1);
+      magnitude_q[k] <= 16'(({1'b0, taps[2*k] ^ {16{taps[2*k][15]}}} + {1'b0, taps[2*k+1] ^ {16{taps[2*k+1][15]}}}
+                           + {15'b0, taps[2*k][15] & taps[2*k+1][15], taps[2*k][15] ^ taps[2*k+1][15]}) >> 1);
     end
   end
 
@@ -45,15 +43,16 @@ module dlf_slope (
     end
   end
 
-  // weight the differences by 7, 5, 3 and 1
-  logic [1:0][3:0][21:0] wide;
-  logic [1:0][21:0]      slope_next;
-  logic [1:0][21:0]      slope_q;
+  // Weight the differences by 7, 5, 3 and 1. A slope is at most 16 * 65535 in
+  // magnitude, so 21 bits hold it.
+  logic [1:0][3:0][20:0] wide;
+  logic [1:0][20:0]      slope_next;
+  logic [1:0][20:0]      slope_q;
 
   always_comb begin
     for (int flank = 0; flank < 2; flank++) begin
       for (int i = 0; i < 4; i++) begin
-        wide[flank][i] = 22'($signed(difference_q[flank][i]));
+        wide[flank][i] = 21'($signed(difference_q[flank][i]));
       end
       slope_next[flank] = (wide[flank][0] << 3) - wide[flank][0] + (wide[flank][1] << 2) + wide[flank][1]
                         + (wide[flank][2] << 1) + wide[flank][2] + wide[flank][3];

@@ -28,9 +28,11 @@ count=$(cat "$out/datapath_count.txt")
 echo "datapath_run: building the bench"
 verilator --binary --timing -j 4 -Wno-fatal --top-module datapath_tb -Mdir "$out/datapath_obj" \
   "$package" \
+  rtl/lane/dlf_datapath_pkg.sv \
   rtl/lane/dlf_booth_encode.sv \
   rtl/lane/dlf_booth_rows.sv \
   rtl/lane/dlf_csa_tree.sv \
+  rtl/lane/dlf_row_register.sv \
   rtl/lane/dlf_mul_array.sv \
   rtl/lane/dlf_operands.sv \
   rtl/lane/dlf_divider_step.sv \
