@@ -12,8 +12,8 @@ module dlf_flight_table
   input  logic [1:0][8:0]     slot_channel,
 
   // vectors in the array and the datapath
-  input  logic                launch,
-  input  logic [8:0]          launch_channel,
+  input  logic                start,
+  input  logic [8:0]          start_channel,
   input  logic                fs_wr,
   input  logic [8:0]          fs_wr_channel,
   input  logic                parked_valid,
@@ -24,7 +24,8 @@ module dlf_flight_table
   output logic                lane_busy
 );
 
-  // A vector holds a record from its start until its write-back leaves the datapath.
+  // A vector holds a record from the cycle after its start until its write-back
+  // leaves the datapath; in the start cycle itself the start registers cover it.
   localparam int RECORDS = FS_WRITE / PASSES + 1;
   localparam int POINTER_BITS = (RECORDS > 1) ? $clog2(RECORDS) : 1;
   localparam logic [POINTER_BITS-1:0] LAST_RECORD = POINTER_BITS'(RECORDS - 1);
@@ -51,7 +52,7 @@ module dlf_flight_table
         record_valid[pop_ptr] <= 1'b0;
         pop_ptr <= next_record(pop_ptr);
       end
-      if (launch) begin
+      if (start) begin
         record_valid[push_ptr] <= 1'b1;
         push_ptr <= next_record(push_ptr);
       end
@@ -59,8 +60,8 @@ module dlf_flight_table
   end
 
   always_ff @(posedge core_clk) begin
-    if (launch) begin
-      record_channel[push_ptr] <= launch_channel;
+    if (start) begin
+      record_channel[push_ptr] <= start_channel;
     end
   end
 
@@ -75,12 +76,12 @@ module dlf_flight_table
 
   // A parked write-back needs no compare: it takes its macro before any
   // configuration access can, and drains in the first cycle without a prefetch.
-  assign channel_busy = (|slot_match) | (|record_match);
-  assign lane_busy = input_valid | (|slot_valid) | (|record_valid) | parked_valid;
+  assign channel_busy = (|slot_match) | (|record_match) | (start & (start_channel == query_channel));
+  assign lane_busy = input_valid | (|slot_valid) | start | (|record_valid) | parked_valid;
 
   // Check the record count and the write-back order
   record_room: assert property (@(posedge core_clk) disable iff (!rst_n)
-    !launch || !record_valid[push_ptr] || (fs_wr && pop_ptr == push_ptr));
+    !start || !record_valid[push_ptr] || (fs_wr && pop_ptr == push_ptr));
 
   record_order: assert property (@(posedge core_clk) disable iff (!rst_n)
     !fs_wr || (record_valid[pop_ptr] && record_channel[pop_ptr] == fs_wr_channel));

@@ -50,8 +50,6 @@ module dlf_lane
   logic                input_valid;
   logic [1:0]          slot_valid;
   logic [1:0][8:0]     slot_channel;
-  logic                launch;
-  logic [8:0]          launch_channel;
 
   // datapath
   logic                start;
@@ -146,8 +144,6 @@ module dlf_lane
     .input_valid    (input_valid),
     .slot_valid     (slot_valid),
     .slot_channel   (slot_channel),
-    .launch         (launch),
-    .launch_channel (launch_channel),
     .start          (start),
     .start_tag      (start_tag),
     .start_channel  (start_channel),
@@ -266,8 +262,8 @@ module dlf_lane
     .input_valid    (input_valid),
     .slot_valid     (slot_valid),
     .slot_channel   (slot_channel),
-    .launch         (launch),
-    .launch_channel (launch_channel),
+    .start          (start),
+    .start_channel  (start_channel),
     .fs_wr          (fs_wr),
     .fs_wr_channel  (fs_wr_channel),
     .parked_valid   (parked_valid),

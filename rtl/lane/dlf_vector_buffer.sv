@@ -22,12 +22,10 @@ module dlf_vector_buffer
   output logic [5:0]          weight_row,
   input  logic [1:0][255:0]   weight_rdata,
 
-  // vectors waiting here, and the one about to start
+  // vectors waiting here
   output logic                input_valid,
   output logic [1:0]          slot_valid,
   output logic [1:0][8:0]     slot_channel,
-  output logic                launch,
-  output logic [8:0]          launch_channel,
 
   // datapath start
   output logic                start,
@@ -187,8 +185,6 @@ module dlf_vector_buffer
 
   // Schedule the array: s = max(a + PREFETCH_CYCLES, previous s + P)
   assign start_ready = slot_valid[start_ptr] & (slot_age[start_ptr] >= AGE_READY) & (array_count == '0);
-  assign launch = start_ready;
-  assign launch_channel = slot_channel[start_ptr];
 
   // Track entries, weight reads and the array
   always_ff @(posedge core_clk) begin
