@@ -567,10 +567,12 @@ def build(build_dir, rtl_dir, package_text, multipliers, prefetch):
         text = re.sub(r'(localparam int PREFETCH_CYCLES = )\d+;', rf'\g<1>{prefetch};', text)
     package = work / 'dlf_lane_pkg.sv'
     package.write_text(text)
+    lane_files = sorted((rtl_dir / 'lane').glob('dlf_*.sv'))
     sources = [str(package)]
+    sources += [str(p) for p in lane_files if p.name.endswith('_pkg.sv') and p.name != 'dlf_lane_pkg.sv']
     sources += sorted(str(p) for p in (rtl_dir / 'common').glob('sram_*.sv'))
     sources += sorted(str(p) for p in (rtl_dir / 'macros').glob('*.sv'))
-    sources += sorted(str(p) for p in (rtl_dir / 'lane').glob('dlf_*.sv') if p.name != 'dlf_lane_pkg.sv')
+    sources += [str(p) for p in lane_files if not p.name.endswith('_pkg.sv')]
     sources.append(str(ROOT / 'tests' / 'unit' / 'lane_tb.sv'))
     command = ['verilator', '--binary', '--timing', '--assert', '-j', '4', '--top-module', 'lane_tb',
                '-Wno-fatal', '-Wno-lint', '-Wno-style', '--Mdir', str(work / 'obj'), '-o', 'lane_tb'] + sources
