@@ -5,9 +5,10 @@ module dlf_booth_rows #(
   parameter int WIDTH = 32
 ) (
   input  logic [MULTIPLICAND_WIDTH-1:0] multiplicand,
-  input  logic [7:0]                    one,
-  input  logic [7:0]                    two,
-  input  logic [7:0]                    negate,
+  input  logic [7:0]                    plus_one,
+  input  logic [7:0]                    minus_one,
+  input  logic [7:0]                    plus_two,
+  input  logic [7:0]                    minus_two,
   output logic [8:0][WIDTH-1:0]         rows
 );
 
@@ -17,14 +18,16 @@ module dlf_booth_rows #(
   assign single = WIDTH'($signed(multiplicand));
   assign double = single << 1;
 
-  // Invert a negative digit's row here and add its one in the last row, so that
-  // every row is exact modulo 2^WIDTH.
+  // Select each digit's multiple in one gate, inverted for a negative digit, and
+  // add that digit's one in the last row, so that every row is exact modulo
+  // 2^WIDTH.
   always_comb begin
     rows[8] = '0;
     for (int d = 0; d < 8; d++) begin
-      rows[d] = (({WIDTH{one[d]}} & single) | ({WIDTH{two[d]}} & double)) ^ {WIDTH{negate[d]}};
+      rows[d] = ({WIDTH{plus_one[d]}} & single) | ({WIDTH{minus_one[d]}} & ~single)
+              | ({WIDTH{plus_two[d]}} & double) | ({WIDTH{minus_two[d]}} & ~double);
       rows[d] = rows[d] << (2 * d);
-      rows[8][2*d] = negate[d];
+      rows[8][2*d] = minus_one[d] || minus_two[d];
     end
   end
 

@@ -89,7 +89,7 @@ module dlf_datapath
 
   dlf_mul_array u_mul_array (
     .core_clk (core_clk),
-    .phase    (phase[PASSES+2:0]),
+    .phase    (phase[PASSES+1:0]),
     .taps     (taps),
     .weights  (weights),
     .sums     (sums)

@@ -5,7 +5,7 @@ module dlf_mul_array
   import dlf_datapath_pkg::*;
 (
   input  logic              core_clk,
-  input  logic [PASSES+2:0] phase,
+  input  logic [PASSES+1:0] phase,
   input  logic [511:0]      taps,
   input  logic [1023:0]     weights,
   output logic [7:0][39:0]  sums
@@ -90,17 +90,37 @@ module dlf_mul_array
     return found;
   endfunction
 
-  function automatic bit ever_upper(int set);
-    bit found;
-    found = 1'b0;
-    for (int pass = 0; pass < PASSES; pass++) begin
-      found |= takes_upper(pass, set);
-    end
-    return found;
-  endfunction
-
   function automatic bit opens_set(int pass, int set);
     return pass == 32 * set / MULTIPLIERS;
+  endfunction
+
+  // Masks of the passes in which a condition holds, for selects by the pass.
+  function automatic logic [PASSES-1:0] word_passes(int multiplier, int word);
+    logic [PASSES-1:0] mask;
+    for (int pass = 0; pass < PASSES; pass++) begin
+      mask[pass] = product_of(pass, multiplier) < PRODUCTS && product_of(pass, multiplier) % 32 == word;
+    end
+    return mask;
+  endfunction
+
+  function automatic logic [PASSES-1:0] route_passes(int multiplier, int upper, int component);
+    logic [PASSES-1:0] mask;
+    for (int pass = 0; pass < PASSES; pass++) begin
+      mask[pass] = routed(pass, multiplier, upper, component);
+    end
+    return mask;
+  endfunction
+
+  function automatic logic [PASSES-1:0] set_passes(int set, int kind);
+    logic [PASSES-1:0] mask;
+    for (int pass = 0; pass < PASSES; pass++) begin
+      case (kind)
+        0: mask[pass] = lower_set(pass) == set;
+        1: mask[pass] = takes_upper(pass, set);
+        default: mask[pass] = opens_set(pass, set);
+      endcase
+    end
+    return mask;
   endfunction
 
   localparam support_t PARTIAL_LIVE = csa_support(booth_support(1, 32), 9, 3, 32);
@@ -147,13 +167,13 @@ module dlf_mul_array
   for (genvar i = 0; i < MULTIPLIERS; i++) begin : gen_tap_select
     logic [31:0] select;
 
+    for (genvar word = 0; word < 32; word++) begin : gen_word
+      localparam logic [PASSES-1:0] WORD_PASSES = word_passes(i, word);
+
+      assign select[word] = |(pass_q[lane_of(i)] & WORD_PASSES);
+    end
+
     always_comb begin
-      select = '0;
-      for (int pass = 0; pass < PASSES; pass++) begin
-        if (product_of(pass, i) < PRODUCTS) begin
-          select[product_of(pass, i) % 32] = select[product_of(pass, i) % 32] | pass_q[lane_of(i)][pass];
-        end
-      end
       tap_operand[i] = '0;
       for (int word = 0; word < 32; word++) begin
         tap_operand[i] |= {16{select[word]}} & tap_words[word];
@@ -166,17 +186,19 @@ module dlf_mul_array
   logic [MULTIPLIERS-1:0][2:0][31:0] partial_q;
 
   for (genvar i = 0; i < MULTIPLIERS; i++) begin : gen_multiplier
-    logic [7:0]       one;
-    logic [7:0]       two;
-    logic [7:0]       negate;
+    logic [7:0]       plus_one;
+    logic [7:0]       minus_one;
+    logic [7:0]       plus_two;
+    logic [7:0]       minus_two;
     logic [8:0][31:0] rows;
     logic [2:0][31:0] reduced;
 
     dlf_booth_encode u_encode (
       .multiplier (weight_operand[lane_of(i)]),
-      .one        (one),
-      .two        (two),
-      .negate     (negate)
+      .plus_one   (plus_one),
+      .minus_one  (minus_one),
+      .plus_two   (plus_two),
+      .minus_two  (minus_two)
     );
 
     dlf_booth_rows #(
@@ -184,9 +206,10 @@ module dlf_mul_array
       .WIDTH              (32)
     ) u_rows (
       .multiplicand (tap_operand[i]),
-      .one          (one),
-      .two          (two),
-      .negate       (negate),
+      .plus_one     (plus_one),
+      .minus_one    (minus_one),
+      .plus_two     (plus_two),
+      .minus_two    (minus_two),
       .rows         (rows)
     );
 
@@ -242,17 +265,11 @@ module dlf_mul_array
         logic [1:0][PASS_WIDTH-1:0]           reduced;
         logic [PASS_WIDTH-1:0]                pass_sum_q;
 
-        always_comb begin
-          for (int index = 0; index < INPUTS; index++) begin
-            logic route;
-            route = 1'b0;
-            for (int pass = 0; pass < PASSES; pass++) begin
-              if (routed(pass, route_multiplier(upper, component, index), upper, component)) begin
-                route |= phase[pass+1];
-              end
-            end
-            masked[index] = {32{route}} & product[route_multiplier(upper, component, index)];
-          end
+        for (genvar index = 0; index < INPUTS; index++) begin : gen_input
+          localparam int MULTIPLIER = route_multiplier(upper, component, index);
+          localparam logic [PASSES-1:0] ROUTE_PASSES = route_passes(MULTIPLIER, upper, component);
+
+          assign masked[index] = {32{|(phase[PASSES:1] & ROUTE_PASSES)}} & product[MULTIPLIER];
         end
 
         for (genvar t = 0; t < TRIPLES; t++) begin : gen_triple
@@ -310,38 +327,27 @@ module dlf_mul_array
 
   for (genvar set = 0; set < 4; set++) begin : gen_set
     logic take_lower;
-    logic take_upper;
     logic restart;
     logic take_lower_q;
     logic take_upper_q;
     logic restart_q;
 
     // decode the pass one cycle ahead
-    always_comb begin
-      take_lower = 1'b0;
-      take_upper = 1'b0;
-      restart = 1'b0;
-      for (int pass = 0; pass < PASSES; pass++) begin
-        if (lower_set(pass) == set) begin
-          take_lower |= phase[pass+2];
-        end
-        if (takes_upper(pass, set)) begin
-          take_upper |= phase[pass+2];
-        end
-        if (opens_set(pass, set)) begin
-          restart |= phase[pass+2];
-        end
-      end
-    end
+    localparam logic [PASSES-1:0] LOWER_PASSES = set_passes(set, 0);
+    localparam logic [PASSES-1:0] UPPER_PASSES = set_passes(set, 1);
+    localparam logic [PASSES-1:0] OPEN_PASSES = set_passes(set, 2);
+
+    assign take_lower = |(phase[PASSES+1:2] & LOWER_PASSES);
+    assign restart = |(phase[PASSES+1:2] & OPEN_PASSES);
 
     always_ff @(posedge core_clk) begin
       take_lower_q <= take_lower;
       restart_q <= restart;
     end
 
-    if (ever_upper(set)) begin : gen_upper
+    if (UPPER_PASSES != '0) begin : gen_upper
       always_ff @(posedge core_clk) begin
-        take_upper_q <= take_upper;
+        take_upper_q <= |(phase[PASSES+1:2] & UPPER_PASSES);
       end
     end else begin : gen_lower_only
       assign take_upper_q = 1'b0;

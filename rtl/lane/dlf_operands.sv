@@ -60,41 +60,54 @@ module dlf_operands
     end
   end
 
-  // add the early-late and double-delta operands and encode the prompt
+  // Add the early-late and double-delta operands and encode the prompt. A digit's
+  // sign is the upper bit of its triple, and the first digit's single step is bit
+  // 0, so those come from the registered operand.
   logic [1:0][15:0] prompt_q;
   logic [1:0][15:0] slope_q;
   logic [1:0][16:0] code_q;
   logic [1:0][7:1]  booth_one_q;
   logic [1:0][7:0]  booth_two_q;
-
-  // A digit's negation is the upper bit of its triple, and the first digit's
-  // single step is bit 0, so those come from the operand.
-  logic [1:0][7:0] booth_negate;
-  logic [1:0][7:0] booth_one;
+  logic [1:0][7:0]  plus_one;
+  logic [1:0][7:0]  minus_one;
+  logic [1:0][7:0]  plus_two;
+  logic [1:0][7:0]  minus_two;
 
   for (genvar c = 0; c < 2; c++) begin : gen_component
-    logic [7:0] one;
-    logic [7:0] two;
+    logic [16:0] extended;
+    logic [7:1]  one;
+    logic [7:0]  two;
 
-    dlf_booth_encode u_encode (
-      .multiplier (scaled[4+c]),
-      .one        (one),
-      .two        (two),
-      .negate     ()
-    );
+    assign extended = {scaled[4+c], 1'b0};
 
-    for (genvar d = 0; d < 8; d++) begin : gen_digit
-      assign booth_negate[c][d] = prompt_q[c][2*d+1];
+    always_comb begin
+      for (int d = 0; d < 8; d++) begin
+        two[d] = (extended[2*d+2] && !extended[2*d+1] && !extended[2*d])
+              || (!extended[2*d+2] && extended[2*d+1] && extended[2*d]);
+      end
+      for (int d = 1; d < 8; d++) begin
+        one[d] = extended[2*d+1] ^ extended[2*d];
+      end
     end
-
-    assign booth_one[c] = {booth_one_q[c][7:1], prompt_q[c][0]};
 
     always_ff @(posedge core_clk) begin
       prompt_q[c] <= scaled[4+c];
       slope_q[c] <= scaled[6+c];
       code_q[c] <= 17'($signed(scaled[c])) + 17'($signed(scaled[2+c]));
-      booth_one_q[c][7:1] <= one[7:1];
+      booth_one_q[c] <= one;
       booth_two_q[c] <= two;
+    end
+
+    for (genvar d = 0; d < 8; d++) begin : gen_digit
+      logic single;
+      logic negative;
+
+      assign single = (d == 0) ? prompt_q[c][0] : booth_one_q[c][d];
+      assign negative = prompt_q[c][2*d+1];
+      assign plus_one[c][d] = single && !negative;
+      assign minus_one[c][d] = single && negative;
+      assign plus_two[c][d] = booth_two_q[c][d] && !negative;
+      assign minus_two[c][d] = booth_two_q[c][d] && negative;
     end
   end
 
@@ -110,9 +123,10 @@ module dlf_operands
       .WIDTH              (32)
     ) u_power (
       .multiplicand (prompt_q[c]),
-      .one          (booth_one[c]),
-      .two          (booth_two_q[c]),
-      .negate       (booth_negate[c]),
+      .plus_one     (plus_one[c]),
+      .minus_one    (minus_one[c]),
+      .plus_two     (plus_two[c]),
+      .minus_two    (minus_two[c]),
       .rows         (power_rows[c])
     );
 
@@ -121,9 +135,10 @@ module dlf_operands
       .WIDTH              (34)
     ) u_code (
       .multiplicand (code_q[c]),
-      .one          (booth_one[c]),
-      .two          (booth_two_q[c]),
-      .negate       (booth_negate[c]),
+      .plus_one     (plus_one[c]),
+      .minus_one    (minus_one[c]),
+      .plus_two     (plus_two[c]),
+      .minus_two    (minus_two[c]),
       .rows         (code_rows[c])
     );
 
@@ -132,9 +147,10 @@ module dlf_operands
       .WIDTH              (33)
     ) u_slope (
       .multiplicand (slope_q[c]),
-      .one          (booth_one[c]),
-      .two          (booth_two_q[c]),
-      .negate       (booth_negate[c]),
+      .plus_one     (plus_one[c]),
+      .minus_one    (minus_one[c]),
+      .plus_two     (plus_two[c]),
+      .minus_two    (minus_two[c]),
       .rows         (slope_rows[c])
     );
   end
@@ -144,9 +160,10 @@ module dlf_operands
     .WIDTH              (32)
   ) u_carrier (
     .multiplicand (prompt_q[0]),
-    .one          (booth_one[1]),
-    .two          (booth_two_q[1]),
-    .negate       (booth_negate[1]),
+    .plus_one     (plus_one[1]),
+    .minus_one    (minus_one[1]),
+    .plus_two     (plus_two[1]),
+    .minus_two    (minus_two[1]),
     .rows         (carrier_rows)
   );
 
