@@ -94,12 +94,10 @@ class Case:
         self.name = name
         self.rng = random.Random(seed)
         self.engine = Engine(multipliers=multipliers)
-        self.multipliers = multipliers
         self.program = []
         self.beats = []
         self.rows = []
         self.tainted = set()
-        self.next_tag = 0
 
     # program words
 
@@ -199,6 +197,12 @@ class Case:
         self.emit(OP_RESET_ACCESS, kind | phase << 4 | int(read) << 8, offset, UNUSED_WEIGHT, data)
         if kind & CORE:
             self.engine.core_reset()
+
+    def is_fresh(self, tag):
+        lane, channel = tag % 6, tag // 6
+        words = [state_address(lane, channel, w) for w in range(4)]
+        words += [magnitude_address(lane, channel, w) for w in range(8)]
+        return all(self.engine.axi_read(addr)[0] == 0 for addr in words)
 
     # access against traffic
 
@@ -561,6 +565,17 @@ def readback(multipliers):
     for lane in range(6):
         case.read(lane * LANE_SPAN + GAIN_BASE + 24)
     case.read(BROADCAST + GAIN_BASE + 28)
+
+    # a clear while vectors of channels with zero state stream in, so that either order gives their results
+    fresh = [tag for tag in range(1200, 3072) if case.is_fresh(tag)][:240]
+    for tag in fresh[:120]:
+        case.beat(tag)
+    case.clear_all()
+    for tag in fresh[120:]:
+        case.beat(tag)
+    case.drain()
+    for g in range(PROFILES):
+        case.write(state_address(g, 400, 3), g | g << 5)
 
     # one lane cleared alone
     case.write(3 * LANE_SPAN + CLEAR, 0)

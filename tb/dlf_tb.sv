@@ -22,6 +22,10 @@ module dlf_tb;
   localparam int REG_LOW_EDGE = 3;
   localparam int REG_ADDRESS_EDGE = 5;
 
+  // A memory clear holds tap_ready low from shortly after its address handshake until shortly before its response
+  localparam int CLEAR_START_EDGE = 8;
+  localparam int CLEAR_END_EDGE = 6;
+
   // A response within eight edges of a core reset may still carry the result that the core side had formed before it
   localparam int CORE_RESPONSE_EDGE = 8;
 
@@ -254,6 +258,10 @@ module dlf_tb;
   bit [127:0] race_offsets_hit = '0;
   int race_outcome_new = 0;
   int race_outcome_old = 0;
+
+  // memory clears
+  int clears = 0;
+  int clear_longest = 0;
 
   // access times, from the request to its response
   int accesses = 0;
@@ -821,6 +829,19 @@ module dlf_tb;
       access_shortest = response_edge - start_edge;
   endfunction
 
+  // Beats offered during a memory clear must wait, since tap_ready is low while it runs.
+  task automatic check_clear();
+    int during = 0;
+    for (int beat = 0; beat < next_beat; beat++)
+      if (beat_accept[beat] >= write_aw_edge + CLEAR_START_EDGE && beat_accept[beat] <= write_b_edge - CLEAR_END_EDGE)
+        during++;
+    if (during != 0)
+      report_error($sformatf("%0d beats accepted during the memory clear from edge %0d to %0d", during, write_aw_edge, write_b_edge));
+    clears++;
+    if (write_b_edge - write_aw_edge > clear_longest)
+      clear_longest = write_b_edge - write_aw_edge;
+  endtask
+
   task automatic check_write(logic [1:0] expected);
     if (write_aborted)
       report_error($sformatf("write to %05x was cut off by a register reset", write_addr));
@@ -1163,6 +1184,8 @@ module dlf_tb;
     end
     if (reset_trials > 0)
       $display("reset trials %0d, %0d of them ended with SLVERR", reset_trials, reset_slverr);
+    if (clears > 0)
+      $display("memory clears %0d, longest %0d edges from address to response", clears, clear_longest);
     if (accesses > 0)
       $display("AXI4-Lite accesses %0d, from %0d to %0d edges from request to response", accesses, access_shortest, access_longest);
     $display("summary: %0d beats (%0d dropped), %0d updates, %0d measurements, longest latency %0d of %0d timed vectors (bound %0d), peak outstanding %0d updates %0d measurements, %0d cycles",
@@ -1224,7 +1247,9 @@ module dlf_tb;
         OP_WRITE: begin
           axi_write(a[17:0], b, c[3:0], int'(c[23:16]), int'(c[31:24]));
           check_write(c[9:8]);
-          if (c[31:16] == 0 && a[12:2] != 11'h408)
+          if (a[14:2] == 13'h0408 && (a[17:15] < 3'd6 || a[17:13] == 5'b11000))
+            check_clear();
+          else if (c[31:16] == 0)
             note_access(write_start_edge, write_b_edge);
         end
         OP_READ: begin
