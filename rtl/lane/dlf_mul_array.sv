@@ -123,7 +123,7 @@ module dlf_mul_array
     return mask;
   endfunction
 
-  localparam support_t PARTIAL_LIVE = csa_support(booth_support(1, 32), 9, 3, 32);
+  localparam logic [SUPPORT_ROWS-1:0][SUPPORT_WIDTH-1:0] PARTIAL_LIVE = csa_support(booth_support(1, 32), 9, 3, 32);
 
   logic [31:0][15:0] tap_words;
   logic [63:0][15:0] weight_words;

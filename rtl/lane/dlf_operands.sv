@@ -169,10 +169,10 @@ module dlf_operands
 
   // Reduce each sum of products to four rows, and the rows to two in the next
   // cycle, to share the tree's depth between the two stages.
-  localparam support_t POWER_LIVE = csa_support(booth_support(2, 32), 18, 4, 32);
-  localparam support_t CODE_LIVE = csa_support(booth_support(2, 34), 18, 4, 34);
-  localparam support_t CARRIER_LIVE = csa_support(booth_support(1, 32), 9, 4, 32);
-  localparam support_t SLOPE_LIVE = csa_support(booth_support(2, 33), 18, 4, 33);
+  localparam logic [SUPPORT_ROWS-1:0][SUPPORT_WIDTH-1:0] POWER_LIVE = csa_support(booth_support(2, 32), 18, 4, 32);
+  localparam logic [SUPPORT_ROWS-1:0][SUPPORT_WIDTH-1:0] CODE_LIVE = csa_support(booth_support(2, 34), 18, 4, 34);
+  localparam logic [SUPPORT_ROWS-1:0][SUPPORT_WIDTH-1:0] CARRIER_LIVE = csa_support(booth_support(1, 32), 9, 4, 32);
+  localparam logic [SUPPORT_ROWS-1:0][SUPPORT_WIDTH-1:0] SLOPE_LIVE = csa_support(booth_support(2, 33), 18, 4, 33);
 
   logic [3:0][31:0] power_reduced;
   logic [3:0][33:0] code_reduced;

@@ -3,9 +3,9 @@
 module dlf_row_register
   import dlf_datapath_pkg::*;
 #(
-  parameter int       ROWS = 2,
-  parameter int       WIDTH = 32,
-  parameter support_t LIVE = '1
+  parameter int                                         ROWS = 2,
+  parameter int                                         WIDTH = 32,
+  parameter logic [SUPPORT_ROWS-1:0][SUPPORT_WIDTH-1:0] LIVE = '1
 ) (
   input  logic                       core_clk,
   input  logic [ROWS-1:0][WIDTH-1:0] rows,
