@@ -31,7 +31,7 @@ module dlf_gain_term (
   assign low_sticky = (low[0] && shift > 5'd16) || (low[1] && shift > 5'd17);
 
   // A negative term is the inverted magnitude plus a carry-in that the adders
-  // take; bits shifted out make the floor one lower, which cancels that carry.
+  // take. Bits shifted out make the floor one lower, which cancels that carry.
   // Bit 31 of the term is its sign, so only the bits below it are given.
   logic [30:0] magnitude;
 

@@ -94,7 +94,7 @@ module dlf_mul_array
     return pass == 32 * set / MULTIPLIERS;
   endfunction
 
-  // Masks of the passes in which a condition holds, for selects by the pass.
+  // pass masks for the selects
   function automatic logic [PASSES-1:0] word_passes(int multiplier, int word);
     logic [PASSES-1:0] mask;
     for (int pass = 0; pass < PASSES; pass++) begin

@@ -34,9 +34,8 @@ module dlf_operands
     end
   end
 
-  // Copy the sums because the accumulators start the next vector in the following
-  // cycle; the exponent is held for the measurement. A sum is at most 2^34 in
-  // magnitude, so 36 bits hold it.
+  // Copy the sums, because the accumulators start the next vector in the following
+  // cycle. A sum is at most 2^34 in magnitude, so 36 bits hold it.
   logic [7:0][35:0] sums_q;
   logic [4:0]       exponent_q;
 

@@ -160,7 +160,7 @@ def corner_vectors(rng):
             vectors.append((random_taps(rng), random_weights(rng), tuple(gains),
                             random_state(rng), random_mags(rng)))
 
-    # walk one prompt tap through the block exponent range
+    # walk the tap amplitude through the block exponent range
     for bits in range(16):
         for sign in (1, -1):
             taps = [(sign * ((1 << bits) - 1), -sign * (1 << bits) // 2)] * 16
@@ -197,6 +197,10 @@ def main():
     recent = []
     stimulus_lines = []
     expected_lines = []
+    exponents = set()
+    limited = 0
+    saturated = 0
+    zero_power = 0
     for index, (taps, weights, gains, state, mags) in enumerate(vectors):
         gain_set = rng.choice([g for g in range(GAIN_SETS) if g not in recent])
         recent = ([gain_set] + recent)[:2]
@@ -223,6 +227,10 @@ def main():
             'state_word': state_word,
             'mags': pack_mags(result['mags']),
         }
+        exponents.add(result['exponent'])
+        limited += any(result[name] in (INT32_MAX, INT32_MIN) for name in ('ci', 'c1', 'c2', 'code_rate', 'carr_rate'))
+        saturated += any(abs(result[name]) == 32767 for name in ('dc', 'dp', 'ds'))
+        zero_power += result['pw'] == 0
         stimulus_lines.append(f'{pack(STIMULUS_FIELDS, stimulus):0{record_digits(STIMULUS_FIELDS)}x}')
         expected_lines.append(f'{pack(EXPECTED_FIELDS, expected):0{record_digits(EXPECTED_FIELDS)}x}')
 
@@ -230,6 +238,8 @@ def main():
     (out / 'datapath_expected.hex').write_text('\n'.join(expected_lines) + '\n')
     (out / 'datapath_count.txt').write_text(f'{len(vectors)}\n')
     print(f'gen_datapath_cases: {len(vectors)} vectors written to {out}')
+    print(f'gen_datapath_cases: exponents {min(exponents)} to {max(exponents)} ({len(exponents)} values), '
+          f'{limited} vectors at a 32-bit limit, {saturated} with a saturated quotient, {zero_power} with zero power')
 
 
 if __name__ == '__main__':
