@@ -112,16 +112,15 @@ module dlf_vector_buffer
     end
   end
 
+  // Divide the tag on its way into the input register, because the prefetch
+  // read leaves from that register in the arrival cycle. Tags reaching the lane
+  // are below 3072, so the quotient fits 9 bits.
   always_ff @(posedge core_clk) begin
     in_tag <= vec_tag;
+    in_channel <= 9'(vec_tag / 12'd6);
+    in_macro <= (vec_tag >= 12'd1536);
     in_data <= vec_data;
   end
-
-  // Find the channel; tags reaching the lane are below 3072, so the quotient fits 9 bits.
-  assign in_channel = 9'(in_tag / 12'd6);
-
-  // Take the macro select straight from the tag to keep it off the divider.
-  assign in_macro = (in_tag >= 12'd1536);
 
   assign input_valid = in_valid;
 
