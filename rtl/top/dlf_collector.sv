@@ -22,37 +22,36 @@ module dlf_collector #(
   output logic                        release_credit
 );
 
-  localparam int INDEX_WIDTH = $clog2(DEPTH);
   localparam int COUNT_WIDTH = $clog2(DEPTH + 1);
-  localparam logic [INDEX_WIDTH-1:0] LAST_INDEX = INDEX_WIDTH'(DEPTH - 1);
 
   logic [LANES-1:0]            slot_valid;
+  logic [LANES-1:0]            slot_valid_next;
   logic [LANES-1:0][WIDTH-1:0] slot_data;
   logic [LANES-1:0]            first_lane;
+  logic [LANES-1:0]            first_lane_next;
   logic [LANES-1:0]            grant;
+  logic [LANES-1:0]            grant_next;
   logic                        granted;
   logic [WIDTH-1:0]            grant_data;
 
   logic [WIDTH-1:0]            storage [DEPTH];
-  logic [INDEX_WIDTH-1:0]      write_index;
-  logic [INDEX_WIDTH-1:0]      read_index;
+  logic [DEPTH-1:0]            write_slot;
+  logic [DEPTH-1:0]            read_slot;
   logic [COUNT_WIDTH-1:0]      count;
+  logic [WIDTH-1:0]            head_data;
   logic                        stored;
   logic                        port_free;
-  logic                        bypass;
   logic                        push;
   logic                        pop;
 
   // hold one entry per lane
+  assign slot_valid_next = (slot_valid & ~grant) | in_valid;
+
   always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (!rst_n) begin
-        slot_valid[lane] <= 1'b0;
-      end else if (in_valid[lane]) begin
-        slot_valid[lane] <= 1'b1;
-      end else if (grant[lane]) begin
-        slot_valid[lane] <= 1'b0;
-      end
+    if (!rst_n) begin
+      slot_valid <= '0;
+    end else begin
+      slot_valid <= slot_valid_next;
     end
   end
 
@@ -64,17 +63,22 @@ module dlf_collector #(
     end
   end
 
-  // grant one slot a cycle, starting at first_lane
+  // The grant of the next cycle is chosen from the next slot state and held
+  // in a register, so that the data select starts at a flop. Every grant is
+  // taken, because the credits leave room for every entry.
+  assign granted = |grant;
+  assign first_lane_next = granted ? {grant[LANES-2:0], grant[LANES-1]} : first_lane;
+
   always_comb begin
     logic blocked;
-    grant = '0;
+    grant_next = '0;
     for (int start = 0; start < LANES; start++) begin
       blocked = 1'b0;
       for (int offset = 0; offset < LANES; offset++) begin
-        if (first_lane[start] && slot_valid[(start + offset) % LANES] && !blocked) begin
-          grant[(start + offset) % LANES] = 1'b1;
+        if (first_lane_next[start] && slot_valid_next[(start + offset) % LANES] && !blocked) begin
+          grant_next[(start + offset) % LANES] = 1'b1;
         end
-        blocked = blocked || slot_valid[(start + offset) % LANES];
+        blocked = blocked || slot_valid_next[(start + offset) % LANES];
       end
     end
   end
@@ -82,12 +86,12 @@ module dlf_collector #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       first_lane <= LANES'(1);
-    end else if (granted) begin
-      first_lane <= {grant[LANES-2:0], grant[LANES-1]};
+      grant <= '0;
+    end else begin
+      first_lane <= first_lane_next;
+      grant <= grant_next;
     end
   end
-
-  assign granted = |grant;
 
   always_comb begin
     grant_data = '0;
@@ -96,42 +100,42 @@ module dlf_collector #(
     end
   end
 
-  // The credits reserved at admission keep the entries behind the port at
-  // DEPTH or fewer, so the granted entry is always written at write_index and
-  // committed only when it does not go straight to the port. This keeps the
-  // port ready input off the storage write enables.
+  // The granted entry is always written at write_slot and committed only
+  // when it does not go straight to the port. This keeps the port ready
+  // input off the storage write enables.
   assign stored = (count != '0);
   assign port_free = !out_valid || out_ready;
-  assign bypass = granted && port_free && !stored;
-  assign push = granted && !bypass;
+  assign push = granted && (stored || !port_free);
   assign pop = port_free && stored;
 
   always_ff @(posedge clk) begin
-    if (granted) begin
-      storage[write_index] <= grant_data;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      if (granted && write_slot[entry]) begin
+        storage[entry] <= grant_data;
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_index <= '0;
-    end else if (push) begin
-      write_index <= (write_index == LAST_INDEX) ? '0 : write_index + 1'b1;
+  always_comb begin
+    head_data = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      head_data = head_data | (storage[entry] & {WIDTH{read_slot[entry]}});
     end
   end
 
+  // step one-hot pointers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_index <= '0;
-    end else if (pop) begin
-      read_index <= (read_index == LAST_INDEX) ? '0 : read_index + 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
+      write_slot <= DEPTH'(1);
+      read_slot <= DEPTH'(1);
       count <= '0;
     end else begin
+      if (push) begin
+        write_slot <= {write_slot[DEPTH-2:0], write_slot[DEPTH-1]};
+      end
+      if (pop) begin
+        read_slot <= {read_slot[DEPTH-2:0], read_slot[DEPTH-1]};
+      end
       count <= count + COUNT_WIDTH'(push) - COUNT_WIDTH'(pop);
     end
   end
@@ -146,9 +150,9 @@ module dlf_collector #(
   end
 
   always_ff @(posedge clk) begin
-    if (pop) begin
-      out_data <= storage[read_index];
-    end else if (bypass) begin
+    if (port_free && stored) begin
+      out_data <= head_data;
+    end else if (port_free && granted) begin
       out_data <= grant_data;
     end
   end

@@ -34,12 +34,12 @@ module dlf_ingress
   localparam logic [WAIT_WIDTH-1:0] WAIT_STEP = WAIT_WIDTH'(PASSES - 1);
 
   logic                  accept;
-  logic                  port_valid;
+  logic [LANES-1:0]      tap_lane;
+  logic                  tap_tag_valid;
+  logic [LANES-1:0]      port_lane;
+  logic                  port_invalid;
   logic [11:0]           port_tag;
   logic [511:0]          port_data;
-  logic [LANES-1:0]      port_decode;
-  logic                  port_tag_valid;
-  logic [LANES-1:0]      port_lane;
   logic                  port_reserve;
 
   logic [LANES-1:0][WAIT_WIDTH-1:0] lane_wait;
@@ -56,18 +56,24 @@ module dlf_ingress
 
   logic                  ready_idle;
   logic [LANES-1:0]      ready_admit;
-  logic [LANES-1:0]      tap_lane;
-  logic                  tap_tag_valid;
   logic                  ready_next;
 
-  // capture tap port
+  // decode the lane into the tap port register
   assign accept = tap_valid && tap_ready;
+
+  dlf_lane_decode u_tap_decode (
+    .tag   (tap_tag),
+    .lane  (tap_lane),
+    .valid (tap_tag_valid)
+  );
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      port_valid <= 1'b0;
+      port_lane <= '0;
+      port_invalid <= 1'b0;
     end else begin
-      port_valid <= accept;
+      port_lane <= tap_lane & {LANES{accept}};
+      port_invalid <= accept && !tap_tag_valid;
     end
   end
 
@@ -76,14 +82,6 @@ module dlf_ingress
     port_data <= tap_data;
   end
 
-  // decode lane of the port beat
-  dlf_lane_decode u_port_decode (
-    .tag   (port_tag),
-    .lane  (port_decode),
-    .valid (port_tag_valid)
-  );
-
-  assign port_lane = port_decode & {LANES{port_valid}};
   assign port_reserve = |port_lane;
 
   // The wait register of a lane holds the wait that a beat accepted at the
@@ -112,11 +110,21 @@ module dlf_ingress
     end
   end
 
-  // check each lane for the beat after next
+  // The beat after next must wait at most WAIT_ALLOWANCE in every lane, which
+  // bounds wait_next by WAIT_ALLOWANCE + 1, or by WAIT_ALLOWANCE - PASSES + 1
+  // in the lane of the beat being accepted. Both limits are compared on the
+  // current wait and the decoded port beat only selects the result, to keep
+  // the tag decode ahead of a short path.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      fits_other[lane] = int'(wait_next[lane]) <= WAIT_ALLOWANCE + 1;
-      fits_same[lane] = int'(wait_next[lane]) <= WAIT_ALLOWANCE - PASSES + 1;
+      if (port_lane[lane]) begin
+        fits_other[lane] = int'(lane_wait[lane]) <= WAIT_ALLOWANCE - PASSES + 2;
+        fits_same[lane] = int'(lane_wait[lane]) <= WAIT_ALLOWANCE - 2 * PASSES + 2;
+      end else begin
+        fits_other[lane] = int'(lane_wait[lane]) <= WAIT_ALLOWANCE + 2;
+        fits_same[lane] = (WAIT_ALLOWANCE - PASSES + 1 >= PREFETCH_CYCLES)
+          && int'(lane_wait[lane]) <= WAIT_ALLOWANCE - PASSES + 2;
+      end
     end
   end
 
@@ -136,14 +144,27 @@ module dlf_ingress
     end
   end
 
-  assign room_idle = (int'(update_next) <= CREDITS - 1) && (int'(measure_next) <= CREDITS - 1);
-  assign room_admit = (int'(update_next) <= CREDITS - 2) && (int'(measure_next) <= CREDITS - 2);
+  // check for free slots, with the port beat and the releases applied last
+  function automatic logic has_room(logic [CREDIT_WIDTH-1:0] used, logic reserve, logic freed, int limit);
+    if (reserve && !freed) begin
+      return int'(used) <= limit - 1;
+    end else if (freed && !reserve) begin
+      return int'(used) <= limit + 1;
+    end else begin
+      return int'(used) <= limit;
+    end
+  endfunction
+
+  assign room_idle = has_room(update_used, port_reserve, update_release, CREDITS - 1)
+    && has_room(measure_used, port_reserve, measure_release, CREDITS - 1);
+  assign room_admit = has_room(update_used, port_reserve, update_release, CREDITS - 2)
+    && has_room(measure_used, port_reserve, measure_release, CREDITS - 2);
 
   // form ready for each lane of the beat being accepted
   always_comb begin
-    ready_idle = (&fits_other) && room_idle;
+    ready_idle = (&fits_other) && room_idle && !clear_block;
     for (int lane = 0; lane < LANES; lane++) begin
-      ready_admit[lane] = fits_same[lane] && room_admit;
+      ready_admit[lane] = fits_same[lane] && room_admit && !clear_block;
       for (int other = 0; other < LANES; other++) begin
         if (other != lane) begin
           ready_admit[lane] = ready_admit[lane] && fits_other[other];
@@ -152,17 +173,54 @@ module dlf_ingress
     end
   end
 
-  // select with the tag at the port
-  dlf_lane_decode u_tap_decode (
-    .tag   (tap_tag),
-    .lane  (tap_lane),
-    .valid (tap_tag_valid)
-  );
+  // The tag at the port arrives late, so the lane candidates are ordered by
+  // the tag's residue modulo three before the residue is complete: first
+  // picked by the tag parity, then rotated by the high nibble, while the low
+  // byte is reduced, and finally selected with the low byte's residue.
+  function automatic logic [2:0] nibble_residue(logic [3:0] nibble);
+    logic [2:0] result;
+    result = '0;
+    result[int'(nibble) % 3] = 1'b1;
+    return result;
+  endfunction
 
   always_comb begin
-    ready_next = ready_idle;
+    logic [2:0] low_residue;
+    logic [2:0] middle_residue;
+    logic [2:0] high_residue;
+    logic [2:0] byte_residue;
+    logic [2:0] by_parity;
+    logic [2:0] rotated;
+    logic       selected;
+
+    low_residue = nibble_residue(tap_tag[3:0]);
+    middle_residue = nibble_residue(tap_tag[7:4]);
+    high_residue = nibble_residue(tap_tag[11:8]);
+
+    byte_residue = '0;
+    for (int middle = 0; middle < 3; middle++) begin
+      for (int low = 0; low < 3; low++) begin
+        byte_residue[(middle + low) % 3] |= middle_residue[middle] && low_residue[low];
+      end
+    end
+
+    // lanes of residues 0, 1, 2 are 0, 4, 2 for even tags and 3, 1, 5 for odd
+    by_parity = tap_tag[0] ? {ready_admit[5], ready_admit[1], ready_admit[3]}
+                           : {ready_admit[2], ready_admit[4], ready_admit[0]};
+
+    rotated = '0;
+    for (int byte_part = 0; byte_part < 3; byte_part++) begin
+      for (int high = 0; high < 3; high++) begin
+        rotated[byte_part] |= high_residue[high] && by_parity[(byte_part + high) % 3];
+      end
+    end
+
+    selected = |(byte_residue & rotated);
+
     if (accept && tap_tag_valid) begin
-      ready_next = |(tap_lane & ready_admit);
+      ready_next = selected;
+    end else begin
+      ready_next = ready_idle;
     end
   end
 
@@ -170,7 +228,7 @@ module dlf_ingress
     if (!port_rst_n) begin
       tap_ready <= 1'b0;
     end else begin
-      tap_ready <= ready_next && !clear_block;
+      tap_ready <= ready_next;
     end
   end
 
@@ -194,7 +252,7 @@ module dlf_ingress
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       dropped <= '0;
-    end else if (port_valid && !port_tag_valid) begin
+    end else if (port_invalid) begin
       dropped <= dropped + 1'b1;
     end
   end

@@ -6,41 +6,34 @@ module dlf_lane_decode (
   output logic        valid
 );
 
-  logic [2:0] digit_residue [6];
-  logic [2:0] pair_residue [3];
-  logic [2:0] quad_residue;
+  logic [2:0] nibble_residue [3];
   logic [2:0] residue;
   logic       odd;
 
-  // Four is one modulo three, so the tag modulo three is the sum of its base-4
-  // digits modulo three. Residues are one-hot to keep the tree two gates deep
-  // per level, because this decode is on the tap_tag input path.
-  function automatic logic [2:0] one_hot_digit(input logic [1:0] digit);
+  // Sixteen is one modulo three, so the tag modulo three is the sum of its
+  // nibbles modulo three. Residues are one-hot and the three nibbles are
+  // combined in one step, because this decode is on the tap_tag input path.
+  function automatic logic [2:0] one_hot_nibble(input logic [3:0] nibble);
     logic [2:0] result;
-    result[0] = (digit == 2'd0) || (digit == 2'd3);
-    result[1] = (digit == 2'd1);
-    result[2] = (digit == 2'd2);
+    result = '0;
+    result[int'(nibble) % 3] = 1'b1;
     return result;
   endfunction
 
-  function automatic logic [2:0] add_residue(input logic [2:0] a, input logic [2:0] b);
-    logic [2:0] sum;
-    sum[0] = (a[0] && b[0]) || (a[1] && b[2]) || (a[2] && b[1]);
-    sum[1] = (a[0] && b[1]) || (a[1] && b[0]) || (a[2] && b[2]);
-    sum[2] = (a[0] && b[2]) || (a[2] && b[0]) || (a[1] && b[1]);
-    return sum;
-  endfunction
-
-  // reduce digits modulo three
   always_comb begin
-    for (int digit = 0; digit < 6; digit++) begin
-      digit_residue[digit] = one_hot_digit(tag[2*digit +: 2]);
+    for (int nibble = 0; nibble < 3; nibble++) begin
+      nibble_residue[nibble] = one_hot_nibble(tag[4*nibble +: 4]);
     end
-    for (int pair = 0; pair < 3; pair++) begin
-      pair_residue[pair] = add_residue(digit_residue[2*pair], digit_residue[2*pair + 1]);
+    residue = '0;
+    for (int high = 0; high < 3; high++) begin
+      for (int middle = 0; middle < 3; middle++) begin
+        for (int low = 0; low < 3; low++) begin
+          if (nibble_residue[2][high] && nibble_residue[1][middle] && nibble_residue[0][low]) begin
+            residue[(high + middle + low) % 3] = 1'b1;
+          end
+        end
+      end
     end
-    quad_residue = add_residue(pair_residue[0], pair_residue[1]);
-    residue = add_residue(quad_residue, pair_residue[2]);
   end
 
   // combine with the tag parity

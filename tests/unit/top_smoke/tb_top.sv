@@ -1091,7 +1091,7 @@ module tb_top;
     wait_result(read_results, result);
     address_edge = edge_of(result.handshake) - edge_of(reg_rise);
     $display("  first address handshake at core edge %0d after the register reset rose", address_edge);
-    if (result.data != 32'h444C_4601) begin
+    if (result.data != 32'h444C_4601 || address_edge < 9 || address_edge > 10) begin
       fail("first read after the register reset");
     end
     check_latency = 1'b1;
