@@ -309,17 +309,26 @@ GAIN_SETS = [
 ]
 
 
-def setup(case, reset_length=24, channels=24, presets=6):
+def lane_gains(lane):
+    return gain_word((8 + 5 * lane) % 32, (14 + 3 * lane) % 32, (6 + 5 * lane) % 32, (10 + 4 * lane) % 32,
+                     (16 + 3 * lane) % 32)
+
+
+def load_gains(case):
+    """Broadcast the gain sets, then give every lane its own gain sets 0 and 3."""
+    for g, word in enumerate(GAIN_SETS):
+        case.write(BROADCAST + GAIN_BASE + 4 * g, word)
+    for lane in range(6):
+        case.write(lane * LANE_SPAN + GAIN_BASE, lane_gains(lane))
+        case.write(lane * LANE_SPAN + GAIN_BASE + 12, gain_word(4 + lane, 9 + lane, 3 + lane, 7, 12 + lane))
+
+
+def setup(case, reset_length=24, channels=96, presets=12):
     rng = case.rng
     case.emit(OP_WATCHDOG, 0, 400000)
     case.reset(BOTH, reset_length)
     case.clear_all()
-
-    # load gain sets, then give each lane its own gain set 3
-    for g, word in enumerate(GAIN_SETS):
-        case.write(BROADCAST + GAIN_BASE + 4 * g, word)
-    for lane in range(6):
-        case.write(lane * LANE_SPAN + GAIN_BASE + 12, gain_word(4 + lane, 9 + lane, 3 + lane, 7, 12 + lane))
+    load_gains(case)
 
     # load weight profiles through the broadcast window
     for profile in range(PROFILES):
@@ -493,7 +502,7 @@ def config_race(multipliers):
                   rng.choice([0x7FFFFF00, 0x80000100, rng.getrandbits(32)]))
 
     # reads of the filter state and the magnitudes
-    for offset in range(-6, 60, 3):
+    for offset in list(range(-6, 20, 3)) + list(range(20, 61)):
         tag = fresh_tag()
         axi_delay, beat_delay = delays(offset)
         addr = state_address(tag % 6, tag // 6, offset % 4) if offset % 2 else magnitude_address(tag % 6, tag // 6, offset % 8)
@@ -531,6 +540,16 @@ def readback(multipliers):
             case.read(state_address(lane, 511, word))
         case.read(magnitude_address(lane, 511, 7))
 
+    # every gain set of every lane, with byte strobes on gain set 5
+    case.ready(bready=READY_RANDOM, rready=READY_RANDOM, seed=3)
+    for lane in range(6):
+        for g in range(8):
+            case.read(lane * LANE_SPAN + GAIN_BASE + 4 * g)
+    for lane in range(6):
+        for strb in (0x1, 0x6, 0x8):
+            case.write(lane * LANE_SPAN + GAIN_BASE + 20, rng.getrandbits(32), strb)
+            case.read(lane * LANE_SPAN + GAIN_BASE + 20)
+
     # write the last word of every memory of every lane, then read all back
     last_words = []
     for lane in range(6):
@@ -553,6 +572,9 @@ def readback(multipliers):
     case.read(state_address(3, 100, 3))
     case.write(state_address(3, 100, 3), 0xFFFFFFFF, 0x1)
     case.read(state_address(3, 100, 3))
+    case.write(weight_address(3, 26, 0, 0) | 3, 0x5EED1234)
+    case.read(weight_address(3, 26, 0, 0) | 1)
+    case.ready()
 
     # broadcast window
     case.write(BROADCAST + weight_address(0, 29, 0, 3), 0xA5A55A5A)
@@ -622,8 +644,7 @@ def readback(multipliers):
     case.emit(OP_SCAN, 0, 24)
     case.reset(BOTH, 16)
     case.read(0x3F000)
-    for g, word in enumerate(GAIN_SETS):
-        case.write(BROADCAST + GAIN_BASE + 4 * g, word)
+    load_gains(case)
     for n in range(60):
         case.beat(6 * (n % 60) + n % 6)
     case.drain()
@@ -697,38 +718,50 @@ def reset_sweep(case, kind, offsets):
             case.reset_access(kind, offset, (offset + read) % 2, read, rng.getrandbits(32))
 
 
+def last_request(case, tag):
+    """Leave a preset of the channel as the last configuration request, then move its state on."""
+    lane, channel = tag % 6, tag // 6
+    case.write(state_address(lane, channel, 0), case.rng.getrandbits(32))
+    for _ in range(3):
+        case.beat(tag)
+    case.drain()
+
+
 def reset_core(multipliers, offsets):
     case = Case('reset_core', 108, multipliers)
     setup(case, reset_length=16)
     case.latency(True)
 
     # core reset in mid-traffic, then a beat and an access in the first cycle
+    last_request(case, 1804)
     burst(case, range(0, 300))
     case.reset(CORE, 16, delay=120)
     case.taint(range(0, 300))
     case.beat(1500)
     case.read(weight_address(5, 0, 0, 0))
     case.drain()
+    case.beat(1804)
+    case.drain()
     case.read(DROPPED)
     case.clear_all()
-    for g, word in enumerate(GAIN_SETS):
-        case.write(BROADCAST + GAIN_BASE + 4 * g, word)
+    load_gains(case)
 
     # longer reset at the other phase, with invalid tags before it
+    last_request(case, 2101)
     burst(case, [3100, 3500] + list(range(600, 800)))
     case.reset(CORE, 40, delay=90, phase=1)
     case.taint(range(600, 800))
     case.beat(2500)
     case.write(BROADCAST + GAIN_BASE + 20, GAIN_SETS[5])
     case.drain()
+    case.beat(2101)
+    case.drain()
     case.clear_all()
-    for g, word in enumerate(GAIN_SETS):
-        case.write(BROADCAST + GAIN_BASE + 4 * g, word)
+    load_gains(case)
 
     # reset in every cycle of an access
     reset_sweep(case, CORE, offsets)
-    for g, word in enumerate(GAIN_SETS):
-        case.write(BROADCAST + GAIN_BASE + 4 * g, word)
+    load_gains(case)
     burst(case, [3333] + list(range(1000, 1300)))
     case.drain()
     case.read(DROPPED)
@@ -761,18 +794,19 @@ def reset_both(multipliers, offsets):
     case = Case('reset_both', 110, multipliers)
     setup(case, reset_length=16)
     case.latency(True)
+    last_request(case, 1925)
     burst(case, range(0, 300))
     case.reset(BOTH, 16, delay=150)
     case.taint(range(0, 300))
     case.beat(2000)
     case.read(weight_address(3, 1, 2, 3))
     case.drain()
+    case.beat(1925)
+    case.drain()
     case.clear_all()
-    for g, word in enumerate(GAIN_SETS):
-        case.write(BROADCAST + GAIN_BASE + 4 * g, word)
+    load_gains(case)
     reset_sweep(case, BOTH, offsets)
-    for g, word in enumerate(GAIN_SETS):
-        case.write(BROADCAST + GAIN_BASE + 4 * g, word)
+    load_gains(case)
     burst(case, [3999] + list(range(300, 600)))
     case.drain()
     case.read(DROPPED)
