@@ -45,11 +45,13 @@ rtl-lint:
 	@echo "rtl-lint: passed"
 
 # Lane synthesis
+LANE_RESETS := rst_n
+
 $(LANE_SYNTH)/inputs.stamp: FORCE
-	@$(STAMP) $@ $(LANE_RTL) constraints/dlf_lane_func_aged.sdc $(SYNTH_INPUTS) --setting "$(SYNTH_SETTINGS)"
+	@$(STAMP) $@ $(LANE_RTL) constraints/dlf_lane_func_aged.sdc $(SYNTH_INPUTS) --setting "$(SYNTH_SETTINGS)" --setting "$(LANE_RESETS)"
 
 $(LANE_NETLIST): $(LANE_SYNTH)/inputs.stamp
-	$(call synthesize,dlf_lane,$(LANE_RTL),constraints/dlf_lane_func_aged.sdc,$(LANE_SYNTH),$(MACRO_LIBS),)
+	$(call synthesize,dlf_lane,$(LANE_RTL),constraints/dlf_lane_func_aged.sdc,$(LANE_SYNTH),$(MACRO_LIBS),,$(LANE_RESETS))
 	$(PYTHON) scripts/cell_report.py $@ --json $(LANE_SYNTH)/cells.json
 
 synth-lane: $(LANE_NETLIST)
@@ -67,11 +69,13 @@ $(LANE_SYNTH_VIEW): $(LANE_SYNTH)/view.stamp
 LANE_VIEW = $(if $(wildcard $(LANE_SLOW_VIEW)),$(LANE_SLOW_VIEW),$(LANE_SYNTH_VIEW))
 
 # Top synthesis, with each lane as a black box timed by its view
+TOP_RESETS := core_rst_n reg_rst_n
+
 $(TOP_SYNTH)/inputs.stamp: $(LANE_VIEW) FORCE
-	@$(STAMP) $@ $(TOP_RTL) constraints/dlf_top_func_aged.sdc $(LANE_VIEW) $(SYNTH_INPUTS) --setting "$(SYNTH_SETTINGS)"
+	@$(STAMP) $@ $(TOP_RTL) constraints/dlf_top_func_aged.sdc $(LANE_VIEW) $(SYNTH_INPUTS) --setting "$(SYNTH_SETTINGS)" --setting "$(TOP_RESETS)"
 
 $(TOP_NETLIST): $(TOP_SYNTH)/inputs.stamp
-	$(call synthesize,dlf_top,$(TOP_RTL),constraints/dlf_top_func_aged.sdc,$(TOP_SYNTH),$(LANE_VIEW),dlf_lane)
+	$(call synthesize,dlf_top,$(TOP_RTL),constraints/dlf_top_func_aged.sdc,$(TOP_SYNTH),$(LANE_VIEW),dlf_lane,$(TOP_RESETS))
 	$(PYTHON) scripts/cell_report.py $@ --json $(TOP_SYNTH)/cells.json
 
 synth-top: $(TOP_NETLIST)

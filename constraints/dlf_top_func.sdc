@@ -4,7 +4,7 @@
 create_clock -name core_clk -period 724 [get_ports core_clk]
 
 # Register clock
-set reg_clk_gate [get_pins u_reg_clock.u_gate/GCLK]
+set reg_clk_gate [get_pins u_clock_reset.u_reg_gate.u_icg/GCLK]
 # The gate passes every other core pulse, so reg_clk rises on core edges 1 and 5 and falls on edge 2.
 create_generated_clock -name reg_clk -source [get_ports core_clk] -edges {1 2 5} $reg_clk_gate
 

@@ -4,7 +4,7 @@
 create_clock -name core_clk -period 8000 [get_ports core_clk]
 
 # Register clock
-set reg_clk_gate [get_pins u_reg_clock.u_gate/GCLK]
+set reg_clk_gate [get_pins u_clock_reset.u_reg_gate.u_icg/GCLK]
 # The test enable holds the gate open in shift, so reg_clk is the shift clock itself.
 create_generated_clock -name reg_clk -source [get_ports core_clk] -divide_by 1 $reg_clk_gate
 
@@ -53,13 +53,13 @@ set_input_delay {*}$outside -min 0 [get_ports meas_ready]
 set_output_delay {*}$outside -max 326 [get_ports {meas_valid meas_data*}]
 set_output_delay {*}$outside -min 0 [get_ports {meas_valid meas_data*}]
 
-# North edge, AXI4-Lite from the reg_clk_out pin
+# North edge, AXI4-Lite from the mean clock arrival, since the register clock is the shift clock here
 set axi_inputs [get_ports {s_axil_awvalid s_axil_awaddr* s_axil_wvalid s_axil_wdata* s_axil_wstrb* s_axil_bready s_axil_arvalid s_axil_araddr* s_axil_rready}]
 set axi_outputs [get_ports {s_axil_awready s_axil_wready s_axil_bvalid s_axil_bresp* s_axil_arready s_axil_rvalid s_axil_rdata* s_axil_rresp*}]
-set_input_delay -clock reg_clk_out -max 580 $axi_inputs
-set_input_delay -clock reg_clk_out -min 0 $axi_inputs
-set_output_delay -clock reg_clk_out -max 580 $axi_outputs
-set_output_delay -clock reg_clk_out -min 0 $axi_outputs
+set_input_delay {*}$outside -max 580 $axi_inputs
+set_input_delay {*}$outside -min 0 $axi_inputs
+set_output_delay {*}$outside -max 580 $axi_outputs
+set_output_delay {*}$outside -min 0 $axi_outputs
 
 # Scan ports
 set_input_delay {*}$outside -max 2000 [get_ports {scan_in* scan_en test_mode}]

@@ -2,18 +2,52 @@
   "top": "dlf_lane",
   "files": [
     "rtl/lane/dlf_lane_pkg.sv",
+    "rtl/lane/dlf_datapath_pkg.sv",
+    "rtl/common/clock_gate.sv",
     "rtl/common/sram_256x128.sv",
     "rtl/common/sram_64x256.sv",
-    "rtl/lane/dlf_lane.sv"
+    "rtl/common/synchronizer.sv",
+    "rtl/lane/dlf_booth_encode.sv",
+    "rtl/lane/dlf_booth_rows.sv",
+    "rtl/lane/dlf_config_engine.sv",
+    "rtl/lane/dlf_csa_tree.sv",
+    "rtl/lane/dlf_datapath.sv",
+    "rtl/lane/dlf_divider.sv",
+    "rtl/lane/dlf_divider_step.sv",
+    "rtl/lane/dlf_flight_table.sv",
+    "rtl/lane/dlf_gain_term.sv",
+    "rtl/lane/dlf_lane.sv",
+    "rtl/lane/dlf_loop_filter.sv",
+    "rtl/lane/dlf_magnitude_port.sv",
+    "rtl/lane/dlf_mul_array.sv",
+    "rtl/lane/dlf_operands.sv",
+    "rtl/lane/dlf_row_register.sv",
+    "rtl/lane/dlf_sat_pair.sv",
+    "rtl/lane/dlf_slope.sv",
+    "rtl/lane/dlf_state_port.sv",
+    "rtl/lane/dlf_vector_buffer.sv",
+    "rtl/lane/dlf_weight_port.sv"
   ],
   "inc": [],
   "clocks": [{"port": "core_clk", "period_ns": 0.724, "target_ns": 0.724}],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {
     "top": "dlf_tb",
-    "files": ["rtl/top/dlf_top.sv", "tb/dlf_tb.sv"],
+    "files": [
+      "rtl/top/dlf_axil_slave.sv",
+      "rtl/top/dlf_band_bus.sv",
+      "rtl/top/dlf_band_pipe.sv",
+      "rtl/top/dlf_clock_reset.sv",
+      "rtl/top/dlf_collector.sv",
+      "rtl/top/dlf_config.sv",
+      "rtl/top/dlf_config_return.sv",
+      "rtl/top/dlf_ingress.sv",
+      "rtl/top/dlf_lane_decode.sv",
+      "rtl/top/dlf_top.sv",
+      "tb/dlf_tb.sv"
+    ],
     "inc": [],
-    "data": [],
+    "data": ["tb/vectors"],
     "instance": "dut.u_lane0",
     "plusargs": ["+test=workload"]
   },

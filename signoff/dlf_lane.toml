@@ -20,38 +20,36 @@ sdc = ["constraints/dlf_lane_func_aged.sdc"]
 name = "shift"
 sdc = ["constraints/dlf_lane_shift.sdc"]
 
-# Lane port budgets: half the period outside the lane
+# Lane port budgets: half the period outside the lane, in every mode
+[[timing.port]]
+name = "core_clk"
+driver = "BUFx2_ASAP7_75t_R"
 [[timing.port]]
 name = "vec_*"
-modes = ["func", "func_aged"]
 input_ns = [0.0, 0.362]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
 name = "rst_n"
-modes = ["func", "func_aged"]
 input_ns = [0.0, 0.362]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
 name = "upd_*"
-modes = ["func", "func_aged"]
 output_ns = [0.0, 0.362]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
 name = "msr_*"
-modes = ["func", "func_aged"]
 output_ns = [0.0, 0.362]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
 name = "cfg_*"
-modes = ["func", "func_aged"]
 input_ns = [0.0, 0.362]
 output_ns = [0.0, 0.362]
 driver = "BUFx2_ASAP7_75t_R"

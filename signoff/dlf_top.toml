@@ -23,6 +23,52 @@ sdc = ["constraints/dlf_top_func_aged.sdc"]
 name = "shift"
 sdc = ["constraints/dlf_top_shift.sdc"]
 
+# Clock and reset ports
+[[timing.port]]
+name = "core_clk"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*_rst_n"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "reg_clk_out"
+load_ff = 4.0
+
+# Functional ports in scan shift, with their functional budgets
+[[timing.port]]
+name = "tap_*"
+modes = ["shift"]
+input_ns = [0.0, 0.290]
+output_ns = [0.0, 0.290]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "nco_*"
+modes = ["shift"]
+input_ns = [0.0, 0.290]
+output_ns = [0.0, 0.290]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "meas_*"
+modes = ["shift"]
+input_ns = [0.0, 0.326]
+output_ns = [0.0, 0.326]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "s_axil_*"
+modes = ["shift"]
+input_ns = [0.0, 0.580]
+output_ns = [0.0, 0.580]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
 # Hardened lanes
 [[macro]]
 name = "dlf_lane"
