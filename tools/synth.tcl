@@ -1,7 +1,7 @@
 # Synthesis of one level
 
 # Take the settings from the command line
-array set setting {vts {LVT RVT} macro_libs {} boxes {} threads 4 effort medium}
+array set setting {vts {LVT RVT SLVT} macro_libs {} boxes {} resets {} threads 4 effort high}
 array set setting $argv
 set top $setting(top)
 set out $setting(out)
@@ -26,12 +26,19 @@ foreach lib $setting(macro_libs) {
 # DFFHQx4 and the asynchronous-reset flop have no scan flop to swap to, so every register must map to DFFHQN.
 set_dont_use {DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t_* SDF* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
 
+# Build the collectors' FIFOs from flops
+# Only the kit's SRAMs are macros, so the 48-entry FIFOs of the top (up to 6,144 bits) stay registers.
+set_memory_limit 8192
+
 # Keep every register of the source, with its own polarity
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
 # Read the design
+if {[llength $setting(resets)]} {
+    set_reset_inputs $setting(resets)
+}
 foreach box $setting(boxes) {
     read_rtl -blackbox $box
 }
@@ -41,8 +48,16 @@ link_design $top
 # Constrain at the binding setup mode
 read_sdc -read_dir /opt/signoff $setting(sdc)
 
+# Take the clocks as ideal at the registers
+# The port budgets count from the registers' mean clock arrival, so the estimated tree depth must not shorten them.
+set_clock_latency 0 [all_clocks]
+
+# Aim 5% beyond the sign-off derates, to leave room for what placement and wires take
+set_layout_estimate -figures {derate 0.05}
+
 # Build and report
 synthesize -effort $setting(effort)
 report_results
+report_estimate -path_count 4
 report_cell_usage -flat
 write_netlist $out/$top.v
