@@ -426,7 +426,7 @@ def backpressure(multipliers):
     for tag in range(400):
         case.beat(tag)
     case.wait(500)
-    case.peak(1, 45)
+    case.peak(1, 48)
     case.ready(meas=READY_RANDOM, seed=7)
     for tag in range(400, 1200):
         case.beat(tag)
@@ -442,7 +442,7 @@ def backpressure(multipliers):
     for tag in range(1500, 1800):
         case.beat(tag)
     case.wait(500)
-    case.peak(0, 45)
+    case.peak(0, 48)
     case.ready(nco=READY_RANDOM, seed=11)
     for tag in range(1800, 2300):
         case.beat(tag)
