@@ -5,7 +5,7 @@ set -e
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
 BUILD="$ROOT/build/unit_top"
 CELLS="${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
-TESTS="${TESTS:-burst lanes invalid random axi reset_timing reset_traffic}"
+TESTS="${TESTS:-burst lanes invalid random stall axi reset_timing reset_traffic}"
 SEEDS="${SEEDS:-1 2 3}"
 
 test -f "$CELLS" || { echo "FAIL: clock gate model $CELLS not found"; exit 1; }

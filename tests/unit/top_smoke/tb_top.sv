@@ -860,6 +860,37 @@ module tb_top;
     $display("  %0d beats accepted, %0d invalid", accepted_beats, accepted_invalid - invalid_before);
   endtask
 
+  // a stalled port lets exactly the FIFO depth of beats in
+  task automatic test_stall();
+    int most_updates;
+    int most_measures;
+    $display("stall: each output held low under a tag-order burst");
+    check_latency = 1'b0;
+    for (int port = 0; port < 2; port++) begin
+      most_updates = 0;
+      most_measures = 0;
+      nco_ready_percent = (port == 0) ? 0 : 100;
+      meas_ready_percent = (port == 1) ? 0 : 100;
+      for (int tag = 0; tag < 300; tag++) begin
+        queue_beat(tag);
+      end
+      repeat (800) begin
+        @(negedge core_clk);
+        most_updates = (pending_updates > most_updates) ? pending_updates : most_updates;
+        most_measures = (pending_measures > most_measures) ? pending_measures : most_measures;
+      end
+      $display("  %s held low: at most %0d updates and %0d measurements open",
+               (port == 0) ? "nco_ready" : "meas_ready", most_updates, most_measures);
+      if (((port == 0) ? most_updates : most_measures) != 48) begin
+        fail("stalled port did not fill exactly 48 slots");
+      end
+      nco_ready_percent = 100;
+      meas_ready_percent = 100;
+      wait_drained();
+    end
+    check_latency = 1'b1;
+  endtask
+
   task automatic test_axi();
     result_t write_result;
     result_t read_result;
@@ -1267,6 +1298,9 @@ module tb_top;
     end
     if (test == "random" || test == "all") begin
       test_random();
+    end
+    if (test == "stall" || test == "all") begin
+      test_stall();
     end
     if (test == "axi" || test == "all") begin
       test_axi();
