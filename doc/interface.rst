@@ -252,8 +252,8 @@ Address map
    * - ``0x30000`` to ``0x31FFF``
      - 8 KB
      - Broadcast window: lane offsets ``0x0000`` to ``0x1FFF`` of all six lanes
-   * - ``0x3F000`` to ``0x3F00F``
-     - 16 B
+   * - ``0x3F000`` to ``0x3F00B``
+     - 12 B
      - Top registers
    * - others
      - 
@@ -375,10 +375,6 @@ Top registers. A write to a top register is ignored and gets OKAY.
      - ``DROPPED``
      - read only
      - Number of beats with an invalid tag since the core reset, wrapping at 2\ :sup:`32`
-   * - ``0x3F00C``
-     - ``STATUS``
-     - read only
-     - bit 0 high while a memory clear runs
 
 Memory clear
 ~~~~~~~~~~~~

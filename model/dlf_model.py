@@ -40,7 +40,6 @@ TOP_BASE = 0x3F000
 ID_ADDRESS = 0x3F000
 PARAMS_ADDRESS = 0x3F004
 DROPPED_ADDRESS = 0x3F008
-STATUS_ADDRESS = 0x3F00C
 
 GAIN_REGISTER_MASK = (1 << 25) - 1
 STATE_WORD3_WRITABLE = 0xFF
@@ -483,9 +482,7 @@ class Engine:
             return ENGINE_ID
         if address == PARAMS_ADDRESS:
             return self.params()
-        if address == DROPPED_ADDRESS:
-            return self.dropped
-        return 0
+        return self.dropped
 
     # AXI4-Lite accesses
 
@@ -497,7 +494,7 @@ class Engine:
             return 'lane', [addr // LANE_SPAN], addr % LANE_SPAN
         if BROADCAST_BASE <= addr < BROADCAST_BASE + BROADCAST_SPAN:
             return 'broadcast', list(range(LANES)), addr - BROADCAST_BASE
-        if TOP_BASE <= addr <= STATUS_ADDRESS:
+        if TOP_BASE <= addr <= DROPPED_ADDRESS:
             return 'top', [], addr
         return 'unmapped', [], addr
 

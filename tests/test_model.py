@@ -285,7 +285,8 @@ def test_top_registers():
     assert engine.axi_read(0x3F000) == (0x444C4601, 'OKAY')
     assert engine.axi_read(0x3F004) == (0x6B0C, 'OKAY')
     assert engine.axi_read(0x3F008) == (0, 'OKAY')
-    assert engine.axi_read(0x3F00C) == (0, 'OKAY')
+    assert engine.axi_read(0x3F00C) == (0, 'SLVERR')
+    assert engine.axi_write(0x3F00C, 1) == 'SLVERR'
     assert engine.axi_read(0x3F003) == (0x444C4601, 'OKAY')
     assert Engine(16).axi_read(0x3F004) == (0x6810, 'OKAY')
     assert engine.axi_write(0x3F000, 0) == 'OKAY'

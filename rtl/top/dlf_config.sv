@@ -74,7 +74,7 @@ module dlf_config
   // decode the captured address
   assign lane_hit = command_address[17:15] < 3'(LANES);
   assign broadcast_hit = command_address[17:13] == 5'b11000;
-  assign top_hit = command_address[17:4] == 14'h3F00;
+  assign top_hit = command_address[17:4] == 14'h3F00 && command_address[3:2] != 2'd3;
 
   always_comb begin
     target = '0;
@@ -93,8 +93,7 @@ module dlf_config
     case (command_address[3:2])
       2'd0: top_rdata = ID_VALUE;
       2'd1: top_rdata = params;
-      2'd2: top_rdata = dropped;
-      default: top_rdata = {31'd0, clear_running};
+      default: top_rdata = dropped;
     endcase
   end
 
