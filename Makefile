@@ -37,11 +37,21 @@ include tools/tools.mk
 FORCE:
 
 # RTL checks
-rtl-lint:
-	@mkdir -p build/lint
-	verilator --lint-only -Wall --top-module dlf_lane $(LANE_RTL) $(MACRO_MODELS) 2>&1 | tee build/lint/dlf_lane.log
-	verilator --lint-only -Wall --top-module dlf_top $(TOP_RTL) $(MACRO_MODELS) 2>&1 | tee build/lint/dlf_top.log
-	yosys -q -l build/lint/dlf_top_slang.log -p "read_slang --top dlf_top $(TOP_RTL) $(MACRO_MODELS); hierarchy -check"
+# Unused signals and empty pin connections are reported but allowed; every other warning fails.
+LINT_ALLOWED := UNUSED|PINCONNECTEMPTY
+
+# Stand in for the kit's clock gate, whose own model holds timing primitives that lint does not read.
+build/lint/ICGx1_ASAP7_75t_R.sv:
+	@mkdir -p $(@D)
+	printf '%s\n' '// Kit clock gate for lint' \
+	  'module ICGx1_ASAP7_75t_R (input logic CLK, input logic ENA, input logic SE, output logic GCLK);' \
+	  '  logic enabled;' '  always_latch if (!CLK) enabled = ENA | SE;' '  assign GCLK = CLK & enabled;' 'endmodule' > $@
+
+rtl-lint: build/lint/ICGx1_ASAP7_75t_R.sv
+	verilator --lint-only -Wall -Wno-fatal --top-module dlf_lane $(LANE_RTL) $(MACRO_MODELS) $< 2>&1 | tee build/lint/dlf_lane.log
+	verilator --lint-only -Wall -Wno-fatal --top-module dlf_top $(TOP_RTL) $(MACRO_MODELS) $< 2>&1 | tee build/lint/dlf_top.log
+	! grep -P '^%(Error|Warning-(?!$(LINT_ALLOWED)))' build/lint/dlf_lane.log build/lint/dlf_top.log
+	yosys -q -l build/lint/dlf_top_slang.log -p "read_slang --top dlf_top $(TOP_RTL) $(MACRO_MODELS) $<; hierarchy -check"
 	@echo "rtl-lint: passed"
 
 # Lane synthesis

@@ -73,6 +73,11 @@ name = "fakeram_256x128"
 model = ["rtl/macros/fakeram_256x128.sv"]
 
 # Scan
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each scan segment ends in a lockup latch on its last flop's clock, so that the next segment takes the data half a cycle later"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

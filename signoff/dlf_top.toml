@@ -99,6 +99,11 @@ modes = ["shift"]
 reason = "in scan shift every flop loads its scan input, so the synchronisers' data inputs are not captured"
 
 # Scan
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each scan segment ends in a lockup latch on its last flop's clock, so that the next segment takes the data half a cycle later"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
