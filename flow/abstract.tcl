@@ -1,0 +1,31 @@
+# Lane abstract and timing view
+
+source [file join [file dirname [info script]] load.tcl]
+
+# Copy the constraints without port drivers and derates
+# A driving cell on the clock port would be counted into every arc of the view, and the top derates the
+# view's arcs itself.
+file mkdir $::env(VIEWS_DIR)
+set source [open $::env(SDC_FILE)]
+set lines [split [read $source] \n]
+close $source
+set view_sdc $::env(VIEWS_DIR)/$::env(DESIGN)_view.sdc
+set target [open $view_sdc w]
+puts $target [join [lsearch -all -inline -not -regexp $lines {^\s*(set_driving_cell|set_timing_derate)}] \n]
+close $target
+set ::env(SDC_FILE) $view_sdc
+load_design $::env(RESULTS_DIR)/3_place.odb
+
+# Free the scan enable and test mode, so that the view serves the shift mode too
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+# Time with placement parasitics and an ideal clock from the port
+estimate_parasitics -placement
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name $::env(DESIGN)_$::env(CORNER) \
+  $::env(VIEWS_DIR)/$::env(DESIGN)_$::env(CORNER).lib
+
+# Write the abstract once, with every routing layer of the lane closed but the pins
+if {$::env(WRITE_LEF)} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/$::env(DESIGN).lef
+}

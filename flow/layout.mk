@@ -1,0 +1,120 @@
+# Layout of the lane and the top
+
+PNR ?= openroad
+PICTURE ?= openroad
+THREADS ?= 4
+PYTHON ?= python3
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+# Kit views
+ASAP7_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SRAM_LEF := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+SRAM_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+cell_libs = $(foreach vt,RVT LVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_, \
+	INVBUF_$(vt)_$(1)_nldm_220122.lib.gz SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+	AO_$(vt)_$(1)_nldm_211120.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib))
+SLOW_LIBS := $(call cell_libs,SS) $(SRAM_LIB)
+
+# Stage files
+LANE_DIR := build/dlf_lane
+TOP_DIR := build/dlf_top
+LANE_NETLIST ?= $(LANE_DIR)/synth/dlf_lane.v
+TOP_NETLIST ?= $(TOP_DIR)/synth/dlf_top.v
+LANE_PLACED ?= $(LANE_DIR)/place/dlf_lane.def
+TOP_PLACED ?= $(TOP_DIR)/place/dlf_top.def
+LANE_VIEWS := $(LANE_DIR)/views
+LANE_VIEW_FILES := $(LANE_VIEWS)/dlf_lane.lef $(LANE_VIEWS)/dlf_lane_slow.lib \
+	$(LANE_VIEWS)/dlf_lane_typical.lib $(LANE_VIEWS)/dlf_lane_fast.lib
+
+# Lane settings
+# The outline holds the placed lane at 63% utilization; it is fixed at RTL freeze.
+LANE_ENV := DESIGN=dlf_lane \
+	NETLIST=$(LANE_NETLIST) \
+	SDC_FILE=constraints/dlf_lane_func_aged.sdc \
+	RESULTS_DIR=$(LANE_DIR) \
+	PLACED_DEF=$(LANE_PLACED) \
+	OUTLINE="192 185" \
+	PLACE_DENSITY=0.60 \
+	SCAN_PASSES=3 SCAN_SYNC_PATTERN='(^|[./])u_\w+_sync[./]' \
+	LEF_FILES="$(ASAP7_LEF) $(SRAM_LEF)"
+
+# Top settings
+TOP_ENV := DESIGN=dlf_top \
+	NETLIST=$(TOP_NETLIST) \
+	SDC_FILE=constraints/dlf_top_func_aged.sdc \
+	RESULTS_DIR=$(TOP_DIR) \
+	PLACED_DEF=$(TOP_PLACED) \
+	SOUTH_BAND=30 NORTH_BAND=20 LANE_CHANNEL=10 \
+	PLACE_DENSITY=0.55 \
+	SCAN_PASSES=2 SCAN_SYNC_PATTERN='(^|[./])u_\w+_sync[./]' \
+	LEF_FILES="$(ASAP7_LEF) $(SRAM_LEF) $(LANE_VIEWS)/dlf_lane.lef"
+
+# Run one stage with its log and time
+# $(1) settings, $(2) script, $(3) log
+define layout_stage
+	@mkdir -p $(dir $(3))
+	@echo "layout: $(notdir $(2)) in $(dir $(3)).."
+	@start=$$(date +%s); \
+	if env PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) $(1) $(PNR) -no_init -exit $(2) > $(3) 2>&1; then \
+	  echo "layout: $(notdir $(2)) done in $$(( $$(date +%s) - start )) s"; \
+	else \
+	  tail -n 20 $(3); echo "layout: $(notdir $(2)) failed, see $(3)"; exit 1; \
+	fi
+endef
+
+# Lane
+$(LANE_DIR)/2_floorplan.odb: $(LANE_NETLIST) flow/floorplan_lane.tcl flow/pdn_lane.tcl flow/scan_swap.tcl \
+		flow/load.tcl flow/layout.mk constraints/dlf_lane_func_aged.sdc
+	$(call layout_stage,$(LANE_ENV) LIB_FILES="$(SLOW_LIBS)",flow/floorplan_lane.tcl,$(LANE_DIR)/logs/2_floorplan.log)
+
+$(LANE_DIR)/3_place.odb $(LANE_PLACED) &: $(LANE_DIR)/2_floorplan.odb flow/place.tcl flow/scan_stitch.tcl
+	@mkdir -p $(dir $(LANE_PLACED))
+	$(call layout_stage,$(LANE_ENV) LIB_FILES="$(SLOW_LIBS)",flow/place.tcl,$(LANE_DIR)/logs/3_place.log)
+
+# Lane views for the top, one corner a session
+$(LANE_VIEWS)/dlf_lane.lef $(LANE_VIEWS)/dlf_lane_slow.lib &: $(LANE_DIR)/3_place.odb flow/abstract.tcl
+	$(call layout_stage,$(LANE_ENV) LIB_FILES="$(SLOW_LIBS)" CORNER=slow VIEWS_DIR=$(LANE_VIEWS) WRITE_LEF=1,flow/abstract.tcl,$(LANE_DIR)/logs/views_slow.log)
+
+$(LANE_VIEWS)/dlf_lane_typical.lib: $(LANE_DIR)/3_place.odb flow/abstract.tcl
+	$(call layout_stage,$(LANE_ENV) LIB_FILES="$(call cell_libs,TT) $(SRAM_LIB)" CORNER=typical VIEWS_DIR=$(LANE_VIEWS) WRITE_LEF=0,flow/abstract.tcl,$(LANE_DIR)/logs/views_typical.log)
+
+$(LANE_VIEWS)/dlf_lane_fast.lib: $(LANE_DIR)/3_place.odb flow/abstract.tcl
+	$(call layout_stage,$(LANE_ENV) LIB_FILES="$(call cell_libs,FF) $(SRAM_LIB)" CORNER=fast VIEWS_DIR=$(LANE_VIEWS) WRITE_LEF=0,flow/abstract.tcl,$(LANE_DIR)/logs/views_fast.log)
+
+# Top
+$(TOP_DIR)/2_floorplan.odb: $(TOP_NETLIST) $(LANE_VIEW_FILES) flow/floorplan_top.tcl flow/pdn_top.tcl \
+		flow/scan_swap.tcl flow/load.tcl flow/layout.mk constraints/dlf_top_func_aged.sdc
+	$(call layout_stage,$(TOP_ENV) LIB_FILES="$(SLOW_LIBS) $(LANE_VIEWS)/dlf_lane_slow.lib",flow/floorplan_top.tcl,$(TOP_DIR)/logs/2_floorplan.log)
+
+$(TOP_DIR)/3_place.odb $(TOP_PLACED) &: $(TOP_DIR)/2_floorplan.odb flow/place.tcl flow/scan_stitch.tcl
+	@mkdir -p $(dir $(TOP_PLACED))
+	$(call layout_stage,$(TOP_ENV) LIB_FILES="$(SLOW_LIBS) $(LANE_VIEWS)/dlf_lane_slow.lib",flow/place.tcl,$(TOP_DIR)/logs/3_place.log)
+
+# Floorplan and scan checks of the placed levels
+$(LANE_DIR)/floorplan_check.txt: $(LANE_PLACED) scripts/check_floorplan.py
+	$(PYTHON) scripts/check_floorplan.py --level dlf_lane --def $< --lef $(ASAP7_LEF) $(SRAM_LEF) \
+	  --settings flow/layout.mk --flow flow | tee $@.part
+	@mv $@.part $@
+
+$(TOP_DIR)/floorplan_check.txt: $(TOP_PLACED) scripts/check_floorplan.py
+	$(PYTHON) scripts/check_floorplan.py --level dlf_top --def $< --lef $(ASAP7_LEF) $(SRAM_LEF) \
+	  $(LANE_VIEWS)/dlf_lane.lef --settings flow/layout.mk --flow flow | tee $@.part
+	@mv $@.part $@
+
+# Pictures of the placed levels
+$(LANE_DIR)/layout.png: $(LANE_PLACED) flow/render_layout.tcl
+	env LEF_FILES="$(ASAP7_LEF) $(SRAM_LEF)" LAYOUT_DEF=$< IMAGE=$@ RESOLUTION=0.2 QT_QPA_PLATFORM=offscreen \
+	  $(PICTURE) -no_init -exit flow/render_layout.tcl > $(LANE_DIR)/logs/picture.log 2>&1
+
+$(TOP_DIR)/layout.png: $(TOP_PLACED) flow/render_layout.tcl
+	env LEF_FILES="$(ASAP7_LEF) $(SRAM_LEF) $(LANE_VIEWS)/dlf_lane.lef" LAYOUT_DEF=$< IMAGE=$@ RESOLUTION=1.2 \
+	  QT_QPA_PLATFORM=offscreen $(PICTURE) -no_init -exit flow/render_layout.tcl > $(TOP_DIR)/logs/picture.log 2>&1
+
+.PHONY: place-lane lane-views place-top check-floorplan layout-pictures
+place-lane: $(LANE_PLACED)
+lane-views: $(LANE_VIEW_FILES)
+place-top: $(TOP_PLACED)
+check-floorplan: $(LANE_DIR)/floorplan_check.txt $(TOP_DIR)/floorplan_check.txt
+layout-pictures: $(LANE_DIR)/layout.png $(TOP_DIR)/layout.png
