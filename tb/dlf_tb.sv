@@ -926,6 +926,7 @@ module dlf_tb;
     if (!judging) begin
       wait_edge(length, phase);
       judging = 1'b1;
+      $asserton;
     end else begin
       wait_cycles(delay);
       wait_edge(cycle + 1, phase);
@@ -1329,8 +1330,11 @@ module dlf_tb;
 
   // run selection
 
+  // Hold the design's own assertions off until the power-up reset has cleared
+  // its state, because a random start state can break them before that.
   initial begin
     string folder;
+    $assertoff;
     if (!$value$plusargs("test=%s", test_name))
       fail_now("no +test= given");
     if ($value$plusargs("period_ns=%f", period_ns) == 0)
