@@ -4,6 +4,10 @@ source [file join [file dirname [info script]] load.tcl]
 load_design $::env(RESULTS_DIR)/2_floorplan.odb
 set block [ord::get_db_block]
 
+# Keep repair buffers off SLVT
+# The specification caps SLVT at 32% of each level's cells, and long band nets would spend it on buffers.
+set_dont_use {BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL HB*_ASAP7_75t_SL}
+
 # Place globally for timing
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 
