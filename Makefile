@@ -101,8 +101,8 @@ bench:
 	$(SIGNOFF) signoff/dlf_top.toml --only design,bench --out build/signoff/bench-top
 
 ci-checks:
-	$(SIGNOFF) signoff/dlf_lane.toml --only lock,design,bench --out build/signoff/ci-lane
-	$(SIGNOFF) signoff/dlf_top.toml --only lock,design,bench --out build/signoff/ci-top
+	$(SIGNOFF) signoff/dlf_lane.toml --only lock,design,bench,mutants --out build/signoff/ci-lane
+	$(SIGNOFF) signoff/dlf_top.toml --only lock,design,bench,mutants --out build/signoff/ci-top
 
 # Constraints and taps before routing, on the placed design where there is one
 early: early-lane early-top

@@ -51,8 +51,8 @@ set_output_delay {*}$outside -max 362 $north_outputs
 set_output_delay {*}$outside -min 0 $north_outputs
 
 # Scan ports
-# The chains carry no data in this mode, so their ports get no time outside the lane.
-set_input_delay {*}$outside -max 0 [get_ports {scan_in* scan_en test_mode}]
+# The chains carry no data in this mode, so their ports get only a tenth of the period outside.
+set_input_delay {*}$outside -max 72 [get_ports {scan_in* scan_en test_mode}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in* scan_en test_mode}]
-set_output_delay {*}$outside -max 0 [get_ports scan_out*]
+set_output_delay {*}$outside -max 72 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

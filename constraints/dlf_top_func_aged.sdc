@@ -62,10 +62,10 @@ set_output_delay -clock reg_clk_out -max 580 $axi_outputs
 set_output_delay -clock reg_clk_out -min 0 $axi_outputs
 
 # Scan ports
-# The chains carry no data in this mode, so their ports get no time outside the block.
-set_input_delay {*}$outside -max 0 [get_ports {scan_in* scan_en test_mode}]
+# The chains carry no data in this mode, so their ports get only a tenth of the period outside.
+set_input_delay {*}$outside -max 72 [get_ports {scan_in* scan_en test_mode}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in* scan_en test_mode}]
-set_output_delay {*}$outside -max 0 [get_ports scan_out*]
+set_output_delay {*}$outside -max 72 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # Asynchronous resets

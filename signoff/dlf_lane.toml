@@ -55,6 +55,15 @@ output_ns = [0.0, 0.362]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
+# Scan ports in the functional modes, where the chains carry no data
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "func_aged"]
+input_ns = [0.0, 0.072]
+output_ns = [0.0, 0.072]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]

@@ -69,6 +69,15 @@ output_ns = [0.0, 0.580]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
+# Scan ports in the functional modes, where the chains carry no data
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "func_aged"]
+input_ns = [0.0, 0.072]
+output_ns = [0.0, 0.072]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
 # Hardened lanes
 [[macro]]
 name = "dlf_lane"
