@@ -120,4 +120,4 @@ ci: rtl-lint ci-checks synth-lane synth-top place-lane place-top
 	$(MAKE) early
 
 clean:
-	rm -rf build/lint build/dlf_lane/synth build/dlf_top/synth build/signoff
+	rm -rf build/lint $(LANE_SYNTH) $(TOP_SYNTH) build/signoff/bench-* build/signoff/ci-* build/signoff/early-*
