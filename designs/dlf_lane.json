@@ -47,9 +47,10 @@
       "tb/dlf_tb.sv"
     ],
     "inc": [],
-    "data": ["tb/vectors"],
+    "data": ["tests/cases/bench"],
     "instance": "dut.u_lane0",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=one_lane", "+test=repeat", "+test=backpressure", "+test=config_race", "+test=readback",
+                 "+test=invalid_tags", "+test=random_order", "+test=reset_core", "+test=reset_reg", "+test=reset_both"]
   },
   "spec": "doc/specification.rst",
   "model": "model/dlf_model.py",

@@ -46,8 +46,9 @@
     "top": "dlf_tb",
     "files": ["tb/dlf_tb.sv"],
     "inc": [],
-    "data": ["tb/vectors"],
-    "plusargs": ["+test=workload"]
+    "data": ["tests/cases/bench"],
+    "plusargs": ["+test=workload", "+test=one_lane", "+test=repeat", "+test=backpressure", "+test=config_race", "+test=readback",
+                 "+test=invalid_tags", "+test=random_order", "+test=reset_core", "+test=reset_reg", "+test=reset_both"]
   },
   "spec": "doc/specification.rst",
   "model": "model/dlf_model.py",

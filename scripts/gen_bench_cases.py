@@ -815,7 +815,7 @@ def reset_both(multipliers, offsets):
 
 def main():
     parser = argparse.ArgumentParser(description='Write the testbench stimulus and expected results.')
-    parser.add_argument('--out', type=Path, default=ROOT / 'tb' / 'vectors')
+    parser.add_argument('--out', type=Path, default=ROOT / 'tests' / 'cases' / 'bench')
     parser.add_argument('--reset-offsets', type=int, default=30)
     args = parser.parse_args()
     multipliers = multipliers_from_package()

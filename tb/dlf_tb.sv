@@ -1354,7 +1354,7 @@ module dlf_tb;
     end
     for (int index = 0; index < MAX_PROGRAM; index++)
       program_mem[index] = '0;
-    folder = "tb/vectors/";
+    folder = "tests/cases/bench/";
     $readmemh({folder, test_name, ".prog"}, program_mem);
     $readmemh({folder, test_name, ".beats"}, beat_mem);
     $readmemh({folder, test_name, ".expect"}, expect_mem);
