@@ -33,7 +33,7 @@ TOP_PLACED := build/dlf_top/place/dlf_top.def
 include tools/tools.mk
 -include flow/layout.mk
 
-.PHONY: all ci rtl-lint synth-lane synth-top cells bench ci-checks early early-lane early-top clean FORCE
+.PHONY: all ci rtl-lint synth-lane synth-top cells bench function-lane function-top early early-lane early-top clean FORCE
 FORCE:
 
 # RTL checks
@@ -100,24 +100,24 @@ bench:
 	$(SIGNOFF) signoff/dlf_lane.toml --only design,bench --out build/signoff/bench-lane
 	$(SIGNOFF) signoff/dlf_top.toml --only design,bench --out build/signoff/bench-top
 
-ci-checks:
-	$(SIGNOFF) signoff/dlf_lane.toml --only lock,design,bench,mutants --out build/signoff/ci-lane
-	$(SIGNOFF) signoff/dlf_top.toml --only lock,design,bench,mutants --out build/signoff/ci-top
+# Lock, design, bench and mutants at each level
+function-lane:
+	$(SIGNOFF) signoff/dlf_lane.toml --only lock,design,bench,mutants --out build/signoff/function-lane
 
-# Constraints and taps before routing, on the placed design where there is one
+function-top:
+	$(SIGNOFF) signoff/dlf_top.toml --only lock,design,bench,mutants --out build/signoff/function-top
+
+# Constraints and taps on the placed design
 early: early-lane early-top
 
-early-lane: $(LANE_NETLIST)
-	database=$$(test -f $(LANE_PLACED) && echo $(LANE_PLACED) || echo $(LANE_NETLIST)); \
-	$(SIGNOFF) signoff/dlf_lane.toml --early $$database --out build/signoff/early-lane
+early-lane: $(LANE_PLACED)
+	$(SIGNOFF) signoff/dlf_lane.toml --early $(LANE_PLACED) --out build/signoff/early-lane
 
-early-top: $(TOP_NETLIST)
-	database=$$(test -f $(TOP_PLACED) && echo $(TOP_PLACED) || echo $(TOP_NETLIST)); \
-	$(SIGNOFF) signoff/dlf_top.toml --early $$database --out build/signoff/early-top
+early-top: $(TOP_PLACED)
+	$(SIGNOFF) signoff/dlf_top.toml --early $(TOP_PLACED) --out build/signoff/early-top
 
-# Continuous integration
-ci: rtl-lint ci-checks synth-lane synth-top place-lane place-top
-	$(MAKE) early
+# Continuous integration: .ci/run calls these targets one by one
+ci: rtl-lint function-lane function-top synth-lane synth-top place-lane place-top check-floorplan early
 
 clean:
-	rm -rf build/lint $(LANE_SYNTH) $(TOP_SYNTH) build/signoff/bench-* build/signoff/ci-* build/signoff/early-*
+	rm -rf build/lint $(LANE_SYNTH) $(TOP_SYNTH) build/signoff/bench-* build/signoff/function-* build/signoff/early-*
