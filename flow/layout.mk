@@ -95,13 +95,15 @@ $(TOP_DIR)/3_place.odb $(TOP_PLACED) &: $(TOP_DIR)/2_floorplan.odb flow/place.tc
 # Floorplan and scan checks of the placed levels
 $(LANE_DIR)/floorplan_check.txt: $(LANE_PLACED) scripts/check_floorplan.py
 	$(PYTHON) scripts/check_floorplan.py --level dlf_lane --def $< --lef $(ASAP7_LEF) $(SRAM_LEF) \
-	  --settings flow/layout.mk --flow flow | tee $@.part
+	  --settings flow/layout.mk --flow flow > $@.part || { cat $@.part; exit 1; }
 	@mv $@.part $@
+	@cat $@
 
 $(TOP_DIR)/floorplan_check.txt: $(TOP_PLACED) scripts/check_floorplan.py
 	$(PYTHON) scripts/check_floorplan.py --level dlf_top --def $< --lef $(ASAP7_LEF) $(SRAM_LEF) \
-	  $(LANE_VIEWS)/dlf_lane.lef --settings flow/layout.mk --flow flow | tee $@.part
+	  $(LANE_VIEWS)/dlf_lane.lef --settings flow/layout.mk --flow flow > $@.part || { cat $@.part; exit 1; }
 	@mv $@.part $@
+	@cat $@
 
 # Pictures of the placed levels
 $(LANE_DIR)/layout.png: $(LANE_PLACED) flow/render_layout.tcl
