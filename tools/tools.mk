@@ -1,6 +1,9 @@
 # Tool commands
 
 GATESYN ?= gatesyn
+
+# Place and route; every layout stage must use the same tool, since their checkpoints differ
+PNR := laypnr
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_VTS ?= LVT RVT SLVT
 SYNTH_EFFORT ?= high
