@@ -43,7 +43,7 @@ fast as its lanes allow, about six beats every ``P`` cycles in tag order, and
 holds ``tap_ready`` low when a lane's queue is long enough that another beat could
 miss the latency bound. Keep ``nco_ready`` high during an epoch: the latency bound
 holds only then. ``meas_ready`` can stall freely, and only lowers ``tap_ready``
-once the measurement FIFO's 48 slots are reserved.
+once the eight measurement slots of a lane are reserved.
 
 Test
 ----

@@ -164,7 +164,7 @@ measurement, and increments the ``DROPPED`` counter.
 
 ``tap_ready`` is high in a cycle only when each of the six lanes could take one
 more vector and start it within the wait allowance (specification, section
-"Admission"), when the update FIFO and the measurement FIFO each have a free slot
+"Admission"), when each lane has a slot in its update FIFO and in its measurement FIFO
 that is not reserved by a vector in flight, when the core domain is out of reset,
 and when no memory clear is running. A beat that is accepted therefore always
 leaves within the latency bound, whatever its tag, as long as ``nco_ready`` is
@@ -181,8 +181,8 @@ update, and ``nco_ready`` low never delays a measurement.
 
 With ``nco_ready`` held high, an update is accepted at most ``48 + P`` rising edges
 of ``core_clk`` after its beat was accepted, where ``P`` is the number of multiply
-passes (11 at ``MULTIPLIERS`` = 12). ``nco_ready`` low holds the update FIFO and,
-once it is full, lowers ``tap_ready``.
+passes (11 at ``MULTIPLIERS`` = 12). ``nco_ready`` low holds the update FIFOs and,
+once the eight slots of any lane are reserved, lowers ``tap_ready``.
 
 Measurement record (``meas_data``):
 

@@ -269,8 +269,8 @@ reaches the lane's input register at edge ``a`` starts its first pass at
 prefetch. The wait of the vector is ``s - a``.
 
 ``tap_ready`` is registered. It is high in the next cycle only if, for each lane,
-a beat accepted then would wait at most ``W = 14`` cycles, and if the update FIFO
-and the measurement FIFO have an unreserved slot each. The ingress computes the
+a beat accepted then would wait at most ``W = 14`` cycles and has an unreserved
+slot in its update FIFO and in its measurement FIFO. The ingress computes the
 next ``tap_ready`` for each possible lane of the beat being accepted and selects
 one with the accepted tag.
 
@@ -316,12 +316,15 @@ The lane fixes its own timing: the update leaves the lane output register at edg
 the lane's choice.
 
 A lane takes a vector every ``P`` cycles. A 3,072-vector burst in tag order with
-both outputs ready drains in about ``512 * P + 50`` cycles: 5,682 at ``M`` = 12,
+both outputs ready drains in about ``512 * P + 40`` cycles: 5,672 at ``M`` = 12,
 against the limit of 5,760.
 
-The update and measurement FIFOs hold 48 entries each. Little's law gives about
-``6 / P * (47 + P)`` vectors in flight at the full rate, 32 at ``M`` = 12, so the
-credits never limit the burst.
+Each collector holds an 8-entry FIFO for each lane, 48 entries in all, and the
+round-robin arbiter chooses among the six FIFO heads. A lane holds at most
+``ceil((48 + P) / P)`` vectors between admission and its port at the full rate
+(6 at ``M`` = 12, 7 at ``M`` = 16), so the slots never limit the rate. A FIFO of 8
+entries keeps the read select to eight inputs, where one shared 48-entry FIFO
+missed the clock by 501 ps after placement.
 
 Configuration path
 ------------------
