@@ -12,7 +12,7 @@ PREFETCH_CYCLES = 4
 WAIT_ALLOWANCE = 14
 LANE_FIXED_CYCLES = 18
 COLLECTOR_INPUT_STAGES = 1
-FIFO_DEPTH = 48
+LANE_SLOTS = 8
 BUFFER_ENTRIES = 3
 
 
@@ -32,38 +32,38 @@ class Collector:
 
     def __init__(self, ready):
         self.ready = ready
-        self.inputs = [None] * LANES
+        self.queues = [deque() for _ in range(LANES)]
         self.pointer = 0
-        self.fifo = deque()
+        self.port = None
         self.max_wait = 0
         self.max_depth = 0
 
     def step(self, edge, arrivals):
         accepted = []
 
-        # take the head at the port
-        if self.fifo and self.fifo[0][1] < edge and self.ready(edge):
-            accepted.append(self.fifo.popleft()[0])
+        # take the port register
+        if self.port is not None and self.port[1] < edge and self.ready(edge):
+            accepted.append(self.port[0])
+            self.port = None
 
-        # grant one lane, round robin from the lane after the last grant
-        for offset in range(LANES):
-            lane = (self.pointer + offset) % LANES
-            entry = self.inputs[lane]
-            if entry is not None and entry[1] < edge:
-                self.fifo.append((entry[0], edge))
-                self.inputs[lane] = None
-                self.pointer = (lane + 1) % LANES
-                self.max_wait = max(self.max_wait, edge - entry[1] - 1)
-                break
-        self.max_depth = max(self.max_depth, len(self.fifo))
-        if len(self.fifo) > FIFO_DEPTH:
-            raise RuntimeError(f'collector FIFO overflow at edge {edge}')
+        # load the port from one lane's FIFO head, round robin from the lane after the last grant
+        if self.port is None:
+            for offset in range(LANES):
+                lane = (self.pointer + offset) % LANES
+                queue = self.queues[lane]
+                if queue and queue[0][1] < edge:
+                    index, written = queue.popleft()
+                    self.port = (index, edge)
+                    self.pointer = (lane + 1) % LANES
+                    self.max_wait = max(self.max_wait, edge - written - 1)
+                    break
 
-        # load the collector input registers
+        # write the lane FIFOs
         for lane, index in arrivals:
-            if self.inputs[lane] is not None:
-                raise RuntimeError(f'collector input of lane {lane} overwritten at edge {edge}')
-            self.inputs[lane] = (index, edge)
+            self.queues[lane].append((index, edge))
+            self.max_depth = max(self.max_depth, len(self.queues[lane]))
+            if len(self.queues[lane]) > LANE_SLOTS:
+                raise RuntimeError(f'FIFO overflow of lane {lane} at edge {edge}')
         return accepted
 
 
@@ -77,8 +77,8 @@ def simulate(tags, multipliers=12, nco_ready=always, meas_ready=always, max_edge
     records = []
     updates = Collector(nco_ready)
     measurements = Collector(meas_ready)
-    reserved_updates = 0
-    reserved_measurements = 0
+    reserved_updates = [0] * LANES
+    reserved_measurements = [0] * LANES
     max_reserved = 0
     ready_low = 0
     outstanding = 0
@@ -94,12 +94,12 @@ def simulate(tags, multipliers=12, nco_ready=always, meas_ready=always, max_edge
         arrivals = loads.pop(edge, [])
         for index in updates.step(edge, arrivals):
             records[index]['update'] = edge
-            reserved_updates -= 1
+            reserved_updates[records[index]['lane']] -= 1
             if records[index]['measurement'] is not None:
                 outstanding -= 1
         for index in measurements.step(edge, arrivals):
             records[index]['measurement'] = edge
-            reserved_measurements -= 1
+            reserved_measurements[records[index]['lane']] -= 1
             if records[index]['update'] is not None:
                 outstanding -= 1
 
@@ -118,16 +118,18 @@ def simulate(tags, multipliers=12, nco_ready=always, meas_ready=always, max_edge
                 output = start + period + LANE_FIXED_CYCLES
                 loads.setdefault(output + BAND_STAGES[lane] + COLLECTOR_INPUT_STAGES, []).append((lane, len(records)))
                 record.update(lane=lane, arrive=arrive, start=start)
-                reserved_updates += 1
-                reserved_measurements += 1
+                reserved_updates[lane] += 1
+                reserved_measurements[lane] += 1
                 outstanding += 1
             records.append(record)
             next_beat += 1
-        max_reserved = max(max_reserved, reserved_updates, reserved_measurements)
+        max_reserved = max(max_reserved, *reserved_updates, *reserved_measurements)
 
         # register tap_ready for the next cycle
-        ready = reserved_updates < FIFO_DEPTH and reserved_measurements < FIFO_DEPTH
+        ready = True
         for lane in range(LANES):
+            if reserved_updates[lane] >= LANE_SLOTS or reserved_measurements[lane] >= LANE_SLOTS:
+                ready = False
             arrive = edge + 1 + arrival_offset(lane)
             if max(PREFETCH_CYCLES, free[lane] - arrive) > WAIT_ALLOWANCE:
                 ready = False
