@@ -570,7 +570,7 @@ def test_random_tags_meet_the_bounds():
 
 def test_held_updates_use_the_credits():
     result = simulate(list(range(3072)), 12, nco_ready=lambda edge: not 100 <= edge < 400)
-    assert result['max_reserved'] == 48
-    assert result['max_fifo_depth'] <= 48
+    assert result['max_reserved'] == 8
+    assert result['max_fifo_depth'] <= 8
     assert result['max_measurement_latency'] <= latency_bound(12)
     assert all(r['update'] is not None for r in result['records'])
