@@ -418,3 +418,64 @@ each lane segment ends in a lockup latch. Flops are swapped to ``SDFHx1`` after
 the floorplan and stitched by location after global placement. Clock gates are
 the kit's ICG behind a ``clock_gate`` wrapper, with the test enable driven by
 ``scan_en``.
+
+Floorplan
+---------
+
+The die is a strip with the six lanes in a row between two bands. Lanes route on
+M1 to M6, so the top crosses a lane only on M7, which runs north to south, and
+every east-west run of the top lies in a band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Size
+     - Contents
+   * - South band
+     - full width x 30 um
+     - Tap port register and ingress at the centre, broadcast bus and update
+       return towards both ends, ``tap_`` and ``nco_`` pins in the middle
+   * - Lane row
+     - 6 x 192 x 185 um, 10-um channels
+     - ``u_lane0`` to ``u_lane5``, west to east, all R0
+   * - North band
+     - full width x 20 um
+     - Measurement collector, AXI4-Lite slave, configuration engine and bus,
+       ``meas_`` and ``s_axil_`` pins in the middle
+
+The lane outline follows from its measured area. After placement (run r02) the
+lane holds 21,936 um2 of cells, taps and macros, of which the eight macros are
+11,539 um2. At 63% utilization that needs a core of 34,820 um2; the lane is
+192 x 185 um (core 189.8 x 182.8 um), slightly wider than tall so that the row of
+six 256x128 macros with their 10-um pin channels fits along the north edge. The
+strip is then 6 x 192 + 5 x 10 + 2 x 5 = 1,211.8 um wide and
+185 + 30 + 20 + 2.2 = 237.1 um tall, a ratio of 5.11 to 1. The outline is fixed
+at RTL freeze from the lane's area at that point.
+
+Inside a lane the two weight SRAMs sit in the southern third against the west
+and east edges, with their pin edges facing each other and the multiply array
+between them, just north of the vector buffer. The six 256x128 macros form a row
+along the north edge with their pins facing west, the four magnitude macros west
+of the two filter-state macros; the divider, slope estimator and loop filters
+fill the middle. The wide channel in front of the third magnitude macro carries
+the north pins.
+
+Clock tree and power grid
+-------------------------
+
+The top's clock enters at the middle of the south edge. A balanced trunk on M6
+along the south band and M7 up to each lane's clock pin feeds the six lanes with
+equal delay, and the top's own flops are delayed to match the lanes' insertion.
+Inside a lane the wiring above the leaf buffers is on M5 and M6. The budgets hold
+at SS in ``func_aged``: insertion at most 646 ps from the port to any register
+(top trunk 280 ps, lane 320 ps), skew at most 120 ps across the hierarchy (50 ps
+inside a lane), and clock slew at most 55 ps at every clock pin and corner. SRAM
+clock pins hang on the register tree.
+
+The lane grid has M1 and M2 rails and M5 and M6 straps, with supply pins on M6.
+The top's grid has M8 and M9 straps over the whole strip, fed from a bump array
+on M9, with M7 vias onto each lane's M6 straps and stacks down to the bands'
+rails. The static IR drop limit of 3% is split as 1% inside a lane and 2% from
+the bumps to the lane pins, with 3.0 mW for each 256x128 macro and 2.5 mW for
+each 64x256 macro.
