@@ -1,8 +1,8 @@
-// Round-robin collector with output FIFO
+// Round-robin collector with lane FIFOs
 
 module dlf_collector #(
   parameter int WIDTH = 76,
-  parameter int DEPTH = 48,
+  parameter int DEPTH = 8,
   parameter int LANES = 6
 ) (
   input  logic                        clk,
@@ -18,68 +18,182 @@ module dlf_collector #(
   input  logic                        out_ready,
   output logic [WIDTH-1:0]            out_data,
 
-  // one pulse for every entry that has left the port
-  output logic                        release_credit
+  // one pulse in the lane of every entry that has left the port
+  output logic [LANES-1:0]            release_credit
 );
 
-  localparam int COUNT_WIDTH = $clog2(DEPTH + 1);
+  // Every select register is copied once for each slice of 32 data bits, to
+  // keep its fanout on the wide buses short. Synthesis keeps the copies.
+  localparam int SLICE = 32;
+  localparam int SLICES = (WIDTH + SLICE - 1) / SLICE;
+  localparam int STORE = DEPTH - 1;
+  localparam int COUNT_WIDTH = $clog2(STORE + 1);
 
-  logic [LANES-1:0]            slot_valid;
-  logic [LANES-1:0]            slot_valid_next;
-  logic [LANES-1:0][WIDTH-1:0] slot_data;
-  logic [LANES-1:0]            first_lane;
-  logic [LANES-1:0]            first_lane_next;
-  logic [LANES-1:0]            grant;
-  logic [LANES-1:0]            grant_next;
-  logic                        granted;
-  logic [WIDTH-1:0]            grant_data;
+  logic [LANES-1:0]              head_valid;
+  logic [LANES-1:0][WIDTH-1:0]   head_data;
+  logic [LANES-1:0]              stored;
+  logic [LANES-1:0]              pop;
+  logic [LANES-1:0]              candidate;
 
-  logic [WIDTH-1:0]            storage [DEPTH];
-  logic [DEPTH-1:0]            write_slot;
-  logic [DEPTH-1:0]            read_slot;
-  logic [COUNT_WIDTH-1:0]      count;
-  logic [WIDTH-1:0]            head_data;
-  logic                        stored;
-  logic                        port_free;
-  logic                        push;
-  logic                        pop;
+  logic                          port_free;
+  logic [LANES-1:0]              grant;
+  logic [SLICES-1:0][LANES-1:0]  grant_copy;
+  logic                          granted;
+  logic [LANES-1:0]              grant_idle;
+  logic [LANES-1:0]              grant_after;
+  logic [LANES-1:0]              grant_next;
+  logic [LANES-1:0]              first_lane;
+  logic [LANES-1:0]              first_lane_next;
+  logic [WIDTH-1:0]              port_select;
+  logic [LANES-1:0]              port_lane;
 
-  // hold one entry per lane
-  assign slot_valid_next = (slot_valid & ~grant) | in_valid;
+  function automatic logic [LANES-1:0] rotate(logic [LANES-1:0] lanes);
+    return {lanes[LANES-2:0], lanes[LANES-1]};
+  endfunction
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      slot_valid <= '0;
-    end else begin
-      slot_valid <= slot_valid_next;
-    end
-  end
+  function automatic logic [STORE-1:0] advance(logic [STORE-1:0] slot);
+    return {slot[STORE-2:0], slot[STORE-1]};
+  endfunction
 
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (in_valid[lane]) begin
-        slot_data[lane] <= in_data[lane];
+  // The head register of a lane is entry 0 of its FIFO and the other entries
+  // sit in a small store behind it. An entry that finds the head empty and the
+  // store empty goes straight into the head, so the head is also the
+  // collector input register. The head reloads from the store only while it
+  // is empty, which keeps the port ready input off the head enables and costs
+  // one idle cycle after a lane's head leaves.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic [WIDTH-1:0]             storage [STORE];
+    logic [SLICES-1:0][STORE-1:0] write_slot;
+    logic [STORE-1:0]             read_slot;
+    logic [STORE-1:0]             read_slot_next;
+    logic [SLICES-1:0][STORE:0]   source;
+    logic [STORE:0]               source_next;
+    logic [COUNT_WIDTH-1:0]       count;
+    logic [COUNT_WIDTH-1:0]       count_next;
+    logic                         valid;
+    logic                         any_stored;
+    logic                         push;
+    logic                         pull;
+    logic [SLICES-1:0]            load;
+    logic [WIDTH-1:0]             head_select;
+    logic [WIDTH-1:0]             head;
+
+    // count stored entries
+    assign push = in_valid[lane] && (valid || any_stored);
+    assign pull = !valid && any_stored;
+    assign count_next = count + COUNT_WIDTH'(push) - COUNT_WIDTH'(pull);
+    assign read_slot_next = pull ? advance(read_slot) : read_slot;
+
+    // The head takes the oldest stored entry, or the band input when the
+    // store is empty. The choice is a one-hot register with one bit for each
+    // store entry and a last bit for the band input.
+    assign source_next = (count_next != '0) ? {1'b0, read_slot_next} : {1'b1, STORE'(0)};
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        write_slot <= {SLICES{STORE'(1)}};
+        read_slot <= STORE'(1);
+        source <= {SLICES{1'b1, STORE'(0)}};
+        count <= '0;
+        any_stored <= 1'b0;
+        valid <= 1'b0;
+      end else begin
+        if (push) begin
+          for (int slice = 0; slice < SLICES; slice++) begin
+            write_slot[slice] <= advance(write_slot[slice]);
+          end
+        end
+        read_slot <= read_slot_next;
+        source <= {SLICES{source_next}};
+        count <= count_next;
+        any_stored <= (count_next != '0);
+        valid <= (valid && !pop[lane]) || (!valid && (any_stored || in_valid[lane]));
       end
     end
+
+    // The band input is written at the write slot in every cycle that it is
+    // valid and kept only when pushed. This keeps the head state off the
+    // store write enables.
+    always_ff @(posedge clk) begin
+      for (int entry = 0; entry < STORE; entry++) begin
+        for (int bit_index = 0; bit_index < WIDTH; bit_index++) begin
+          if (in_valid[lane] && write_slot[bit_index / SLICE][entry]) begin
+            storage[entry][bit_index] <= in_data[lane][bit_index];
+          end
+        end
+      end
+    end
+
+    // select and load the head
+    always_comb begin
+      for (int bit_index = 0; bit_index < WIDTH; bit_index++) begin
+        head_select[bit_index] = source[bit_index / SLICE][STORE] && in_data[lane][bit_index];
+        for (int entry = 0; entry < STORE; entry++) begin
+          head_select[bit_index] = head_select[bit_index]
+            || (source[bit_index / SLICE][entry] && storage[entry][bit_index]);
+        end
+      end
+    end
+
+    for (genvar slice = 0; slice < SLICES; slice++) begin : g_load
+      assign load[slice] = !valid && (!source[slice][STORE] || in_valid[lane]);
+    end
+
+    always_ff @(posedge clk) begin
+      for (int bit_index = 0; bit_index < WIDTH; bit_index++) begin
+        if (load[bit_index / SLICE]) begin
+          head[bit_index] <= head_select[bit_index];
+        end
+      end
+    end
+
+    assign head_valid[lane] = valid;
+    assign head_data[lane] = head;
+    assign stored[lane] = any_stored;
+
+    // check overflow
+    store_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+      !push || int'(count) < STORE);
   end
 
-  // The grant of the next cycle is chosen from the next slot state and held
-  // in a register, so that the data select starts at a flop. Every grant is
-  // taken, because the credits leave room for every entry.
+  // The grant register names the head that goes to the port at the next
+  // edge. Both outcomes of the port handshake are arbitrated ahead of it, so
+  // the late ready input only selects between them. A lane is a candidate
+  // when its head is valid or will be loaded at this edge.
+  assign port_free = !out_valid || out_ready;
   assign granted = |grant;
-  assign first_lane_next = granted ? {grant[LANES-2:0], grant[LANES-1]} : first_lane;
+  assign pop = grant & {LANES{port_free}};
+  assign candidate = head_valid | stored | in_valid;
 
-  always_comb begin
-    logic blocked;
-    grant_next = '0;
+  function automatic logic [LANES-1:0] round_robin(logic [LANES-1:0] request, logic [LANES-1:0] first);
+    logic [LANES-1:0] choice;
+    logic             blocked;
+    choice = '0;
     for (int start = 0; start < LANES; start++) begin
       blocked = 1'b0;
       for (int offset = 0; offset < LANES; offset++) begin
-        if (first_lane_next[start] && slot_valid_next[(start + offset) % LANES] && !blocked) begin
-          grant_next[(start + offset) % LANES] = 1'b1;
+        if (first[start] && request[(start + offset) % LANES] && !blocked) begin
+          choice[(start + offset) % LANES] = 1'b1;
         end
-        blocked = blocked || slot_valid_next[(start + offset) % LANES];
+        blocked = blocked || request[(start + offset) % LANES];
       end
+    end
+    return choice;
+  endfunction
+
+  assign grant_idle = round_robin(candidate, first_lane);
+  assign grant_after = round_robin(candidate & ~grant, rotate(grant));
+
+  always_comb begin
+    if (!granted) begin
+      grant_next = grant_idle;
+      first_lane_next = first_lane;
+    end else if (port_free) begin
+      grant_next = grant_after;
+      first_lane_next = rotate(grant);
+    end else begin
+      grant_next = grant;
+      first_lane_next = first_lane;
     end
   end
 
@@ -87,92 +201,52 @@ module dlf_collector #(
     if (!rst_n) begin
       first_lane <= LANES'(1);
       grant <= '0;
+      grant_copy <= '0;
     end else begin
       first_lane <= first_lane_next;
       grant <= grant_next;
+      grant_copy <= {SLICES{grant_next}};
     end
   end
 
+  // select the granted head
   always_comb begin
-    grant_data = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      grant_data = grant_data | (slot_data[lane] & {WIDTH{grant[lane]}});
-    end
-  end
-
-  // The granted entry is always written at write_slot and committed only
-  // when it does not go straight to the port. This keeps the port ready
-  // input off the storage write enables.
-  assign stored = (count != '0);
-  assign port_free = !out_valid || out_ready;
-  assign push = granted && (stored || !port_free);
-  assign pop = port_free && stored;
-
-  always_ff @(posedge clk) begin
-    for (int entry = 0; entry < DEPTH; entry++) begin
-      if (granted && write_slot[entry]) begin
-        storage[entry] <= grant_data;
+    for (int bit_index = 0; bit_index < WIDTH; bit_index++) begin
+      port_select[bit_index] = 1'b0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        port_select[bit_index] = port_select[bit_index]
+          || (grant_copy[bit_index / SLICE][lane] && head_data[lane][bit_index]);
       end
     end
   end
 
-  always_comb begin
-    head_data = '0;
-    for (int entry = 0; entry < DEPTH; entry++) begin
-      head_data = head_data | (storage[entry] & {WIDTH{read_slot[entry]}});
-    end
-  end
-
-  // step one-hot pointers
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_slot <= DEPTH'(1);
-      read_slot <= DEPTH'(1);
-      count <= '0;
-    end else begin
-      if (push) begin
-        write_slot <= {write_slot[DEPTH-2:0], write_slot[DEPTH-1]};
-      end
-      if (pop) begin
-        read_slot <= {read_slot[DEPTH-2:0], read_slot[DEPTH-1]};
-      end
-      count <= count + COUNT_WIDTH'(push) - COUNT_WIDTH'(pop);
-    end
-  end
-
-  // load port register from storage or straight from the grant
+  // load port register
   always_ff @(posedge clk) begin
     if (!port_rst_n) begin
       out_valid <= 1'b0;
     end else if (port_free) begin
-      out_valid <= granted || stored;
+      out_valid <= granted;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (port_free && stored) begin
-      out_data <= head_data;
-    end else if (port_free && granted) begin
-      out_data <= grant_data;
+    if (port_free) begin
+      out_data <= port_select;
+      port_lane <= grant;
     end
   end
 
-  // free the credit of an entry taken at the port
+  // free the slot of an entry taken at the port
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      release_credit <= 1'b0;
+      release_credit <= '0;
     end else begin
-      release_credit <= out_valid && out_ready;
+      release_credit <= port_lane & {LANES{out_valid && out_ready}};
     end
   end
 
-  // check overflow
-  storage_overflow : assert property (@(posedge clk) disable iff (!rst_n)
-    !granted || int'(count) < DEPTH);
-
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_check
-    slot_overflow : assert property (@(posedge clk) disable iff (!rst_n)
-      !in_valid[lane] || !slot_valid[lane] || grant[lane]);
-  end
+  // check that a grant always names a valid head
+  grant_valid : assert property (@(posedge clk) disable iff (!rst_n)
+    (grant & ~head_valid) == '0);
 
 endmodule

@@ -3,7 +3,7 @@
 module dlf_ingress
   import dlf_lane_pkg::*;
 #(
-  parameter int CREDITS = 48
+  parameter int SLOTS = 8
 ) (
   input  logic             core_clk,
   input  logic             rst_n,
@@ -17,8 +17,8 @@ module dlf_ingress
 
   // admission limits
   input  logic             clear_block,
-  input  logic             update_release,
-  input  logic             measure_release,
+  input  logic [LANES-1:0] update_release,
+  input  logic [LANES-1:0] measure_release,
 
   // admitted vector
   output logic [LANES-1:0] admit_lane,
@@ -29,7 +29,7 @@ module dlf_ingress
 );
 
   localparam int WAIT_WIDTH = $clog2(WAIT_ALLOWANCE + PASSES + 1);
-  localparam int CREDIT_WIDTH = $clog2(CREDITS + 1);
+  localparam int SLOT_WIDTH = $clog2(SLOTS + 1);
   localparam logic [WAIT_WIDTH-1:0] WAIT_FLOOR = WAIT_WIDTH'(PREFETCH_CYCLES);
   localparam logic [WAIT_WIDTH-1:0] WAIT_STEP = WAIT_WIDTH'(PASSES - 1);
 
@@ -40,19 +40,18 @@ module dlf_ingress
   logic                  port_invalid;
   logic [11:0]           port_tag;
   logic [511:0]          port_data;
-  logic                  port_reserve;
 
   logic [LANES-1:0][WAIT_WIDTH-1:0] lane_wait;
   logic [LANES-1:0][WAIT_WIDTH-1:0] wait_next;
   logic [LANES-1:0]      fits_other;
   logic [LANES-1:0]      fits_same;
 
-  logic [CREDIT_WIDTH-1:0] update_used;
-  logic [CREDIT_WIDTH-1:0] update_next;
-  logic [CREDIT_WIDTH-1:0] measure_used;
-  logic [CREDIT_WIDTH-1:0] measure_next;
-  logic                  room_idle;
-  logic                  room_admit;
+  logic [LANES-1:0][SLOT_WIDTH-1:0] update_used;
+  logic [LANES-1:0][SLOT_WIDTH-1:0] measure_used;
+  logic [LANES-1:0]      room_other;
+  logic [LANES-1:0]      room_same;
+  logic [LANES-1:0]      open_other;
+  logic [LANES-1:0]      open_same;
 
   logic                  ready_idle;
   logic [LANES-1:0]      ready_admit;
@@ -81,8 +80,6 @@ module dlf_ingress
     port_tag <= tap_tag;
     port_data <= tap_data;
   end
-
-  assign port_reserve = |port_lane;
 
   // The wait register of a lane holds the wait that a beat accepted at the
   // current edge would have, counted from its arrival at the lane input
@@ -128,24 +125,21 @@ module dlf_ingress
     end
   end
 
-  // count reserved update and measurement slots
-  always_comb begin
-    update_next = update_used + CREDIT_WIDTH'(port_reserve) - CREDIT_WIDTH'(update_release);
-    measure_next = measure_used + CREDIT_WIDTH'(port_reserve) - CREDIT_WIDTH'(measure_release);
-  end
-
+  // count reserved slots of each lane
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      update_used <= '0;
-      measure_used <= '0;
-    end else begin
-      update_used <= update_next;
-      measure_used <= measure_next;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!rst_n) begin
+        update_used[lane] <= '0;
+        measure_used[lane] <= '0;
+      end else begin
+        update_used[lane] <= update_used[lane] + SLOT_WIDTH'(port_lane[lane]) - SLOT_WIDTH'(update_release[lane]);
+        measure_used[lane] <= measure_used[lane] + SLOT_WIDTH'(port_lane[lane]) - SLOT_WIDTH'(measure_release[lane]);
+      end
     end
   end
 
   // check for free slots, with the port beat and the releases applied last
-  function automatic logic has_room(logic [CREDIT_WIDTH-1:0] used, logic reserve, logic freed, int limit);
+  function automatic logic has_room(logic [SLOT_WIDTH-1:0] used, logic reserve, logic freed, int limit);
     if (reserve && !freed) begin
       return int'(used) <= limit - 1;
     end else if (freed && !reserve) begin
@@ -155,19 +149,28 @@ module dlf_ingress
     end
   endfunction
 
-  assign room_idle = has_room(update_used, port_reserve, update_release, CREDITS - 1)
-    && has_room(measure_used, port_reserve, measure_release, CREDITS - 1);
-  assign room_admit = has_room(update_used, port_reserve, update_release, CREDITS - 2)
-    && has_room(measure_used, port_reserve, measure_release, CREDITS - 2);
+  // A beat of another lane needs one free slot of this lane after the beat
+  // being accepted, and a beat of this lane needs two.
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      room_other[lane] = has_room(update_used[lane], port_lane[lane], update_release[lane], SLOTS - 1)
+        && has_room(measure_used[lane], port_lane[lane], measure_release[lane], SLOTS - 1);
+      room_same[lane] = has_room(update_used[lane], port_lane[lane], update_release[lane], SLOTS - 2)
+        && has_room(measure_used[lane], port_lane[lane], measure_release[lane], SLOTS - 2);
+    end
+  end
+
+  assign open_other = fits_other & room_other;
+  assign open_same = fits_same & room_same;
 
   // form ready for each lane of the beat being accepted
   always_comb begin
-    ready_idle = (&fits_other) && room_idle && !clear_block;
+    ready_idle = (&open_other) && !clear_block;
     for (int lane = 0; lane < LANES; lane++) begin
-      ready_admit[lane] = fits_same[lane] && room_admit && !clear_block;
+      ready_admit[lane] = open_same[lane] && !clear_block;
       for (int other = 0; other < LANES; other++) begin
         if (other != lane) begin
-          ready_admit[lane] = ready_admit[lane] && fits_other[other];
+          ready_admit[lane] = ready_admit[lane] && open_other[other];
         end
       end
     end
@@ -242,7 +245,7 @@ module dlf_ingress
   end
 
   always_ff @(posedge core_clk) begin
-    if (port_reserve) begin
+    if (|port_lane) begin
       admit_tag <= port_tag;
       admit_data <= port_data;
     end
@@ -261,12 +264,12 @@ module dlf_ingress
   for (genvar lane = 0; lane < LANES; lane++) begin : g_check
     wait_limit : assert property (@(posedge core_clk) disable iff (!rst_n)
       !port_lane[lane] || int'(lane_wait[lane]) <= WAIT_ALLOWANCE);
+
+    update_slot_limit : assert property (@(posedge core_clk) disable iff (!rst_n)
+      int'(update_used[lane]) <= SLOTS);
+
+    measure_slot_limit : assert property (@(posedge core_clk) disable iff (!rst_n)
+      int'(measure_used[lane]) <= SLOTS);
   end
-
-  update_credit_limit : assert property (@(posedge core_clk) disable iff (!rst_n)
-    int'(update_used) <= CREDITS);
-
-  measure_credit_limit : assert property (@(posedge core_clk) disable iff (!rst_n)
-    int'(measure_used) <= CREDITS);
 
 endmodule

@@ -56,7 +56,7 @@ module dlf_top
   localparam int UPDATE_WIDTH = 12 + 32 + 32;
   localparam int MEASURE_WIDTH = 128;
   localparam int CONFIG_WIDTH = 1 + 13 + 32 + 4;
-  localparam int FIFO_DEPTH = 48;
+  localparam int LANE_SLOTS = 8;
 
   // clocks and resets
   logic                                   core_sync_n;
@@ -72,8 +72,8 @@ module dlf_top
 
   // ingress and broadcast
   logic                                   clear_block;
-  logic                                   update_release;
-  logic                                   measure_release;
+  logic [LANES-1:0]                       update_release;
+  logic [LANES-1:0]                       measure_release;
   logic [LANES-1:0]                       admit_lane;
   logic [11:0]                            admit_tag;
   logic [511:0]                           admit_data;
@@ -171,7 +171,7 @@ module dlf_top
 
   // admit beats
   dlf_ingress #(
-    .CREDITS (FIFO_DEPTH)
+    .SLOTS (LANE_SLOTS)
   ) u_ingress (
     .core_clk        (core_clk),
     .rst_n           (ingress_rst_n),
@@ -417,7 +417,7 @@ module dlf_top
   // collect updates to the NCO port
   dlf_collector #(
     .WIDTH (UPDATE_WIDTH),
-    .DEPTH (FIFO_DEPTH),
+    .DEPTH (LANE_SLOTS),
     .LANES (LANES)
   ) u_update_collector (
     .clk            (core_clk),
@@ -434,7 +434,7 @@ module dlf_top
   // collect measurements to the navigation port
   dlf_collector #(
     .WIDTH (MEASURE_WIDTH),
-    .DEPTH (FIFO_DEPTH),
+    .DEPTH (LANE_SLOTS),
     .LANES (LANES)
   ) u_measure_collector (
     .clk            (core_clk),

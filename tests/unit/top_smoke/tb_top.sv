@@ -128,6 +128,8 @@ module tb_top;
   int      accepted_invalid = 0;
   int      pending_updates = 0;
   int      pending_measures = 0;
+  int      lane_updates [6] = '{0, 0, 0, 0, 0, 0};
+  int      lane_measures [6] = '{0, 0, 0, 0, 0, 0};
   longint  first_accept = -1;
   longint  last_accept = -1;
   beat_t   offered;
@@ -152,6 +154,8 @@ module tb_top;
         expect_measure[int'(offered.tag)].push_back(entry);
         pending_updates++;
         pending_measures++;
+        lane_updates[int'(offered.tag) % 6]++;
+        lane_measures[int'(offered.tag) % 6]++;
       end
     end
     if (!tap_valid || tap_ready) begin
@@ -255,6 +259,7 @@ module tb_top;
       end else begin
         entry = expect_update[int'(nco_tag)].pop_front();
         pending_updates--;
+        lane_updates[int'(nco_tag) % 6]--;
         if (nco_code_rate != (entry.data[31:0] ^ entry.data[287:256]) || nco_carr_rate != entry.data[511:480]) begin
           fail($sformatf("update for tag %0d carries wrong rates", nco_tag));
         end
@@ -290,6 +295,7 @@ module tb_top;
       end else begin
         entry = expect_measure[int'(meas_data[11:0])].pop_front();
         pending_measures--;
+        lane_measures[int'(meas_data[11:0]) % 6]--;
         if (meas_data[127:12] != entry.data[127:12]) begin
           fail($sformatf("measurement for tag %0d carries wrong data", meas_data[11:0]));
         end
@@ -317,12 +323,14 @@ module tb_top;
       while (expect_update[tag].size() > 0 && expect_update[tag][0].accepted < edge_limit) begin
         void'(expect_update[tag].pop_front());
         pending_updates--;
+        lane_updates[tag % 6]--;
       end
     end
     foreach (expect_measure[tag]) begin
       while (expect_measure[tag].size() > 0 && expect_measure[tag][0].accepted < edge_limit) begin
         void'(expect_measure[tag].pop_front());
         pending_measures--;
+        lane_measures[tag % 6]--;
       end
     end
   endfunction
@@ -860,33 +868,89 @@ module tb_top;
     $display("  %0d beats accepted, %0d invalid", accepted_beats, accepted_invalid - invalid_before);
   endtask
 
-  // a stalled port lets exactly the FIFO depth of beats in
-  task automatic test_stall();
-    int most_updates;
-    int most_measures;
-    $display("stall: each output held low under a tag-order burst");
-    check_latency = 1'b0;
-    for (int port = 0; port < 2; port++) begin
-      most_updates = 0;
-      most_measures = 0;
-      nco_ready_percent = (port == 0) ? 0 : 100;
-      meas_ready_percent = (port == 1) ? 0 : 100;
+  // A stalled port lets in beats until one lane has reserved all eight of
+  // its slots, and never more in any lane.
+  task automatic stall_port(int port, bit one_lane);
+    int    most [6];
+    int    fullest;
+    int    deepest;
+    string port_name;
+    string traffic;
+    int    accepted_before;
+    int    open_after;
+    most = '{0, 0, 0, 0, 0, 0};
+    deepest = 0;
+    nco_ready_percent = (port == 0) ? 0 : 100;
+    meas_ready_percent = (port == 1) ? 0 : 100;
+    // A lane 1 entry ahead of a lane 0 stream is held in the port, so that
+    // all eight lane 0 entries wait in their FIFO.
+    if (one_lane) begin
+      queue_beat(1);
+      for (int index = 0; index < 60; index++) begin
+        queue_beat(6 * index);
+      end
+    end else begin
       for (int tag = 0; tag < 300; tag++) begin
         queue_beat(tag);
       end
-      repeat (800) begin
-        @(negedge core_clk);
-        most_updates = (pending_updates > most_updates) ? pending_updates : most_updates;
-        most_measures = (pending_measures > most_measures) ? pending_measures : most_measures;
+    end
+    repeat (800) begin
+      int open_entries;
+      int store_entries;
+      @(negedge core_clk);
+      for (int lane = 0; lane < 6; lane++) begin
+        open_entries = (port == 0) ? lane_updates[lane] : lane_measures[lane];
+        most[lane] = (open_entries > most[lane]) ? open_entries : most[lane];
       end
-      $display("  %s held low: at most %0d updates and %0d measurements open",
-               (port == 0) ? "nco_ready" : "meas_ready", most_updates, most_measures);
-      if (((port == 0) ? most_updates : most_measures) != 48) begin
-        fail("stalled port did not fill exactly 48 slots");
+      store_entries = (port == 0) ? int'(dut.u_update_collector.g_lane[0].count)
+                                  : int'(dut.u_measure_collector.g_lane[0].count);
+      deepest = (store_entries > deepest) ? store_entries : deepest;
+    end
+    fullest = 0;
+    for (int lane = 0; lane < 6; lane++) begin
+      fullest = (most[lane] > fullest) ? most[lane] : fullest;
+    end
+    port_name = (port == 0) ? "nco_ready" : "meas_ready";
+    traffic = one_lane ? "a lane 0 stream" : "a tag-order burst";
+    $display("  %s held low under %s: at most %0d %0d %0d %0d %0d %0d open in lanes 0 to 5, lane 0 store held %0d",
+             port_name, traffic, most[0], most[1], most[2], most[3], most[4], most[5], deepest);
+    if (fullest != 8) begin
+      fail($sformatf("stalled port filled at most %0d slots of a lane, not 8", fullest));
+    end
+    if (one_lane && (most[0] != 8 || deepest != 7)) begin
+      fail($sformatf("lane 0 stream filled %0d slots and %0d store entries, not 8 and 7", most[0], deepest));
+    end
+
+    // Let the lane 1 entry and one lane 0 entry leave while lane 0 is idle.
+    // The freed slot must take exactly one more lane 0 beat, although the
+    // lane could start two back to back.
+    if (one_lane) begin
+      accepted_before = accepted_beats;
+      @(negedge core_clk);
+      nco_ready_percent = (port == 0) ? 100 : nco_ready_percent;
+      meas_ready_percent = (port == 1) ? 100 : meas_ready_percent;
+      repeat (2) @(negedge core_clk);
+      nco_ready_percent = (port == 0) ? 0 : nco_ready_percent;
+      meas_ready_percent = (port == 1) ? 0 : meas_ready_percent;
+      repeat (100) @(negedge core_clk);
+      open_after = (port == 0) ? lane_updates[0] : lane_measures[0];
+      $display("  two entries let out: %0d beats took the freed slot, %0d lane 0 entries open",
+               accepted_beats - accepted_before, open_after);
+      if (accepted_beats - accepted_before != 1 || open_after != 8) begin
+        fail("a freed slot did not take exactly one beat");
       end
-      nco_ready_percent = 100;
-      meas_ready_percent = 100;
-      wait_drained();
+    end
+    nco_ready_percent = 100;
+    meas_ready_percent = 100;
+    wait_drained();
+  endtask
+
+  task automatic test_stall();
+    $display("stall: each output held low under a tag-order burst and a one-lane stream");
+    check_latency = 1'b0;
+    for (int port = 0; port < 2; port++) begin
+      stall_port(port, 1'b0);
+      stall_port(port, 1'b1);
     end
     check_latency = 1'b1;
   endtask
@@ -904,8 +968,8 @@ module tb_top;
     expect_read(18'h3F000, 32'h444C_4601, 2'b00);
     expect_read(18'h3F004, {16'd0, 4'd6, 4'(PASSES), 3'd0, 5'(MULTIPLIERS)}, 2'b00);
     expect_read(18'h3F008, dropped_register(), 2'b00);
-    expect_read(18'h3F00C, 32'd0, 2'b00);
-    expect_read(18'h3F00F, 32'd0, 2'b00);
+    expect_read(18'h3F00C, 32'd0, 2'b10);
+    expect_read(18'h3F00F, 32'd0, 2'b10);
     expect_write(18'h3F000, 32'h1234_5678, 4'hF, 2'b00);
     expect_read(18'h3F000, 32'h444C_4601, 2'b00);
     $display("  top registers done");
@@ -1014,8 +1078,10 @@ module tb_top;
     if (lane_word(0, 'h804) != 32'd0) begin
       fail("memory clear left a filter-state word");
     end
+    if (dut.u_config.clear_running) begin
+      fail("memory clear still running after its response");
+    end
     wait_drained();
-    expect_read(18'h3F00C, 32'd0, 2'b00);
 
     // clears under light traffic, through the broadcast window and one lane's map
     tap_gap_percent = 75;
@@ -1219,9 +1285,9 @@ module tb_top;
     repeat (30) @(posedge core_clk);
     pulse_reg_reset(16);
     wait_result(write_results, result);
-    read_commands.push_back('{write: 1'b0, addr: 18'h3F00C, data: 32'd0, strb: 4'd0, data_delay: 0});
+    read_commands.push_back('{write: 1'b0, addr: 18'h3F000, data: 32'd0, strb: 4'd0, data_delay: 0});
     wait_result(read_results, result);
-    if (result.data != 32'd0 || dut.u_config.clear_running) begin
+    if (result.data != 32'h444C_4601 || dut.u_config.clear_running) begin
       fail("address taken before the memory clear ended");
     end
     $display("  register reset during a memory clear done");
