@@ -27,7 +27,7 @@ foreach lib $setting(macro_libs) {
 set_dont_use {DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t_* SDF* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
 
 # Build the collectors' FIFOs from flops
-# Only the kit's SRAMs are macros, so the 48-entry FIFOs of the top (up to 6,144 bits) stay registers.
+# Only the kit's SRAMs are macros, so the lane FIFOs of the top (6,144 bits a collector) stay registers.
 set_memory_limit 8192
 
 # Keep every register of the source, with its own polarity
