@@ -41,6 +41,11 @@ READY_LOW = 1
 READY_RANDOM = 2
 READY_ALTERNATE = 3
 
+# output kinds and the slots of each lane in a collector
+UPDATES = 0
+MEASUREMENTS = 1
+LANE_SLOTS = 8
+
 # race rules
 RULE_CHANNEL = 0
 RULE_SHARED = 1
@@ -160,8 +165,9 @@ class Case:
     def latency(self, enable):
         self.emit(OP_LATENCY, int(enable))
 
-    def peak(self, which, at_least):
-        self.emit(OP_PEAK, which, at_least)
+    def peak(self, which, at_least, alone=None):
+        blocker = 0 if alone is None else alone + 1
+        self.emit(OP_PEAK, which | blocker << 8, at_least)
 
     # configuration accesses
 
@@ -416,6 +422,14 @@ def repeat(multipliers):
     return case
 
 
+def concentrated(case, lane, first_channel, count=48):
+    """Send three beats of every four to one lane and the fourth to the other lanes in turn."""
+    others = [other for other in range(6) if other != lane]
+    for n in range(count):
+        target = lane if n % 4 else others[n // 4 % len(others)]
+        case.beat(6 * (first_channel + n) + target)
+
+
 def backpressure(multipliers):
     case = Case('backpressure', 104, multipliers)
     setup(case)
@@ -426,7 +440,7 @@ def backpressure(multipliers):
     for tag in range(400):
         case.beat(tag)
     case.wait(500)
-    case.peak(1, 48)
+    case.peak(MEASUREMENTS, LANE_SLOTS)
     case.ready(meas=READY_RANDOM, seed=7)
     for tag in range(400, 1200):
         case.beat(tag)
@@ -436,16 +450,32 @@ def backpressure(multipliers):
         case.beat(tag)
     case.drain()
 
+    # fill the measurement slots of lane 3 while the other lanes stay light
+    case.ready(meas=READY_LOW)
+    concentrated(case, 3, 100)
+    case.wait(300)
+    case.peak(MEASUREMENTS, LANE_SLOTS, alone=3)
+    case.ready()
+    case.drain()
+
     # hold updates back; the latency bound no longer applies
     case.latency(False)
     case.ready(nco=READY_LOW)
     for tag in range(1500, 1800):
         case.beat(tag)
     case.wait(500)
-    case.peak(0, 48)
+    case.peak(UPDATES, LANE_SLOTS)
     case.ready(nco=READY_RANDOM, seed=11)
     for tag in range(1800, 2300):
         case.beat(tag)
+    case.drain()
+
+    # the same with the update slots of lane 5
+    case.ready(nco=READY_LOW)
+    concentrated(case, 5, 200)
+    case.wait(300)
+    case.peak(UPDATES, LANE_SLOTS, alone=5)
+    case.ready()
     case.drain()
     case.ready(nco=READY_RANDOM, meas=READY_RANDOM, seed=13)
     for n in range(400):

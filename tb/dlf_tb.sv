@@ -5,7 +5,9 @@ module dlf_tb;
 
   localparam int LATENCY_BOUND = 48 + PASSES;
   localparam int EPOCH_LIMIT = 5760;
-  localparam int FIFO_ENTRIES = 48;
+  localparam int LANE_SLOTS = 8;
+  localparam int WAIT_LIMIT = 14;
+  localparam int PREFETCH_EDGES = 4;
   localparam int TAGS = 4096;
   localparam int MAX_PROGRAM = 16384;
   localparam int MAX_BEATS = 8192;
@@ -14,6 +16,10 @@ module dlf_tb;
   localparam int FOREVER = 32'h3FFF_FFFF;
   localparam int AXI_TIMEOUT = 5000;
   localparam int MAX_ERRORS = 400;
+
+  // A slot freed at the output port reaches the ingress, in the other band, a few edges later.
+  localparam int RELEASE_LAG = 4;
+  localparam int RELEASE_HISTORY = 8;
 
   // Reset timing at the ports, in edges after the reset input falls or rises
   localparam int CORE_LOW_EDGE = 4;
@@ -155,6 +161,25 @@ module dlf_tb;
   int run_peak_measurements = 0;
   int max_latency = 0;
   int timed_vectors = 0;
+
+  // outstanding outputs of each lane and its array in the admission model
+  int lane_updates [LANES];
+  int lane_measurements [LANES];
+  int lane_peak_updates [LANES];
+  int lane_peak_measurements [LANES];
+  int run_lane_peak_updates [LANES];
+  int run_lane_peak_measurements [LANES];
+  int updates_released [LANES];
+  int measurements_released [LANES];
+  int update_history [RELEASE_HISTORY][LANES];
+  int measurement_history [RELEASE_HISTORY][LANES];
+  int lane_free [LANES];
+  int blocked_alone [2][LANES];
+  int ready_high_checks = 0;
+  int ready_low_checks = 0;
+  bit scan_dirty = 1'b0;
+  bit clear_running = 1'b0;
+  int clear_end_edge = -FOREVER;
   bit latency_on = 1'b1;
   int reported_beats = 0;
 
@@ -382,6 +407,8 @@ module dlf_tb;
     beat = head_update[tag];
     head_update[tag] = beat_link[beat];
     pending_updates--;
+    lane_updates[tag % LANES]--;
+    updates_released[tag % LANES]++;
     latency = edge_number - beat_accept[beat];
     if (beat_timed[beat]) begin
       timed_vectors++;
@@ -415,6 +442,8 @@ module dlf_tb;
     beat = head_measure[tag];
     head_measure[tag] = beat_link[beat];
     pending_measurements--;
+    lane_measurements[tag % LANES]--;
+    measurements_released[tag % LANES]++;
     if (beat_race[beat] >= 0) begin
       race_measure(beat_race[beat], sampled_meas_data);
       return;
@@ -427,6 +456,8 @@ module dlf_tb;
   function automatic void accept_beat(int edge_number);
     int beat = current_beat;
     int tag = beat_tag[beat];
+    int lane = tag % LANES;
+    int start;
     beat_accept[beat] = edge_number;
     beat_timed[beat] = latency_on;
     beats_accepted++;
@@ -461,9 +492,26 @@ module dlf_tb;
     if (pending_measurements > run_peak_measurements)
       run_peak_measurements = pending_measurements;
 
-    if (pending_updates > FIFO_ENTRIES || pending_measurements > FIFO_ENTRIES)
-      report_error($sformatf("beat %0d accepted with %0d updates and %0d measurements outstanding, over the %0d FIFO entries",
-                             beat, pending_updates, pending_measurements, FIFO_ENTRIES));
+    // reserve the lane's slots
+    lane_updates[lane]++;
+    lane_measurements[lane]++;
+    if (lane_updates[lane] > lane_peak_updates[lane])
+      lane_peak_updates[lane] = lane_updates[lane];
+    if (lane_measurements[lane] > lane_peak_measurements[lane])
+      lane_peak_measurements[lane] = lane_measurements[lane];
+    if (lane_updates[lane] > run_lane_peak_updates[lane])
+      run_lane_peak_updates[lane] = lane_updates[lane];
+    if (lane_measurements[lane] > run_lane_peak_measurements[lane])
+      run_lane_peak_measurements[lane] = lane_measurements[lane];
+    if (lane_updates[lane] > LANE_SLOTS || lane_measurements[lane] > LANE_SLOTS)
+      report_error($sformatf("beat %0d of tag %0d accepted with %0d updates and %0d measurements of lane %0d outstanding, over its %0d slots",
+                             beat, tag, lane_updates[lane], lane_measurements[lane], lane, LANE_SLOTS));
+
+    // start the vector in the admission model
+    start = edge_number + PREFETCH_EDGES;
+    if (lane_free[lane] > start)
+      start = lane_free[lane];
+    lane_free[lane] = start + PASSES;
   endfunction
 
   function automatic void flush_expectations();
@@ -474,6 +522,11 @@ module dlf_tb;
     end
     pending_updates = 0;
     pending_measurements = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_updates[lane] = 0;
+      lane_measurements[lane] = 0;
+      lane_free[lane] = -FOREVER;
+    end
   endfunction
 
   function automatic void offer_beat(int edge_number);
@@ -513,6 +566,10 @@ module dlf_tb;
       take_measurement(edge_number);
     if (judging && tap_valid && sampled_tap_ready)
       accept_beat(edge_number);
+    for (int lane = 0; lane < LANES; lane++) begin
+      update_history[edge_number % RELEASE_HISTORY][lane] = updates_released[lane];
+      measurement_history[edge_number % RELEASE_HISTORY][lane] = measurements_released[lane];
+    end
 
     // vectors in flight are lost once a core reset acts
     if (edge_number == flush_edge)
@@ -527,6 +584,66 @@ module dlf_tb;
     offer_beat(edge_number);
     nco_ready = pattern_bit(nco_mode);
     meas_ready = pattern_bit(meas_mode);
+  endfunction
+
+  function automatic string lane_counts();
+    string counts = "";
+    for (int lane = 0; lane < LANES; lane++)
+      counts = {counts, $sformatf(" %0d/%0d", lane_updates[lane], lane_measurements[lane])};
+    return counts;
+  endfunction
+
+  // Judge tap_ready for the next edge against the admission rule, from the lanes' arrays and reserved slots.
+  function automatic void check_ready_rule(int edge_number);
+    int next_edge = edge_number + 1;
+    int past = (edge_number - RELEASE_LAG) % RELEASE_HISTORY;
+    int held_updates;
+    int held_measurements;
+    int full_lanes = 0;
+    int full_lane = -1;
+    int slow_lane = -1;
+    bit exempt;
+
+    if (!judging || scan_dirty)
+      return;
+    for (int lane = 0; lane < LANES; lane++) begin
+      held_updates = lane_updates[lane] + updates_released[lane] - update_history[past][lane];
+      held_measurements = lane_measurements[lane] + measurements_released[lane] - measurement_history[past][lane];
+      if (held_updates >= LANE_SLOTS || held_measurements >= LANE_SLOTS) begin
+        full_lanes++;
+        full_lane = lane;
+      end
+      if (lane_free[lane] > next_edge + WAIT_LIMIT)
+        slow_lane = lane;
+    end
+
+    // high only if every lane can start a beat in time and has both slots free
+    for (int lane = 0; lane < LANES; lane++)
+      if (tap_ready && (lane_updates[lane] >= LANE_SLOTS || lane_measurements[lane] >= LANE_SLOTS))
+        report_error($sformatf("tap_ready high for edge %0d with all %0d slots of lane %0d reserved (updates/measurements by lane:%s)",
+                               next_edge, LANE_SLOTS, lane, lane_counts()));
+    if (tap_ready && slow_lane >= 0)
+      report_error($sformatf("tap_ready high for edge %0d, where a beat of lane %0d would wait %0d edges for its array, allowance %0d",
+                             next_edge, slow_lane, lane_free[slow_lane] - next_edge, WAIT_LIMIT));
+    if (slow_lane >= 0 || full_lanes > 0)
+      ready_low_checks++;
+
+    // low only for a reason that the rule gives
+    exempt = (edge_number >= core_fall && edge_number <= core_window_end) || clear_running || edge_number <= clear_end_edge;
+    if (slow_lane < 0 && full_lanes == 0 && !exempt) begin
+      ready_high_checks++;
+      if (!tap_ready)
+        report_error($sformatf("tap_ready low for edge %0d, though every lane can start a beat in time and has free slots (updates/measurements by lane:%s)",
+                               next_edge, lane_counts()));
+    end
+
+    // count cycles that one lane's full slots block alone
+    if (!tap_ready && slow_lane < 0 && full_lanes == 1 && !exempt) begin
+      if (lane_updates[full_lane] >= LANE_SLOTS)
+        blocked_alone[0][full_lane]++;
+      if (lane_measurements[full_lane] >= LANE_SLOTS)
+        blocked_alone[1][full_lane]++;
+    end
   endfunction
 
   function automatic void core_sample();
@@ -547,6 +664,7 @@ module dlf_tb;
     sampled_nco_carr = nco_carr_rate;
     sampled_meas_valid = meas_valid;
     sampled_meas_data = meas_data;
+    check_ready_rule(edge_number);
 
     // outputs during a core reset
     if (in_core_window(edge_number) && (tap_ready || nco_valid || meas_valid))
@@ -900,6 +1018,7 @@ module dlf_tb;
     int rise = cycle + 1;
     if (kind & RESET_CORE) begin
       core_rst_n = 1'b1;
+      scan_dirty = 1'b0;
       core_window_end = rise + CORE_READY_EDGE - 2;
       core_address_end = rise + CORE_ADDRESS_EDGE - 2;
     end
@@ -1029,6 +1148,7 @@ module dlf_tb;
     wait_axi_idle();
     drain(4000);
     scan_active = 1'b1;
+    scan_dirty = 1'b1;
     @(negedge core_clk);
     scan_en = 1'b1;
     test_mode = 1'b1;
@@ -1171,6 +1291,7 @@ module dlf_tb;
 
   task automatic finish_run();
     int missing = 0;
+    string lane_peaks = "";
     drain(20000);
     wait_cycles(200);
     wait_axi_idle();
@@ -1189,6 +1310,10 @@ module dlf_tb;
       $display("memory clears %0d, longest %0d edges from address to response", clears, clear_longest);
     if (accesses > 0)
       $display("AXI4-Lite accesses %0d, from %0d to %0d edges from request to response", accesses, access_shortest, access_longest);
+    for (int lane = 0; lane < LANES; lane++)
+      lane_peaks = {lane_peaks, $sformatf(" %0d/%0d", run_lane_peak_updates[lane], run_lane_peak_measurements[lane])};
+    $display("tap_ready judged %0d times where it had to be high, %0d where it had to be low; peak outstanding updates/measurements by lane:%s",
+             ready_high_checks, ready_low_checks, lane_peaks);
     $display("summary: %0d beats (%0d dropped), %0d updates, %0d measurements, longest latency %0d of %0d timed vectors (bound %0d), peak outstanding %0d updates %0d measurements, %0d cycles",
              beats_accepted, dropped_seen, updates_seen, measurements_seen, max_latency, timed_vectors, LATENCY_BOUND,
              run_peak_updates, run_peak_measurements, cycle);
@@ -1201,9 +1326,17 @@ module dlf_tb;
       @(negedge core_clk);
   endtask
 
+  function automatic int lane_peak(bit measurements, int lane);
+    return measurements ? lane_peak_measurements[lane] : lane_peak_updates[lane];
+  endfunction
+
   task automatic run_program();
     int pc = 0;
     int peak;
+    int peak_lane;
+    int blocker;
+    bit is_clear;
+    string lane_peaks;
     string outputs;
     logic [127:0] word;
     logic [127:0] second;
@@ -1246,11 +1379,15 @@ module dlf_tb;
           scan_shift(int'(b));
         end
         OP_WRITE: begin
+          is_clear = a[14:2] == 13'h0408 && (a[17:15] < 3'd6 || a[17:13] == 5'b11000);
+          clear_running = is_clear;
           axi_write(a[17:0], b, c[3:0], int'(c[23:16]), int'(c[31:24]));
+          clear_running = 1'b0;
           check_write(c[9:8]);
-          if (a[14:2] == 13'h0408 && (a[17:15] < 3'd6 || a[17:13] == 5'b11000))
+          if (is_clear) begin
+            clear_end_edge = write_b_edge;
             check_clear();
-          else if (c[31:16] == 0)
+          end else if (c[31:16] == 0)
             note_access(write_start_edge, write_b_edge);
         end
         OP_READ: begin
@@ -1311,11 +1448,36 @@ module dlf_tb;
           outputs = "updates";
           if (a[0])
             outputs = "measurements";
-          $display("peak of %0d outstanding %s while its ready was held low", peak, outputs);
-          if (peak < int'(b))
-            report_error($sformatf("only %0d %s outstanding, so the FIFO credits were never used up", peak, outputs));
+
+          // busiest lane, and the lane expected to hold tap_ready low alone
+          peak_lane = 0;
+          lane_peaks = "";
+          for (int lane = 0; lane < LANES; lane++) begin
+            if (lane_peak(a[0], lane) > lane_peak(a[0], peak_lane))
+              peak_lane = lane;
+            lane_peaks = {lane_peaks, $sformatf(" %0d", lane_peak(a[0], lane))};
+          end
+          $display("peak of %0d outstanding %s while its ready was held low, by lane:%s", peak, outputs, lane_peaks);
+          if (lane_peak(a[0], peak_lane) < int'(b))
+            report_error($sformatf("at most %0d %s of one lane outstanding, so no lane used up its %0d slots",
+                                   lane_peak(a[0], peak_lane), outputs, int'(b)));
+          if (a[11:8] != 0) begin
+            blocker = int'(a[11:8]) - 1;
+            $display("tap_ready held low by the full %s slots of lane %0d alone for %0d cycles", outputs, blocker,
+                     blocked_alone[a[0]][blocker]);
+            if (blocked_alone[a[0]][blocker] == 0)
+              report_error($sformatf("tap_ready was never held low by the %s slots of lane %0d alone", outputs, blocker));
+          end
+
+          // start the next stretch from the current counts
           peak_updates = pending_updates;
           peak_measurements = pending_measurements;
+          for (int lane = 0; lane < LANES; lane++) begin
+            lane_peak_updates[lane] = lane_updates[lane];
+            lane_peak_measurements[lane] = lane_measurements[lane];
+            blocked_alone[0][lane] = 0;
+            blocked_alone[1][lane] = 0;
+          end
         end
         OP_WATCHDOG: begin
           watchdog_limit = cycle + int'(b);
@@ -1341,10 +1503,20 @@ module dlf_tb;
       period_ns = 0.724;
     quarter_ns = period_ns / 4.0;
     void'($value$plusargs("report_limit=%d", max_reported));
-    for (int tag = 0; tag < TAGS; tag++) begin
-      head_update[tag] = -1;
-      head_measure[tag] = -1;
-      tail[tag] = -1;
+    flush_expectations();
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_peak_updates[lane] = 0;
+      lane_peak_measurements[lane] = 0;
+      run_lane_peak_updates[lane] = 0;
+      run_lane_peak_measurements[lane] = 0;
+      updates_released[lane] = 0;
+      measurements_released[lane] = 0;
+      blocked_alone[0][lane] = 0;
+      blocked_alone[1][lane] = 0;
+      for (int index = 0; index < RELEASE_HISTORY; index++) begin
+        update_history[index][lane] = 0;
+        measurement_history[index][lane] = 0;
+      end
     end
     for (int beat = 0; beat < MAX_BEATS; beat++) begin
       beat_race[beat] = -1;
