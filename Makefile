@@ -33,7 +33,7 @@ TOP_PLACED := build/dlf_top/place/dlf_top.def
 include tools/tools.mk
 -include flow/layout.mk
 
-.PHONY: all ci rtl-lint synth-lane synth-top cells bench function-lane function-top early early-lane early-top clean FORCE
+.PHONY: all ci rtl-lint synth-lane synth-top cells bench function-lane function-top early early-lane early-top layout-lane layout-top clean FORCE
 FORCE:
 
 # RTL checks
@@ -116,8 +116,15 @@ early-lane: $(LANE_PLACED)
 early-top: $(TOP_PLACED)
 	$(SIGNOFF) signoff/dlf_top.toml --early $(TOP_PLACED) --out build/signoff/early-top
 
+# Macro legality and supply connections on the placed design
+layout-lane: $(LANE_PLACED)
+	$(SIGNOFF) signoff/dlf_lane.toml --only macros,grid -D stage=place --out build/signoff/layout-lane
+
+layout-top: $(TOP_PLACED)
+	$(SIGNOFF) signoff/dlf_top.toml --only macros,grid -D stage=place --out build/signoff/layout-top
+
 # Continuous integration: .ci/run calls these targets one by one
-ci: rtl-lint function-lane function-top synth-lane synth-top place-lane place-top check-floorplan early
+ci: rtl-lint function-lane function-top synth-lane synth-top place-lane place-top check-floorplan early layout-lane layout-top
 
 clean:
 	rm -rf build/lint $(LANE_SYNTH) $(TOP_SYNTH) build/signoff/bench-* build/signoff/function-* build/signoff/early-*

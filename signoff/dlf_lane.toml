@@ -2,9 +2,13 @@
 include = "signoff/dlf_lane.limits.toml"
 design = "designs/dlf_lane.json"
 
+# Layout stage whose DEF is judged: final, or place in CI
+[vars]
+stage = "final"
+
 [files]
 synth = "build/dlf_lane/synth/dlf_lane.v"
-def = "build/dlf_lane/final/dlf_lane.def"
+def = "build/dlf_lane/$stage/dlf_lane.def"
 gds = "build/dlf_lane/final/dlf_lane.gds"
 
 # Modes

@@ -2,12 +2,14 @@
 include = "signoff/dlf_top.limits.toml"
 design = "designs/dlf_top.json"
 
+# Lane views, and the layout stage whose DEF is judged: final, or place in CI
 [vars]
 lane = "build/dlf_lane/views"
+stage = "final"
 
 [files]
 synth = "build/dlf_top/synth/dlf_top.v"
-def = "build/dlf_top/final/dlf_top.def"
+def = "build/dlf_top/$stage/dlf_top.def"
 gds = "build/dlf_top/final/dlf_top.gds"
 
 # Modes
