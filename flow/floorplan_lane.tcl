@@ -68,8 +68,11 @@ set weight_width [expr {[$weight_master getWidth] / double($dbu)}]
 set weight_height [expr {[$weight_master getHeight] / double($dbu)}]
 
 # Place the state SRAMs along the north edge
-# Every macro keeps its pins on the west edge (R0) behind a 10-um pin channel. The channel in front of u_mag2
+# Every macro keeps its pins on the west edge behind a 10-um pin channel. The channel in front of u_mag2
 # takes the rest of the width and carries the measurement and configuration pins down from the north edge.
+# The macros are mirrored top to bottom (MX), which brings the clock pin from the north end of the channel,
+# 85 um from the nearest row, to its south end beside the logic. The clock tree can then drive each
+# SRAM clock pin within the 55-ps slew limit.
 set pin_channel 10.0
 set wide_channel [expr {$core_right - $core_left - 6 * $state_width - 5 * $pin_channel}]
 if {$wide_channel < $pin_channel} {
@@ -81,7 +84,7 @@ foreach name {mag0 mag1 mag2 mag3 fs0 fs1} {
   set channel [expr {$name eq "mag2" ? $wide_channel : $pin_channel}]
   set x [expr {$x + $channel}]
   set inst [dict get $state_rams $name]
-  place_macro -macro_name [$inst getName] -location [list [snap $x 0.054] $state_y] -orientation R0
+  place_macro -macro_name [$inst getName] -location [list [snap $x 0.054] $state_y] -orientation MX
   if {$name eq "mag2"} {
     set north_channel [list [expr {$x - $channel}] $x]
   }

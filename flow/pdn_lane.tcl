@@ -19,7 +19,7 @@ add_pdn_connect -grid lane -layers {M5 M6}
 
 # Join the SRAMs' M4 supply pins to the M5 straps above them
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram7_64x256} \
-  -orient {R0 MY} -halo {2 2 2 2}
+  -orient {R0 MX MY} -halo {2 2 2 2}
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
