@@ -120,3 +120,18 @@ lane-views: $(LANE_VIEW_FILES)
 place-top: $(TOP_PLACED)
 check-floorplan: $(LANE_DIR)/floorplan_check.txt $(TOP_DIR)/floorplan_check.txt
 layout-pictures: $(LANE_DIR)/layout.png $(TOP_DIR)/layout.png
+
+# Lane clock tree and routing, timed at the slow and the fast corner
+FAST_LIBS := $(call cell_libs,FF) $(SRAM_LIB)
+
+LANE_ROUTED ?= $(LANE_DIR)/final/dlf_lane.def
+
+$(LANE_DIR)/4_cts.odb: $(LANE_DIR)/3_place.odb flow/cts.tcl
+	$(call layout_stage,$(LANE_ENV) LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)",flow/cts.tcl,$(LANE_DIR)/logs/4_cts.log)
+
+$(LANE_DIR)/5_route.odb $(LANE_ROUTED) &: $(LANE_DIR)/4_cts.odb flow/route.tcl
+	$(call layout_stage,$(LANE_ENV) LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" ROUTED_DEF=$(LANE_ROUTED),flow/route.tcl,$(LANE_DIR)/logs/5_route.log)
+
+.PHONY: cts-lane route-lane
+cts-lane: $(LANE_DIR)/4_cts.odb
+route-lane: $(LANE_ROUTED)

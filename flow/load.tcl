@@ -1,11 +1,22 @@
 # Design loading
 
 # Read libraries, a netlist or a checkpoint, and the constraints
+# With FAST_LIB_FILES the session times a slow and a fast corner, for hold repair at both.
 proc load_design {input} {
   set platform $::env(PLATFORM_DIR)
   source $platform/liberty_suppressions.tcl
-  foreach lib $::env(LIB_FILES) {
-    read_liberty $lib
+  if {[info exists ::env(FAST_LIB_FILES)]} {
+    define_corners slow fast
+    foreach lib $::env(LIB_FILES) {
+      read_liberty -corner slow $lib
+    }
+    foreach lib $::env(FAST_LIB_FILES) {
+      read_liberty -corner fast $lib
+    }
+  } else {
+    foreach lib $::env(LIB_FILES) {
+      read_liberty $lib
+    }
   }
 
   if {[file extension $input] eq ".odb"} {
@@ -90,4 +101,98 @@ proc scan_port_heights {chains closed_bottom closed_top} {
 # Round a length in microns down to a grid
 proc snap {value grid} {
   expr {floor($value / $grid + 1e-6) * $grid}
+}
+
+# Report the clock tree at each corner
+# Insertion is the late arrival of the rising edge at each register and SRAM clock pin, and the tree's
+# skew is the spread of those arrivals. The slowest edge is taken over every pin of the tree.
+proc report_clock_tree {} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      lappend names [$net getName]
+    }
+  }
+  set tree_pins [get_pins -of_objects [get_nets $names]]
+  set sinks [all_registers -clock_pins]
+  foreach scene [sta::scenes] {
+    set corner [$scene name]
+    set arrivals {register {} sram {}}
+    foreach pin $sinks {
+      with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+      if {[regexp {\(\S+ \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+        set inst [[ord::get_db_block] findInst [get_full_name [$pin instance]]]
+        set kind [expr {[[$inst getMaster] isBlock] ? "sram" : "register"}]
+        dict lappend arrivals $kind $late
+      }
+    }
+    set all [lsort -real [concat {*}[dict values $arrivals]]]
+    dict for {kind values} $arrivals {
+      set values [lsort -real $values]
+      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      puts [format "clock tree: %s corner, %d %s clock pins, insertion %.1f to %.1f ps, mean %.1f ps" \
+        $corner [llength $values] $kind [lindex $values 0] [lindex $values end] $mean]
+    }
+    puts [format "clock tree: %s corner, skew %.1f ps over all clock pins" $corner [expr {[lindex $all end] - [lindex $all 0]}]]
+    set slowest 0.0
+    set slowest_pin ""
+    foreach pin $tree_pins {
+      with_output_to_variable text {report_slews -scenes $corner $pin}
+      foreach {range late} [regexp -all -inline {[-0-9.]+:([-0-9.]+)} $text] {
+        if {$late > $slowest} {
+          set slowest $late
+          set slowest_pin [get_full_name $pin]
+        }
+      }
+    }
+    puts [format "clock tree: %s corner, %d pins of the tree, slowest edge %.1f ps at %s" \
+      $corner [llength $tree_pins] $slowest $slowest_pin]
+    report_clock_skew -scenes $corner
+  }
+}
+
+# Set the routing layers and their global routing capacity
+# Signals use M2-M6 and the clock trunk M5-M6. M2 keeps room for pin access to the cells. The placed
+# lane's overflow was vertical in the channel in front of u_mag2 and horizontal between the weight
+# SRAMs, so the upper layers keep the most tracks.
+proc set_routing_rules {} {
+  set_routing_layers -signal M2-M6 -clock M5-M6
+  set_global_routing_layer_adjustment M2 0.45
+  set_global_routing_layer_adjustment M3 0.25
+  set_global_routing_layer_adjustment M4 0.25
+  set_global_routing_layer_adjustment M5 0.15
+  set_global_routing_layer_adjustment M6 0.15
+}
+
+# Find the clock nets above the leaf level, which reach no register or SRAM clock pin
+proc clock_trunk_nets {} {
+  set trunk {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set leaf 1
+        break
+      }
+    }
+    if {!$leaf} {
+      lappend trunk $net
+    }
+  }
+  return $trunk
+}
+
+# Report the worst setup and hold slack at each corner
+proc report_stage_timing {stage} {
+  foreach scene [sta::scenes] {
+    set corner [$scene name]
+    set setup [sta::worst_slack -max -scene $corner]
+    set hold [sta::worst_slack -min -scene $corner]
+    puts "$stage: $corner corner, worst setup slack [format %.1f $setup] ps, worst hold slack [format %.1f $hold] ps"
+  }
+  report_tns
+  report_wns
 }
