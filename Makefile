@@ -33,7 +33,7 @@ TOP_PLACED := build/dlf_top/place/dlf_top.def
 include tools/tools.mk
 -include flow/layout.mk
 
-.PHONY: all ci rtl-lint synth-lane synth-top cells bench function-lane function-top early early-lane early-top layout-lane layout-top clean FORCE
+.PHONY: all ci rtl-lint synth-lane synth-top cells bench function-lane function-top early early-lane early-top layout-lane layout-top routing-lane clean FORCE
 FORCE:
 
 # RTL checks
@@ -123,8 +123,12 @@ layout-lane: $(LANE_PLACED)
 layout-top: $(TOP_PLACED)
 	$(SIGNOFF) signoff/dlf_top.toml --only macros,grid -D stage=place --out build/signoff/layout-top
 
+# Router and wiring checks of the routed lane
+routing-lane: route-lane
+	$(SIGNOFF) signoff/dlf_lane.toml --only routing --out build/signoff/routing-lane
+
 # Continuous integration: .ci/run calls these targets one by one
-ci: rtl-lint function-lane function-top synth-lane synth-top place-lane place-top check-floorplan early layout-lane layout-top
+ci: rtl-lint function-lane function-top synth-lane synth-top place-lane place-top check-floorplan early layout-lane layout-top routing-lane
 
 clean:
 	rm -rf build/lint $(LANE_SYNTH) $(TOP_SYNTH) build/signoff/bench-* build/signoff/function-* build/signoff/early-*

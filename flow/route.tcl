@@ -105,3 +105,10 @@ report_stage_timing "detailed route"
 report_clock_tree
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
+
+# Stop on what the router or the timing leaves
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+if {$violations > 0 || $setup < 0.0 || $hold < 0.0} {
+  error "route: $violations router violations, worst setup slack [format %.1f $setup] ps, worst hold slack [format %.1f $hold] ps"
+}
