@@ -33,6 +33,7 @@ OP_PAIR = 0x0C
 OP_PEAK = 0x0D
 OP_WATCHDOG = 0x0E
 OP_SCAN = 0x0F
+OP_HELD_RESET = 0x10
 OP_END = 0xFF
 
 # ready patterns
@@ -196,6 +197,14 @@ class Case:
         if kind & CORE:
             self.engine.core_reset()
 
+    def held_reset(self, addr, data=0, read=True):
+        if read:
+            data, resp = self.engine.axi_read(addr)
+        else:
+            resp = self.engine.axi_write(addr, data & MASK32, 0xF)
+        self.emit(OP_HELD_RESET, addr | int(read) << 20, data, MASK32, RESPONSES[resp])
+        self.engine.core_reset()
+
     def taint(self, tags):
         self.tainted |= {(t % 6, t // 6) for t in tags if t < 3072}
 
@@ -320,6 +329,10 @@ def lane_gains(lane):
                      (16 + 3 * lane) % 32)
 
 
+def lane_gain_address(lane, gain_set):
+    return lane * LANE_SPAN + GAIN_BASE + 4 * gain_set
+
+
 def load_gains(case):
     """Broadcast the gain sets, then give every lane its own gain sets 0 and 3."""
     for g, word in enumerate(GAIN_SETS):
@@ -422,9 +435,13 @@ def repeat(multipliers):
     return case
 
 
-def concentrated(case, lane, first_channel, count=48):
+def concentrated(case, lane, first_channel, count=48, wait=100):
     """Send three beats of every four to one lane and the fourth to the other lanes in turn."""
     others = [other for other in range(6) if other != lane]
+
+    # park an output of another lane at the port, so that the lane's own FIFO can fill
+    case.beat(6 * (first_channel + count) + others[-1])
+    case.wait(wait)
     for n in range(count):
         target = lane if n % 4 else others[n // 4 % len(others)]
         case.beat(6 * (first_channel + n) + target)
@@ -455,6 +472,10 @@ def backpressure(multipliers):
     concentrated(case, 3, 100)
     case.wait(300)
     case.peak(MEASUREMENTS, LANE_SLOTS, alone=3)
+
+    # keep that FIFO near full while the port takes measurements at random
+    case.ready(meas=READY_RANDOM, seed=17)
+    concentrated(case, 3, 160, wait=0)
     case.ready()
     case.drain()
 
@@ -475,6 +496,8 @@ def backpressure(multipliers):
     concentrated(case, 5, 200)
     case.wait(300)
     case.peak(UPDATES, LANE_SLOTS, alone=5)
+    case.ready(nco=READY_RANDOM, seed=19)
+    concentrated(case, 5, 260, wait=0)
     case.ready()
     case.drain()
     case.ready(nco=READY_RANDOM, meas=READY_RANDOM, seed=13)
@@ -791,6 +814,15 @@ def reset_core(multipliers, offsets):
 
     # reset in every cycle of an access
     reset_sweep(case, CORE, offsets)
+
+    # core resets while a response waits for its ready
+    case.held_reset(lane_gain_address(2, 3))
+    case.held_reset(0x3F010)
+    case.held_reset(weight_address(4, 2, 1, 6))
+    case.held_reset(0x3F000)
+    case.held_reset(0x01FFC, 0x5A5A5A5A, read=False)
+    case.held_reset(weight_address(1, 9, 2, 4), 0x3C3C3C3C, read=False)
+    case.read(weight_address(1, 9, 2, 4))
     load_gains(case)
     burst(case, [3333] + list(range(1000, 1300)))
     case.drain()

@@ -51,6 +51,7 @@ module dlf_tb;
   localparam bit [7:0] OP_PEAK = 8'h0D;
   localparam bit [7:0] OP_WATCHDOG = 8'h0E;
   localparam bit [7:0] OP_SCAN = 8'h0F;
+  localparam bit [7:0] OP_HELD_RESET = 8'h10;
   localparam bit [7:0] OP_END = 8'hFF;
 
   localparam int READY_HIGH = 0;
@@ -1142,6 +1143,50 @@ module dlf_tb;
     reset_trials++;
   endtask
 
+  // A core reset while a response waits for its ready; the register domain keeps the response unchanged.
+  task automatic held_reset(bit is_read, logic [17:0] addr, logic [31:0] data, logic [31:0] mask, logic [1:0] expected_resp);
+    int start;
+    int bready_before = bready_mode;
+    int rready_before = rready_mode;
+    wait_axi_idle();
+    if (is_read) begin
+      rready_mode = READY_LOW;
+      start_read(addr);
+    end else begin
+      bready_mode = READY_LOW;
+      start_write(addr, data, 4'hF, 0, 0);
+    end
+
+    // wait for the response, then reset the core domain under it
+    start = cycle;
+    while (!(is_read ? r_held : b_held)) begin
+      @(negedge core_clk);
+      if (cycle - start > AXI_TIMEOUT)
+        fail_now($sformatf("no response to hold for %05x", addr));
+    end
+    wait_cycles(3);
+    wait_edge(cycle + 1, 0);
+    assert_reset(RESET_CORE);
+    wait_edge(cycle + 16, 0);
+    release_reset(RESET_CORE);
+    wait_cycles(12);
+
+    // take the response as it was before the reset
+    rready_mode = rready_before;
+    bready_mode = bready_before;
+    if (is_read) begin
+      finish_read();
+      check_read(data, mask, expected_resp);
+    end else begin
+      finish_write();
+      check_write(expected_resp);
+    end
+    if (is_read)
+      $display("core reset under a held read response of %05x done", addr);
+    else
+      $display("core reset under a held write response of %05x done", addr);
+  endtask
+
   // Scan shift forces the register-clock gate on, so reg_clk_out follows every core edge.
   task automatic scan_shift(int length);
     int first;
@@ -1377,6 +1422,9 @@ module dlf_tb;
         end
         OP_SCAN: begin
           scan_shift(int'(b));
+        end
+        OP_HELD_RESET: begin
+          held_reset(a[20], a[17:0], b, c, d[1:0]);
         end
         OP_WRITE: begin
           is_clear = a[14:2] == 13'h0408 && (a[17:15] < 3'd6 || a[17:13] == 5'b11000);
