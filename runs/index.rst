@@ -1,0 +1,83 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Timing is the
+flow's own at SS in ``func_aged`` (setup) and at FF (hold), with OCV, the aging
+derate, the SRAM derate and 22 ps of uncertainty; before the clock tree it uses
+ideal clocks. Figures that rest on the SRAMs' typical-only Liberty are
+estimates. Overflow counts global-route gcell edges over their adjusted
+capacity; DRC counts the router's own violations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - r01
+     - ``6b785dd``
+     - lane
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 57,195 cells
+   * - r01
+     - ``6b785dd``
+     - top
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 63,409 cells
+   * - r02
+     - ``4e1c50c``
+     - lane
+     - placement
+     - +15.6
+     - 0
+     - 
+     - 15
+     - 
+     - 21,936 um2, 63.0%
+   * - r02
+     - ``4e1c50c``
+     - top
+     - placement
+     - -501.0
+     - -1,569
+     - 
+     - 18,638
+     - 
+     - 229,070 um2, 80.6%
+   * - r02
+     - ``1c01e88``
+     - top
+     - placement
+     - 0.0
+     - 0
+     - 
+     - 
+     - 
+     - 228,236 um2, 80.3%
+   * - r03
+     - ``75b5195``
+     - lane
+     - detailed route
+     - +20.6
+     - 0
+     - +8.8
+     - 16
+     - 0
+     - 22,375 um2, 64%
