@@ -81,3 +81,23 @@ capacity; DRC counts the router's own violations.
      - 16
      - 0
      - 22,375 um2, 64%
+   * - r04
+     - ``173600a``
+     - lane
+     - detailed route
+     - +20.6
+     - 0
+     - +8.8
+     - 16
+     - 0
+     - 57,192 cells; 64% routed
+   * - r04
+     - ``173600a``
+     - top
+     - placement
+     - 0.0
+     - 0
+     - 
+     - 976
+     - 
+     - 60,043 cells; 228,189 um2, 80.3%
