@@ -65,6 +65,8 @@ the sign-off command `signoff`, which judges every result of the project.
 | `make synth-lane synth-top` | Synthesizes the lane and the top |
 | `make place-lane place-top` | Floorplan, power grid, scan and placement of both levels |
 | `make check-floorplan` | Holds the placed levels to the floorplan and scan targets |
+| `make route-lane` | Clock tree and routing of the lane; stops on a router violation or negative slack |
+| `make layout-lane layout-top routing-lane` | `signoff run --only macros,grid` on the placed levels, `--only routing` on the routed lane |
 | `make function-lane function-top` | `signoff run --only lock,design,bench,mutants` at each level |
 | `make early` | `signoff run --early` on each placed level |
 | `bash .ci/run` | Everything above, as CI runs it; the test command of the project |
@@ -75,7 +77,9 @@ does nothing.
 ## Test
 
 `bash .ci/run` is the project's test command. It runs the model's unit tests,
-the RTL lint, the unit benches of the lane and the top, the sign-off function
-checks at both levels (the testbench's eleven runs, and the mutants), synthesis
-and placement at full size, the floorplan check and the early sign-off run on
-each placed level, and ends with a line `N passed, N failed`.
+the RTL lint, the unit benches of the lane and the top, the reset runs from random
+start states, the sign-off function checks at both levels (the testbench's eleven
+runs and the mutants), synthesis and placement at full size, the floorplan check,
+the early sign-off run and the macro and grid checks on each placed level, and the
+lane's clock tree, routing and routing check. It ends with a line
+`N passed, N failed` and takes about 30 minutes on 15 cores.
