@@ -721,7 +721,7 @@ module tb_top;
   end
 
   // ------------------------------------------------------------------
-  // traffic helpers
+  // traffic tasks
 
   task automatic wait_drained(int limit = TIMEOUT);
     int waited = 0;
