@@ -1,10 +1,9 @@
 Milanor-DLF design review
 =========================
 
-The plan was reviewed before design work by engineers who had only the
-requirements and the plan. Each finding below was worked through a concrete case,
-and each names the fix in the specification and the test or run that must show
-it. R1 to R11 come from the first review of the plan, S1 to S6 from a second one.
+The plan was reviewed before design work against the requirements alone. Each
+finding below was worked through a concrete case, and each names the fix in the
+specification and the test or run that must show it. R1 to R11 come from the first review of the plan, S1 to S6 from a second one.
 
 .. list-table::
    :header-rows: 1
