@@ -693,6 +693,14 @@ def readback(multipliers):
         case.read(magnitude_address(n, 300, 1))
     case.drain()
 
+    # every magnitude word of a channel pair, so that each of the four macros holds its own row
+    for lane in (1, 4):
+        words = [magnitude_address(lane, channel, word) for channel in (37, 293) for word in range(8)]
+        for addr in words:
+            case.write(addr, rng.getrandbits(32))
+        for addr in words:
+            case.read(addr)
+
     # scan shift, then both resets and traffic again
     case.emit(OP_SCAN, 0, 24)
     case.reset(BOTH, 16)
