@@ -56,7 +56,7 @@ tree has 218 to 244 ps of insertion, 26.6 ps of skew and a slowest clock edge of
 43.9 ps at SS; these are the flow's own figures on its own extraction, not
 sign-off's.
 
-Surviving mutants, each still open for a better test or a reason:
+Surviving mutants of this run:
 
 .. list-table::
    :header-rows: 1
@@ -90,3 +90,23 @@ Surviving mutants, each still open for a better test or a reason:
      - the lane's configuration idle state, lane 5's update return reset,
        the write-back buffer, a measurement FIFO write enable and a buffer age
        bit; each was tried with directed stimulus without a port-visible change
+
+After this run, commit ``29f2a99`` widened the readback run so that it writes and
+reads every magnitude word of two channels in two lanes, which catches lane
+mutant 102 when it is built by hand. For the others, each was built by hand and
+run against the bench:
+
+- Lane 6 changes nothing at the ports: the extra read enable only reloads the
+  macro's output register, and both of its users sample that register only in
+  the cycle after their own read.
+- Lanes 9 and 108 need a parked write-back and a second write-back of the same
+  macro within about two cycles, while write-backs are at least ``P`` cycles
+  apart; no stimulus reached that, and no proof was made.
+- Lane 19 only delays a configuration access while an unrelated vector is in
+  flight, and the interface guide sets no time bound on an access.
+- Lane 90 lets the lane's held request follow its inputs, which the top changes
+  only for a new request after the last has finished.
+- Lane 99 needs a configuration access that meets a prefetch on the second
+  filter-state macro in the same cycle; the runs gave only two such meetings,
+  both on the first macro. A sweep of the access start against a beat of an
+  upper channel is the test still to write.
