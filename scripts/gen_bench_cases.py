@@ -694,8 +694,10 @@ def readback(multipliers):
     case.drain()
 
     # every magnitude word of a channel pair, so that each of the four macros holds its own row
-    for lane in (1, 4):
-        words = [magnitude_address(lane, channel, word) for channel in (37, 293) for word in range(8)]
+    # Lane 4 writes the pair in the other order, so that a write that also lands in another
+    # macro's row is caught whichever of the two was written first.
+    for lane, pair in ((1, (37, 293)), (4, (293, 37))):
+        words = [magnitude_address(lane, channel, word) for channel in pair for word in range(8)]
         for addr in words:
             case.write(addr, rng.getrandbits(32))
         for addr in words:
