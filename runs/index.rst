@@ -101,3 +101,23 @@ capacity; DRC counts the router's own violations.
      - 976
      - 
      - 60,043 cells; 228,189 um2, 80.3%
+   * - r05
+     - ``aede196``
+     - lane
+     - detailed route
+     - +20.6
+     - 0
+     - +8.8
+     - 16
+     - 0
+     - 57,192 cells; 64% routed
+   * - r05
+     - ``aede196``
+     - top
+     - placement
+     - 0.0
+     - 0
+     - 
+     - 976
+     - 
+     - 60,043 cells; 228,189 um2, 80.3%

@@ -17,28 +17,28 @@ every open check.
 
 ## Targets and results
 
-Every figure comes from run r04 (`runs/r04_ci_clean_clone.rst`), the CI script
-on a clean clone of commit `173600a`, unless the row names another run. Timing is
+Every figure comes from run r05 (`runs/r05_ci_clean_clone.rst`), the CI script
+on a clean clone of commit `aede196`, unless the row names another run. Timing is
 the flow's own at SS in `func_aged` for setup and at FF for hold, not yet
 sign-off's; figures that rest on the SRAMs' typical-only Liberty are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Epoch, 3,072 vectors in tag order | at most 5,760 cycles | 5,670 | r04, bench run `workload` |
-| Beat-to-update latency | at most 48 + P = 59 cycles | 49 in tag order, 57 in random order | r04, bench runs `workload`, `random_order` |
-| Mutants caught, lane | 26 of 30, 14 of 20 control | 27 of 30, 16 of 20 | r04 |
-| Mutants caught, top | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 | r04 |
-| Lane cells (`MULTIPLIERS` = 12) | 50,000 planned | 57,192 | r04, synthesis |
-| Top cells | 28,000 planned | 60,043 | r04, synthesis |
-| Lane setup after placement | within 5% of 724 ps | +16.5 ps | r04 |
-| Top setup after placement | within 5% of 724 ps | 0.0 ps | r04 |
-| Lane setup and hold after routing | 0 ps | +20.6 ps setup, +8.8 ps hold | r04 |
-| Lane router violations | 0 | 0 | r04, `signoff run --only routing` |
-| Lane clock insertion, skew, slowest edge | 320, 50, 55 ps | 244, 26.6, 43.9 ps | r04 (r03 for the method) |
-| Lane utilization | 63% | 63.0% placed, 64% routed | r04 |
-| Channels between lanes | at most 12 um | 9.7 to 10.2 um | r04, floorplan check |
-| Outline | 5:1 strip | 1,211.8 x 237.1 um (5.11:1), lane 192 x 185 um | r04 |
-| SLVT share | at most 32% of cells | lane 13.1%, top 3.0% (synthesis) | r04 |
+| Epoch, 3,072 vectors in tag order | at most 5,760 cycles | 5,670 | r05, bench run `workload` |
+| Beat-to-update latency | at most 48 + P = 59 cycles | 49 in tag order, 57 in random order | r05, bench runs `workload`, `random_order` |
+| Mutants caught, lane | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 | r05 |
+| Mutants caught, top | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 | r05 |
+| Lane cells (`MULTIPLIERS` = 12) | 50,000 planned | 57,192 | r05, synthesis |
+| Top cells | 28,000 planned | 60,043 | r05, synthesis |
+| Lane setup after placement | within 5% of 724 ps | +16.5 ps | r05 |
+| Top setup after placement | within 5% of 724 ps | 0.0 ps | r05 |
+| Lane setup and hold after routing | 0 ps | +20.6 ps setup, +8.8 ps hold | r05 |
+| Lane router violations | 0 | 0 | r05, `signoff run --only routing` |
+| Lane clock insertion, skew, slowest edge | 320, 50, 55 ps | 244, 26.6, 43.9 ps | r05 (r03 for the method) |
+| Lane utilization | 63% | 63.0% placed, 64% routed | r05 |
+| Channels between lanes | at most 12 um | 9.7 to 10.2 um | r05, floorplan check |
+| Outline | 5:1 strip | 1,211.8 x 237.1 um (5.11:1), lane 192 x 185 um | r05 |
+| SLVT share | at most 32% of cells | lane 13.1%, top 3.0% (synthesis) | r05 |
 | Top clock tree, routing, IR drop, DRC, LVS | `SIGNOFF PASS` | not run yet | |
 
 ## Documents
