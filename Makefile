@@ -33,6 +33,11 @@ TOP_PLACED := build/dlf_top/place/dlf_top.def
 include tools/tools.mk
 -include flow/layout.mk
 
+# Project checks for sign-off, each adding its targets to SIGNOFF_CHECKS
+SIGNOFF_CHECKS :=
+include $(sort $(wildcard checks/*.mk))
+include $(sort $(filter-out tools/tools.mk,$(wildcard tools/*.mk)))
+
 .PHONY: all ci rtl-lint synth-lane synth-top cells bench function-lane function-top early early-lane early-top layout-lane layout-top routing-lane clean FORCE
 FORCE:
 
@@ -126,6 +131,10 @@ layout-top: $(TOP_PLACED)
 # Router and wiring checks of the routed lane
 routing-lane: route-lane
 	$(SIGNOFF) signoff/dlf_lane.toml --only routing --out build/signoff/routing-lane
+
+# Project checks of both levels
+.PHONY: checks
+checks: $(SIGNOFF_CHECKS)
 
 # Continuous integration: .ci/run calls these targets one by one
 ci: rtl-lint function-lane function-top synth-lane synth-top place-lane place-top check-floorplan early layout-lane layout-top routing-lane
