@@ -479,3 +479,34 @@ on M9, with M7 vias onto each lane's M6 straps and stacks down to the bands'
 rails. The static IR drop limit of 3% is split as 1% inside a lane and 2% from
 the bumps to the lane pins, with 3.0 mW for each 256x128 macro and 2.5 mW for
 each 64x256 macro.
+
+The bumps carry only the supplies and stand in a checkerboard of VDD and VSS over
+the whole strip. The columns lie over every second M9 strap pair, so that each pad
+lies over one M9 strap of its own rail, to which it is joined along the length
+under the pad. The rows are centred on the die, and their pitch puts the outer
+rows over the two bands, where the dense logic of the top sets the worst drop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Pitch
+     - 43.2 um in x, 39.6 um in y
+   * - Pad
+     - 20 x 20 um, over M9
+   * - Array
+     - 28 columns x 6 rows
+   * - VDD bumps
+     - 84, the first at (27.98, 19.53) um
+   * - VSS bumps
+     - 84, the first at (27.98, 59.13) um
+   * - Feed points
+     - 5 a bump, 4 um apart on the rail's M9 strap under the pad
+
+The lane's drop is taken from its M6 supply pins where the top's M7 straps cross
+them, and the top's from the bumps to every top cell and lane pin, with each lane
+drawing the power of its own run. Both are solved at the typical corner (0.7 V)
+with 0.2 transitions a cycle on every data net and input. ``make ir-lane`` and
+``make ir-top`` run the two checks. On the placed top this map gives a worst drop
+of 1.65%, where five rows on a 43.2-um square pitch gave 2.35%.

@@ -75,7 +75,7 @@ def print_table(placed):
     first = {rail: next(bump for bump in placed if bump[0] == rail) for rail in RAILS}
     rows = [
         ("Pitch", f"{COLUMN_PITCH:.1f} um in x, {ROW_PITCH:.1f} um in y"),
-        ("Pad", f"{PAD_SIZE:.0f} x {PAD_SIZE:.0f} um on M9"),
+        ("Pad", f"{PAD_SIZE:.0f} x {PAD_SIZE:.0f} um, over M9"),
         ("Array", f"{COLUMNS} columns x {ROWS} rows"),
     ]
     for rail in RAILS:
