@@ -2,6 +2,7 @@
 # Floorplan and scan check
 
 import argparse
+import os
 import re
 import shlex
 import sys
@@ -78,92 +79,370 @@ def read_lef(paths):
                 raise Unreadable(f"{path}: macro {name} has no SIZE or CLASS")
             pins = {}
             for pin in re.finditer(r"^\s*PIN (\S+)\s*\n(.*?)^\s*END \1\s*$", body, re.S | re.M):
-                rects = [tuple(map(float, rect)) for rect in
-                         re.findall(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", pin.group(2))]
-                use = re.search(r"USE (\w+)", pin.group(2))
-                pins[pin.group(1)] = {"rects": rects, "use": use.group(1) if use else "SIGNAL"}
+                pins[pin.group(1)] = read_lef_pin(pin.group(2))
             macros[name] = {"width": float(size.group(1)), "height": float(size.group(2)),
                             "class": kind.group(1).strip(), "pins": pins}
     return macros
 
 
+def read_lef_pin(body):
+    shapes = []
+    layer = None
+    for line in body.splitlines():
+        words = line.replace(";", " ").split()
+        if not words:
+            continue
+        if words[0] == "LAYER":
+            layer = words[1]
+        elif words[0] == "RECT":
+            shapes.append((layer, tuple(map(float, words[-4:]))))
+        elif words[0] == "POLYGON":
+            xs, ys = list(map(float, words[1::2])), list(map(float, words[2::2]))
+            shapes.append((layer, (min(xs), min(ys), max(xs), max(ys))))
+    use = re.search(r"USE (\w+)", body)
+    direction = re.search(r"DIRECTION (\w+)", body)
+    return {"rects": [rect for _, rect in shapes], "shapes": shapes,
+            "use": use.group(1) if use else "SIGNAL",
+            "direction": direction.group(1) if direction else "INPUT"}
+
+
+def read_technology(paths):
+    # Routing layers bottom up, and the routing layers of each via
+    layers = []
+    vias = {}
+    for path in paths:
+        text = read_text(path)
+        for match in re.finditer(r"^LAYER (\S+)\s*\n(.*?)^END \1\s*$", text, re.S | re.M):
+            if re.search(r"^\s*TYPE ROUTING\b", match.group(2), re.M):
+                layers.append(match.group(1))
+        for match in re.finditer(r"^VIA (\S+)[^\n]*\n(.*?)^END \1\s*$", text, re.S | re.M):
+            vias[match.group(1)] = re.findall(r"^\s*LAYER (\S+)", match.group(2), re.M)
+    if not layers:
+        raise Unreadable("the LEF files define no routing layer")
+    order = {layer: index for index, layer in enumerate(layers)}
+    via_layers = {}
+    for name, via in vias.items():
+        metals = sorted((order[layer] for layer in via if layer in order))
+        if metals:
+            via_layers[name] = (layers[metals[0]], layers[metals[-1]])
+    return layers, via_layers
+
+
 # DEF reading
-def section(text, name):
-    match = re.search(rf"^{name} \d+ ;\s*\n(.*?)^END {name}\s*$", text, re.S | re.M)
-    if not match:
-        raise Unreadable(f"DEF has no {name} section")
-    return match.group(1)
+# Each statement is yielded with its section and first line, one at a time, so a routed DEF of 100 MB
+# is never held whole.
+DEF_SECTIONS = {"PROPERTYDEFINITIONS", "VIAS", "STYLES", "NONDEFAULTRULES", "REGIONS", "COMPONENTS", "PINS",
+                "PINPROPERTIES", "BLOCKAGES", "SLOTS", "FILLS", "SPECIALNETS", "NETS", "SCANCHAINS", "GROUPS"}
+ORIENTATIONS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
 
 
-def read_def(path):
-    text = read_text(path)
-    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
-    die = re.search(r"DIEAREA \( ([-\d]+) ([-\d]+) \) \( ([-\d]+) ([-\d]+) \)", text)
-    if not units or not die:
+def def_statements(path, stop=None):
+    try:
+        handle = open(path)
+    except OSError as error:
+        raise Unreadable(f"cannot read {path}: {error.strerror}")
+    section = None
+    words = []
+    start = number = 0
+    ended = False
+    with handle:
+        for number, line in enumerate(handle, 1):
+            line_words = line.split()
+            if not line_words or line_words[0].startswith("#"):
+                continue
+            if not words:
+                start = number
+                first = line_words[0]
+                if first == "END" and len(line_words) == 2 and line_words[1] == section:
+                    if section == stop:
+                        return
+                    section = None
+                    continue
+                if first == "END" and line_words[1:] == ["DESIGN"] and section is None:
+                    ended = True
+                    break
+                if section is None and first in DEF_SECTIONS:
+                    section = first
+                    continue
+            if ";" not in line_words[:-1]:
+                words.extend(line_words)
+                if words[-1] == ";":
+                    yield section, words, start
+                    words = []
+                continue
+            for word in line_words:
+                words.append(word)
+                if word == ";":
+                    yield section, words, start
+                    words = []
+                    start = number
+    if section is not None or words or not ended:
+        raise Unreadable(f"{path}: ends inside {section or 'a statement'} at line {number}")
+
+
+def point(words, index, where):
+    if words[index] != "(" or words[index + 3] != ")":
+        raise Unreadable(f"{where}: expected a point at '{' '.join(words[index:index + 4])}'")
+    return int(words[index + 1]), int(words[index + 2])
+
+
+def read_component(words, where):
+    # - name master [+ SOURCE ..] [+ PLACED|FIXED|COVER ( x y ) orient] ;
+    if words[0] != "-" or len(words) < 4:
+        raise Unreadable(f"{where}: cannot read component")
+    placed = None
+    for index in range(3, len(words) - 1):
+        if words[index] in ("PLACED", "FIXED", "COVER") and words[index - 1] == "+":
+            x, y = point(words, index + 1, where)
+            orient = words[index + 5]
+            if orient not in ORIENTATIONS:
+                raise Unreadable(f"{where}: orientation {orient}")
+            placed = (x, y, orient)
+    return unescape(words[1]), words[2], placed
+
+
+def read_pin(words, where):
+    # - name + NET net [+ DIRECTION d] [+ USE u] [+ PORT] [+ LAYER l ( x y ) ( x y )] [+ PLACED|FIXED ( x y ) o] ;
+    if words[0] != "-" or words[2:4] != ["+", "NET"]:
+        raise Unreadable(f"{where}: cannot read pin")
+    pin = {"net": unescape(words[4]), "direction": None, "use": "SIGNAL", "shapes": [], "place": None}
+    shapes = []
+    for index in range(5, len(words) - 1):
+        if words[index - 1] != "+":
+            continue
+        keyword = words[index]
+        if keyword == "DIRECTION":
+            pin["direction"] = words[index + 1]
+        elif keyword == "USE":
+            pin["use"] = words[index + 1]
+        elif keyword == "LAYER":
+            low = index + 2 if words[index + 2] != "MASK" else index + 4
+            if words[low] == "SPACING" or words[low] == "DESIGNRULEWIDTH":
+                low += 2
+            shapes.append((words[index + 1], point(words, low, where) + point(words, low + 4, where)))
+        elif keyword in ("PLACED", "FIXED", "COVER"):
+            x, y = point(words, index + 1, where)
+            orient = words[index + 5]
+            if orient not in ORIENTATIONS:
+                raise Unreadable(f"{where}: pin orientation {orient}")
+            # Shapes of a pin are given relative to its placement point
+            for layer, box in shapes:
+                corners = [orient_point(orient, box[0], box[1]), orient_point(orient, box[2], box[3])]
+                pin["shapes"].append((layer, (x + min(c[0] for c in corners), y + min(c[1] for c in corners),
+                                              x + max(c[0] for c in corners), y + max(c[1] for c in corners))))
+            pin["place"] = (x, y, orient)
+            shapes = []
+    return unescape(words[1]), pin
+
+
+def orient_point(orient, x, y):
+    # Rotation of a point about the origin, as each orientation turns a pin shape
+    return {"N": (x, y), "S": (-x, -y), "W": (-y, x), "E": (y, -x),
+            "FN": (-x, y), "FS": (x, -y), "FW": (-y, -x), "FE": (y, x)}[orient]
+
+
+def place_rect(orient, width, height, rect):
+    # Shape of a macro in its placed orientation, relative to the placement point
+    x1, y1, x2, y2 = rect
+    corners = [orient_point(orient, x1, y1), orient_point(orient, x2, y2)]
+    shift = {"N": (0, 0), "S": (width, height), "W": (height, 0), "E": (0, width),
+             "FN": (width, 0), "FS": (0, height), "FW": (height, width), "FE": (0, 0)}[orient]
+    return (min(c[0] for c in corners) + shift[0], min(c[1] for c in corners) + shift[1],
+            max(c[0] for c in corners) + shift[0], max(c[1] for c in corners) + shift[1])
+
+
+NET_OPTIONS = {"USE": 1, "NONDEFAULTRULE": 1, "SOURCE": 1, "WEIGHT": 1, "PATTERN": 1, "ESTCAP": 1,
+               "FREQUENCY": 1, "ORIGINAL": 1, "FIXEDBUMP": 0, "XTALK": 1}
+
+
+# Net statements
+# A wiring piece is (kind, bottom layer, top layer, x1, y1, x2, y2) in DEF units, of kind wire, via or patch.
+def read_net(words, where, layers, vias, routes=True):
+    if words[0] != "-":
+        raise Unreadable(f"{where}: cannot read net")
+    name = unescape(words[1])
+    terms = []
+    index = 2
+    while words[index] == "(":
+        close = words.index(")", index)
+        if close - index < 3 or words[index + 1] == "MUSTJOIN":
+            raise Unreadable(f"{where}: cannot read terminal of net {name}")
+        terms.append((unescape(words[index + 1]), unescape(words[index + 2])))
+        index = close + 1
+    use = "SIGNAL"
+    pieces = []
+    while words[index] != ";":
+        if words[index] != "+":
+            raise Unreadable(f"{where}: unexpected '{words[index]}' in net {name}")
+        keyword = words[index + 1]
+        if keyword in ("ROUTED", "FIXED", "COVER", "NOSHIELD", "SHIELD"):
+            index += 3 if keyword == "SHIELD" else 2
+            if routes:
+                index = read_wiring(words, index, layers, vias, pieces, f"{where} net {name}")
+            else:
+                while words[index] not in ("+", ";"):
+                    index += 1
+        elif keyword in NET_OPTIONS:
+            if keyword == "USE":
+                use = words[index + 2]
+            index += 2 + NET_OPTIONS[keyword]
+        elif keyword == "PROPERTY":
+            index += 4
+        else:
+            raise Unreadable(f"{where}: net {name} has '+ {keyword}', which this reader does not know")
+    return name, terms, use, pieces
+
+
+def read_wiring(words, index, layers, vias, pieces, where):
+    layer, last = None, None
+    while True:
+        word = words[index]
+        if word in ("+", ";"):
+            return index
+        if layer is None or word == "NEW":
+            if word == "NEW":
+                index += 1
+            layer, last = words[index], None
+            if layer not in layers:
+                raise Unreadable(f"{where}: routing on unknown layer '{layer}'")
+            index += 1
+            while words[index] in ("TAPER", "TAPERRULE", "STYLE"):
+                index += 1 if words[index] == "TAPER" else 2
+            continue
+        if word == "(":
+            close = index + 3 if words[index + 3] == ")" else index + 4
+            if words[close] != ")" or last is None and "*" in words[index + 1:index + 3]:
+                raise Unreadable(f"{where}: cannot read point '{' '.join(words[index:close + 1])}'")
+            x = last[0] if words[index + 1] == "*" else int(words[index + 1])
+            y = last[1] if words[index + 2] == "*" else int(words[index + 2])
+            if last is not None:
+                pieces.append(("wire", layer, layer, last[0], last[1], x, y))
+            last = (x, y)
+            index = close + 1
+        elif word == "MASK":
+            index += 2
+        elif word == "RECT":
+            if last is None or words[index + 1] != "(" or words[index + 6] != ")":
+                raise Unreadable(f"{where}: cannot read patch")
+            dx1, dy1, dx2, dy2 = map(int, words[index + 2:index + 6])
+            pieces.append(("patch", layer, layer, last[0] + dx1, last[1] + dy1, last[0] + dx2, last[1] + dy2))
+            index += 7
+        elif word == "VIRTUAL":
+            last = point(words, index + 1, where)
+            index += 5
+        elif word in vias:
+            if last is None:
+                raise Unreadable(f"{where}: via {word} without a point")
+            bottom, top = vias[word]
+            pieces.append(("via", bottom, top, last[0], last[1], last[0], last[1]))
+            layer = top if layer == bottom else bottom if layer == top else layer
+            index += 1
+            if words[index] in ORIENTATIONS:
+                index += 1
+        else:
+            raise Unreadable(f"{where}: cannot read routing word '{word}'")
+
+
+def read_def_via(words, where, layers):
+    # - name [+ VIARULE r + ... + LAYERS bottom cut top ...] [+ RECT layer ( ) ( ) ...] ;
+    names = [words[index + 1] for index in range(len(words) - 1) if words[index] in ("RECT", "POLYGON")]
+    if "LAYERS" in words:
+        at = words.index("LAYERS")
+        names += words[at + 1:at + 4]
+    metals = sorted(layers.index(name) for name in names if name in layers)
+    if not metals:
+        raise Unreadable(f"{where}: via {words[1]} has no routing layer")
+    return words[1], (layers[metals[0]], layers[metals[-1]])
+
+
+def read_def_header(words, where, layout):
+    keyword = words[0]
+    if keyword == "UNITS":
+        layout["scale"] = float(words[3])
+    elif keyword == "DIEAREA":
+        if len(words) != 10:
+            raise Unreadable(f"{where}: die area is not a rectangle")
+        layout["die_dbu"] = point(words, 1, where) + point(words, 5, where)
+    elif keyword == "ROW":
+        # ROW name site x y orient DO nx BY ny STEP sx sy ;
+        x, y = int(words[3]), int(words[4])
+        count_x, count_y = int(words[7]), int(words[9])
+        step_x, step_y = (int(words[11]), int(words[12])) if "STEP" in words else (0, 0)
+        layout["rows_dbu"].append((x, y, count_x * step_x, count_y * step_y))
+
+
+def wire_length(piece):
+    return abs(piece[5] - piece[3]) + abs(piece[6] - piece[4]) if piece[0] == "wire" else 0
+
+
+def read_def(path, layers, vias, routes=True):
+    layout = {"rows_dbu": [], "components": {}, "pins": {}, "nets": defaultdict(list), "uses": {},
+              "routed_layers": set(), "layer_lengths": defaultdict(float), "supply_layers": set(),
+              "special_signals": [], "blockages": False}
+    via_layers = dict(vias)
+    components, pins, nets = layout["components"], layout["pins"], layout["nets"]
+    for section, words, line in def_statements(path):
+        where = f"{path}:{line}"
+        try:
+            if section is None:
+                read_def_header(words, where, layout)
+            elif section == "VIAS":
+                name, pair = read_def_via(words, where, layers)
+                via_layers[name] = pair
+            elif section == "COMPONENTS":
+                name, master, placed = read_component(words, where)
+                components[name] = {"master": master, "placed": placed is not None,
+                                    "x_dbu": placed[0] if placed else None, "y_dbu": placed[1] if placed else None,
+                                    "orient": placed[2] if placed else None}
+            elif section == "PINS":
+                name, pin = read_pin(words, where)
+                pins[name] = pin
+            elif section == "SPECIALNETS":
+                read_special_net(words, where, layers, via_layers, layout)
+            elif section == "NETS":
+                name, terms, use, pieces = read_net(words, where, layers, via_layers, routes)
+                nets[name].extend(terms)
+                layout["uses"][name] = use
+                for piece in pieces:
+                    layout["routed_layers"].update(piece[1:3])
+                    layout["layer_lengths"][piece[1]] += wire_length(piece)
+            elif section == "BLOCKAGES":
+                layout["blockages"] = True
+        except (ValueError, IndexError):
+            raise Unreadable(f"{where}: cannot read {section or words[0]} statement")
+    if "scale" not in layout or "die_dbu" not in layout:
         raise Unreadable(f"{path}: no UNITS or DIEAREA")
-    scale = float(units.group(1))
-    layout = {"die": tuple(int(value) / scale for value in die.groups())}
-
-    rows = []
-    for match in re.finditer(r"^ROW \S+ (\S+) ([-\d]+) ([-\d]+) \w+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
-        x, y = int(match.group(2)) / scale, int(match.group(3)) / scale
-        count_x, count_y = int(match.group(4)), int(match.group(5))
-        step_x, step_y = int(match.group(6)) / scale, int(match.group(7)) / scale
-        rows.append((x, y, x + count_x * step_x, y + max(count_y * step_y, 0.27)))
-    if not rows:
+    if not layout["rows_dbu"]:
         raise Unreadable(f"{path}: no ROW statements")
-    layout["rows"] = rows
-
-    components = {}
-    for entry in section(text, "COMPONENTS").split(";"):
-        match = re.search(r"-\s+(\S+)\s+(\S+)(.*)", entry, re.S)
-        if not match:
-            continue
-        place = re.search(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*([-\d]+)\s+([-\d]+)\s*\)\s+(\S+)", match.group(3))
-        components[unescape(match.group(1))] = {
-            "master": match.group(2),
-            "placed": bool(place),
-            "x": int(place.group(2)) / scale if place else None,
-            "y": int(place.group(3)) / scale if place else None,
-            "orient": place.group(4) if place else None,
-        }
-    layout["components"] = components
-
-    pins = {}
-    for entry in section(text, "PINS").split(";"):
-        match = re.search(r"-\s+(\S+)\s+\+\s+NET\s+(\S+)(.*)", entry, re.S)
-        if not match:
-            continue
-        body = match.group(3)
-        layer = re.search(r"\+\s+LAYER\s+(\S+)\s+\(\s*([-\d]+)\s+([-\d]+)\s*\)\s+\(\s*([-\d]+)\s+([-\d]+)\s*\)", body)
-        place = re.search(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*([-\d]+)\s+([-\d]+)\s*\)\s+(\S+)", body)
-        direction = re.search(r"DIRECTION (\w+)", body)
-        pin = {"net": unescape(match.group(2)), "direction": direction.group(1) if direction else None,
-               "layer": None, "x": None, "y": None}
-        if layer and place:
-            pin["layer"] = layer.group(1)
-            pin["x"] = int(place.group(2)) / scale
-            pin["y"] = int(place.group(3)) / scale
-        pins[unescape(match.group(1))] = pin
-    layout["pins"] = pins
-
-    nets = defaultdict(list)
-    routed_layers = set()
-    for entry in section(text, "NETS").split(";"):
-        match = re.search(r"-\s+(\S+)(.*)", entry, re.S)
-        if not match:
-            continue
-        name = unescape(match.group(1))
-        for owner, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", match.group(2).split("+")[0]):
-            nets[name].append((unescape(owner), unescape(pin)))
-        routed_layers.update(re.findall(r"(?:ROUTED|NEW)\s+(M\d)", match.group(2)))
-    layout["nets"] = nets
-    layout["routed_layers"] = routed_layers
-
-    special = re.search(r"^SPECIALNETS \d+ ;\s*\n(.*?)^END SPECIALNETS", text, re.S | re.M)
-    layout["supply_layers"] = set(re.findall(r"(?:ROUTED|NEW)\s+(M\d|Pad)", special.group(1))) if special else set()
-    layout["blockages"] = bool(re.search(r"^BLOCKAGES", text, re.M))
+    scale = layout["scale"]
+    layout["die"] = tuple(value / scale for value in layout["die_dbu"])
+    # A row of one site height has no step in y, so it takes the ASAP7 row height
+    layout["rows"] = [(x / scale, y / scale, (x + width) / scale, y / scale + max(height / scale, 0.27))
+                      for x, y, width, height in layout["rows_dbu"]]
+    for component in components.values():
+        component["x"] = component["x_dbu"] / scale if component["placed"] else None
+        component["y"] = component["y_dbu"] / scale if component["placed"] else None
+    for pin in pins.values():
+        pin["layer"] = pin["shapes"][0][0] if pin["shapes"] else None
+        pin["x"] = pin["place"][0] / scale if pin["place"] else None
+        pin["y"] = pin["place"][1] / scale if pin["place"] else None
+    layout["via_layers"] = via_layers
     return layout
+
+
+def read_special_net(words, where, layers, vias, layout):
+    # Supply wiring: only the layers of its wires and vias are kept
+    use = words[words.index("USE") + 1] if "USE" in words else None
+    if use not in ("POWER", "GROUND"):
+        layout["special_signals"].append(unescape(words[1]))
+    for index in range(2, len(words) - 1):
+        word, before = words[index], words[index - 1]
+        if before in ("ROUTED", "NEW", "FIXED", "COVER") or before in ("RECT", "POLYGON") and words[index - 2] == "+":
+            if word not in layers:
+                raise Unreadable(f"{where}: supply wiring on unknown layer '{word}'")
+            layout["supply_layers"].add(word)
+        elif word in vias:
+            layout["supply_layers"].update(vias[word])
 
 
 # Flow settings reading
@@ -182,11 +461,25 @@ def script_layers(path, pattern):
 class Report:
     def __init__(self):
         self.failures = 0
+        self.lines = []
+
+    def line(self, text):
+        print(text, flush=True)
+        self.lines.append(text)
 
     def check(self, ok, text):
-        print(f"{'PASS' if ok else 'FAIL'}  {text}", flush=True)
+        self.line(f"{'PASS' if ok else 'FAIL'}  {text}")
         if not ok:
             self.failures += 1
+
+    def note(self, text):
+        self.line(f"INFO  {text}")
+
+    def write(self, path):
+        if path:
+            os.makedirs(os.path.dirname(path) or ".", exist_ok=True)
+            with open(path, "w") as handle:
+                handle.write("\n".join(self.lines) + "\n")
 
 
 def overlaps(first, second):
@@ -211,20 +504,34 @@ def pin_edge(macro, orient):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Hold a placed level to its floorplan and scan targets.")
+    parser = argparse.ArgumentParser(description="Hold a placed or routed level to its floorplan and scan targets.")
     parser.add_argument("--level", required=True, choices=sorted(LEVELS))
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--settings", required=True, help="the layout make include")
     parser.add_argument("--flow", required=True, help="the folder of the layout scripts")
+    parser.add_argument("--routed", action="store_true", help="the DEF is routed, so it must hold signal wiring")
+    parser.add_argument("--report", help="file to hold a copy of the report")
     arguments = parser.parse_args()
+    report = Report()
+    try:
+        status = check_level(arguments, report)
+    except Unreadable as error:
+        report.check(False, str(error))
+        report.line("check_floorplan: failed, input unreadable")
+        status = 2
+    report.write(arguments.report)
+    return status
+
+
+def check_level(arguments, report):
     targets = LEVELS[arguments.level]
     short = arguments.level.replace("dlf_", "")
-    report = Report()
 
-    print(f"check_floorplan: reading {arguments.def_file}", flush=True)
+    report.line(f"check_floorplan: reading {arguments.def_file}")
     macros = read_lef(arguments.lef)
-    layout = read_def(arguments.def_file)
+    layers, vias = read_technology(arguments.lef)
+    layout = read_def(arguments.def_file, layers, vias)
     settings_text = read_text(arguments.settings)
     settings = make_block(settings_text, f"{short.upper()}_ENV")
     components, pins, nets = layout["components"], layout["pins"], layout["nets"]
@@ -246,7 +553,7 @@ def main():
     if "aspect_ratio" in targets:
         ratio, spread = targets["aspect_ratio"]
         report.check(abs(die_width / die_height - ratio) <= spread,
-                     f"aspect ratio {die_width / die_height:.2f}, target {ratio}:1")
+                     f"aspect ratio {die_width / die_height:.2f}, target {ratio}:1 +- {spread}")
 
     # Placement status
     unplaced = [name for name, component in components.items() if not component["placed"]]
@@ -264,7 +571,7 @@ def main():
         report.check(abs(utilization - goal) <= spread,
                      f"utilization {utilization:.1f}% of the core, target {goal}% +- {spread}")
     else:
-        print(f"INFO  utilization {utilization:.1f}% of the core", flush=True)
+        report.note(f"utilization {utilization:.1f}% of the core")
 
     # Routing layers of the flow and the layout
     allowed = LAYER_ORDER[:LAYER_ORDER.index(targets["top_signal_layer"]) + 1]
@@ -279,8 +586,10 @@ def main():
     supply_pins = script_layers(f"{arguments.flow}/pdn_{short}.tcl", r"define_pdn_grid .*?-pins\s+(M\d)")
     report.check(supply_pins == [targets["top_supply_layer"]],
                  f"flow supply pins on {supply_pins}, target {targets['top_supply_layer']}")
-    report.check(layout["routed_layers"] <= set(allowed),
-                 f"signal wiring on {sorted(layout['routed_layers']) or 'no layer yet'}")
+    above = sorted(set(layout["routed_layers"]) - set(allowed), key=LAYER_ORDER.index)
+    report.check(not above and (layout["routed_layers"] or not arguments.routed),
+                 f"signal wiring on {sorted(layout['routed_layers']) or 'no layer yet'}"
+                 + "".join(f", {layout['layer_lengths'][layer] / layout['scale']:.1f} um on {layer}" for layer in above))
     report.check(layout["supply_layers"] <= supply_allowed and layout["supply_layers"],
                  f"supply wiring on {sorted(layout['supply_layers'])}, limit {targets['top_supply_layer']}")
 
@@ -349,7 +658,7 @@ def main():
     # Scan chains
     check_chains(report, targets, components, pins, nets, settings)
 
-    print(f"check_floorplan: {arguments.level} {'failed, ' + str(report.failures) + ' misses' if report.failures else 'passed'}")
+    report.line(f"check_floorplan: {arguments.level} {'failed, ' + str(report.failures) + ' misses' if report.failures else 'passed'}")
     return 1 if report.failures else 0
 
 
@@ -545,9 +854,4 @@ def check_chains(report, targets, components, pins, nets, settings):
                  f"{len(reached & scan_flops)} of {len(scan_flops)} scan enables reached")
 
 if __name__ == "__main__":
-    try:
-        sys.exit(main())
-    except Unreadable as error:
-        print(f"FAIL  {error}")
-        print("check_floorplan: failed, input unreadable")
-        sys.exit(2)
+    sys.exit(main())
