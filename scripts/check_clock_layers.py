@@ -6,8 +6,8 @@ import re
 import sys
 from collections import Counter, defaultdict
 
-from check_floorplan import (Report, Unreadable, def_statements, place_rect, read_component, read_def_header,
-                             read_def_via, read_lef, read_net, read_pin, read_technology, wire_length)
+from check_floorplan import (Unreadable, def_statements, place_rect, read_component, read_def_header, read_def_via,
+                             read_lef, read_net, read_pin, read_technology, run_check, wire_length)
 
 # Clock layers of the specification
 LEVELS = {
@@ -194,16 +194,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF of the level")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--report", help="file to hold a copy of the report")
-    arguments = parser.parse_args()
-    report = Report()
-    try:
-        status = check_level(arguments, report)
-    except Unreadable as error:
-        report.check(False, str(error))
-        report.line("check_clock_layers: failed, input unreadable")
-        status = 2
-    report.write(arguments.report)
-    return status
+    return run_check("check_clock_layers", check_level, parser.parse_args())
 
 
 def check_level(arguments, report):

@@ -6,6 +6,7 @@ import os
 import re
 import shlex
 import sys
+import traceback
 from collections import defaultdict
 
 # Targets of the specification and the plan
@@ -482,6 +483,24 @@ class Report:
                 handle.write("\n".join(self.lines) + "\n")
 
 
+def run_check(name, check_level, arguments):
+    # Run one check, so that an unreadable input or a crash still ends in a failed report
+    report = Report()
+    try:
+        status = check_level(arguments, report)
+    except Unreadable as error:
+        report.check(False, str(error))
+        report.line(f"{name}: failed, input unreadable")
+        status = 2
+    except Exception as error:
+        traceback.print_exc()
+        report.check(False, f"{type(error).__name__}: {error}")
+        report.line(f"{name}: failed, the check crashed")
+        status = 3
+    report.write(arguments.report)
+    return status
+
+
 def overlaps(first, second):
     return first[0] < second[2] - TOLERANCE and second[0] < first[2] - TOLERANCE and \
         first[1] < second[3] - TOLERANCE and second[1] < first[3] - TOLERANCE
@@ -512,16 +531,7 @@ def main():
     parser.add_argument("--flow", required=True, help="the folder of the layout scripts")
     parser.add_argument("--routed", action="store_true", help="the DEF is routed, so it must hold signal wiring")
     parser.add_argument("--report", help="file to hold a copy of the report")
-    arguments = parser.parse_args()
-    report = Report()
-    try:
-        status = check_level(arguments, report)
-    except Unreadable as error:
-        report.check(False, str(error))
-        report.line("check_floorplan: failed, input unreadable")
-        status = 2
-    report.write(arguments.report)
-    return status
+    return run_check("check_floorplan", check_level, parser.parse_args())
 
 
 def check_level(arguments, report):

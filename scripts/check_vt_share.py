@@ -6,7 +6,7 @@ import re
 import sys
 from collections import Counter
 
-from check_floorplan import Report, Unreadable, def_statements, read_component, read_lef
+from check_floorplan import Unreadable, def_statements, read_component, read_lef, run_check
 
 # SLVT limit of the specification, the same at every level
 SLVT_LIMIT_PCT = 32.0
@@ -25,16 +25,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="final DEF of the level")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--report", help="file to hold a copy of the report")
-    arguments = parser.parse_args()
-    report = Report()
-    try:
-        status = check_level(arguments, report)
-    except Unreadable as error:
-        report.check(False, str(error))
-        report.line("check_vt_share: failed, input unreadable")
-        status = 2
-    report.write(arguments.report)
-    return status
+    return run_check("check_vt_share", check_level, parser.parse_args())
 
 
 def check_level(arguments, report):
