@@ -30,7 +30,7 @@ ir_must_fail = @if $(call ir_run,$(1),$(2),$(3),$(4),$(5),$(6),$(7),$(8)); then 
 	fi; \
 	echo "ir-bad: $(6) failed on the drop, as it must"
 
-$(IR_FEEDS): scripts/bump_map.py
+$(IR_FEEDS): scripts/bump_map.py flow/pdn_top.tcl flow/floorplan_top.tcl
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/bump_map.py tcl > $@
 
@@ -48,13 +48,13 @@ ir-top: ir-lane
 ir-top-placed: ir-lane
 	$(call ir_drop,top,$(TOP_DIR)/3_place.odb,,constraints/dlf_top_func.sdc,2.0,$(IR_FEEDS),$(IR_DIR)/dlf_top_placed,$(TOP_TYPICAL_LIBS))
 
-# Bad feeds: the lane fed only at the west end of its pins, and the top from one bump a rail
+# Bad feeds: the lane fed from every fourth M7 strap of the top, and the top without its outer bump rows
 # The top case runs on the routed top once it exists, and on the placed top until then.
 IR_BAD_TOP = $(if $(wildcard $(TOP_DIR)/5_route.odb),$(TOP_DIR)/5_route.odb,$(TOP_DIR)/3_place.odb)
 IR_BAD_SPEF = $(if $(wildcard $(TOP_DIR)/5_route.odb),$(TOP_DIR)/5_route.spef)
 
 ir-bad: ir-lane
-	$(call ir_must_fail,lane,$(LANE_DIR)/5_route.odb,$(LANE_DIR)/5_route.spef,constraints/dlf_lane_func.sdc,1.0,$(IR_CASES)/lane_west_feed.tcl,$(IR_DIR)/bad_lane,$(TYPICAL_LIBS))
-	$(call ir_must_fail,top,$(IR_BAD_TOP),$(IR_BAD_SPEF),constraints/dlf_top_func.sdc,2.0,$(IR_CASES)/top_one_bump.tcl,$(IR_DIR)/bad_top,$(TOP_TYPICAL_LIBS))
+	$(call ir_must_fail,lane,$(LANE_DIR)/5_route.odb,$(LANE_DIR)/5_route.spef,constraints/dlf_lane_func.sdc,1.0,$(IR_CASES)/lane_sparse_feed.tcl,$(IR_DIR)/bad_lane,$(TYPICAL_LIBS))
+	$(call ir_must_fail,top,$(IR_BAD_TOP),$(IR_BAD_SPEF),constraints/dlf_top_func.sdc,2.0,$(IR_CASES)/top_inner_rows.tcl,$(IR_DIR)/bad_top,$(TOP_TYPICAL_LIBS))
 
 SIGNOFF_CHECKS += ir-lane ir-top ir-bad

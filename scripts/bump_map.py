@@ -2,48 +2,58 @@
 """Supply bump map of the top"""
 
 import argparse
+import re
 import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+RAILS = ("VDD", "VSS")
 
 # Die of the top floorplan
 # Six 192-um lanes, five 10-um channels and two 5-um edges, snapped to 0.432 um; two 1.08-um margins, the
-# 30-um and 20-um bands and the 185-um lane, snapped to 0.27 um.
+# 30-um and 20-um bands and the 185-um lane, snapped to 0.27 um. The lane row starts 4.752 um from the
+# west edge.
 DIE_WIDTH = 1211.76
 DIE_HEIGHT = 237.06
-
-# Straps of the top grid
-# pdngen lays each pair with VSS first, centred 4.0 um (M8, M9) or 2.0 um (M7) from the core edge at
-# 1.08 um, and VDD one strap width and spacing further on.
-STRAP_PITCH = 21.6
-STRAP_CENTRE = {"VSS": 5.08, "VDD": 7.68}
-M9_FIRST = 0
-M9_LAST = 55
-M7_PITCH = 10.8
-M7_CENTRE = {"VSS": 3.080, "VDD": 3.752}
 LANE0_X = 4.752
 
 # Bump array
-# Columns stand on every second strap pair and rows are centred on the die, 39.6 um apart, so that the
-# outer rows lie over the bands and their dense logic. The rails alternate like a checkerboard, so that
-# each bump has its nearest neighbours on the other rail.
-COLUMN_PITCH = 2 * STRAP_PITCH
+# Columns stand on every second M9 strap pair, and the rows are centred on the die, 39.6 um apart, so that
+# the outer rows lie over the bands and their dense logic. The rails alternate like a checkerboard, so
+# that each bump has its nearest neighbours on the other rail.
 ROW_PITCH = 39.6
 PAD_SIZE = 20.0
-FIRST_COLUMN = 1
 COLUMNS = 28
 ROWS = 6
 FEED_OFFSETS = (-8.0, -4.0, 0.0, 4.0, 8.0)
-RAILS = ("VDD", "VSS")
 
 
-def pair_middle(index):
-    return (STRAP_CENTRE["VSS"] + STRAP_CENTRE["VDD"]) / 2.0 + index * STRAP_PITCH
+def read_grid():
+    """Core margin and the top grid's straps by layer, from the floorplan and grid scripts"""
+    floorplan = (ROOT / "flow/floorplan_top.tcl").read_text()
+    margin = float(re.search(r"^set margin ([\d.]+)", floorplan, re.MULTILINE).group(1))
+    straps = {}
+    for line in (ROOT / "flow/pdn_top.tcl").read_text().splitlines():
+        match = re.match(r"add_pdn_stripe -grid top -layer (M\d+) (.*)", line.strip())
+        if match:
+            options = dict(re.findall(r"-(width|spacing|pitch|offset) ([\d.]+)", match.group(2)))
+            straps[match.group(1)] = {name: float(value) for name, value in options.items()}
+    return margin, straps
 
 
-def bumps():
+def strap_centres(margin, strap):
+    """Centre of the first strap of each rail; pdngen lays the ground strap of a pair first"""
+    ground = margin + strap["offset"]
+    return {"VSS": ground, "VDD": ground + strap["width"] + strap["spacing"]}
+
+
+def bumps(margin, m9):
     """Bumps as (rail, column, row, x, y), column by column from the south-west corner"""
+    centres = strap_centres(margin, m9)
+    first_pair = (centres["VSS"] + centres["VDD"]) / 2.0 + m9["pitch"]
     placed = []
     for column in range(COLUMNS):
-        x = pair_middle(FIRST_COLUMN + 2 * column)
+        x = first_pair + 2 * column * m9["pitch"]
         for row in range(ROWS):
             y = (DIE_HEIGHT - (ROWS - 1) * ROW_PITCH) / 2.0 + row * ROW_PITCH
             rail = RAILS[(column + row) % 2]
@@ -51,36 +61,38 @@ def bumps():
     return placed
 
 
-def feed_points(rail, x, y):
-    """Points on the rail's M9 strap under a pad, every 4 um along the strap"""
-    strap_x = x + STRAP_CENTRE[rail] - (STRAP_CENTRE["VSS"] + STRAP_CENTRE["VDD"]) / 2.0
+def feed_points(margin, m9, rail, x, y):
+    """Points on the rail's M9 strap under a pad"""
+    centres = strap_centres(margin, m9)
+    strap_x = x + centres[rail] - (centres["VSS"] + centres["VDD"]) / 2.0
     return [(round(strap_x, 3), round(y + offset, 3)) for offset in FEED_OFFSETS]
 
 
-def check(placed):
+def check(margin, m9, placed):
     """Stop on a pad off the die or a feed point off the M9 straps"""
     half = PAD_SIZE / 2.0
+    centres = strap_centres(margin, m9)
     for rail, column, row, x, y in placed:
         if x - half < 0 or x + half > DIE_WIDTH or y - half < 0 or y + half > DIE_HEIGHT:
             sys.exit(f"bump_map: pad of bump {column},{row} at ({x}, {y}) is off the die")
-        for strap_x, strap_y in feed_points(rail, x, y):
-            index = round((strap_x - STRAP_CENTRE[rail]) / STRAP_PITCH)
-            on_strap = abs(STRAP_CENTRE[rail] + index * STRAP_PITCH - strap_x) < 1e-6
-            if not on_strap or not M9_FIRST <= index <= M9_LAST:
-                sys.exit(f"bump_map: feed point ({strap_x}, {strap_y}) is on no {rail} strap of M9")
+        for strap_x, _ in feed_points(margin, m9, rail, x, y):
+            index = round((strap_x - centres[rail]) / m9["pitch"])
+            if abs(centres[rail] + index * m9["pitch"] - strap_x) > 1e-6 or strap_x > DIE_WIDTH - margin:
+                sys.exit(f"bump_map: feed point at x = {strap_x} is on no {rail} strap of M9")
 
 
-def print_table(placed):
+def print_table(margin, m9, placed):
     count = {rail: sum(1 for bump in placed if bump[0] == rail) for rail in RAILS}
     first = {rail: next(bump for bump in placed if bump[0] == rail) for rail in RAILS}
+    spacing = FEED_OFFSETS[1] - FEED_OFFSETS[0]
     rows = [
-        ("Pitch", f"{COLUMN_PITCH:.1f} um in x, {ROW_PITCH:.1f} um in y"),
+        ("Pitch", f"{2 * m9['pitch']:.1f} um in x, {ROW_PITCH:.1f} um in y"),
         ("Pad", f"{PAD_SIZE:.0f} x {PAD_SIZE:.0f} um, over M9"),
         ("Array", f"{COLUMNS} columns x {ROWS} rows"),
     ]
     for rail in RAILS:
         rows.append((f"{rail} bumps", f"{count[rail]}, the first at ({first[rail][3]:.2f}, {first[rail][4]:.2f}) um"))
-    rows.append(("Feed points", f"{len(FEED_OFFSETS)} a bump, 4 um apart on the rail's M9 strap under the pad"))
+    rows.append(("Feed points", f"{len(FEED_OFFSETS)} a bump, {spacing:.0f} um apart on the rail's M9 strap under the pad"))
     print(".. list-table::")
     print("   :header-rows: 1")
     print()
@@ -91,32 +103,32 @@ def print_table(placed):
         print(f"     - {value}")
 
 
-def print_sources(placed):
+def print_sources(margin, m9, placed):
     for rail in RAILS:
         print(f"sources.{rail} = [")
         for bump in placed:
             if bump[0] == rail:
-                points = ", ".join(f'["M9", {x:.3f}, {y:.3f}]' for x, y in feed_points(rail, bump[3], bump[4]))
-                print(f"  {points},")
+                points = feed_points(margin, m9, rail, bump[3], bump[4])
+                print("  " + ", ".join(f'["M9", {x:.3f}, {y:.3f}]' for x, y in points) + ",")
         print("]")
 
 
-def print_tcl(placed):
+def print_tcl(margin, m9, m7, placed):
     print("# Generated by scripts/bump_map.py")
     print(f"set bump_die {{{DIE_WIDTH} {DIE_HEIGHT}}}")
-    print(f"set bump_pad {PAD_SIZE}")
     print("set bump_feeds {")
     for rail in RAILS:
         points = []
         for bump in placed:
             if bump[0] == rail:
-                points.extend(f"{{{x:.3f} {y:.3f}}}" for x, y in feed_points(rail, bump[3], bump[4]))
+                points.extend(f"{{{x:.3f} {y:.3f}}}" for x, y in feed_points(margin, m9, rail, bump[3], bump[4]))
         print(f"  {rail} {{{' '.join(points)}}}")
     print("}")
+
+    # Give the lane the M7 straps of its first instance, as x of the first in the lane and pitch
     print("set lane_feeds {")
-    for rail in RAILS:
-        phase = (M7_CENTRE[rail] - LANE0_X) % M7_PITCH
-        print(f"  {rail} {{{phase:.3f} {M7_PITCH}}}")
+    for rail, centre in strap_centres(margin, m7).items():
+        print(f"  {rail} {{{(centre - LANE0_X) % m7['pitch']:.3f} {m7['pitch']}}}")
     print("}")
 
 
@@ -126,9 +138,15 @@ def main():
                         help="table for the specification, sign-off sources, or Tcl for the IR drop script")
     args = parser.parse_args()
 
-    placed = bumps()
-    check(placed)
-    {"table": print_table, "sources": print_sources, "tcl": print_tcl}[args.format](placed)
+    margin, straps = read_grid()
+    placed = bumps(margin, straps["M9"])
+    check(margin, straps["M9"], placed)
+    if args.format == "table":
+        print_table(margin, straps["M9"], placed)
+    elif args.format == "sources":
+        print_sources(margin, straps["M9"], placed)
+    else:
+        print_tcl(margin, straps["M9"], straps["M7"], placed)
 
 
 if __name__ == "__main__":
