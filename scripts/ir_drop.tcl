@@ -156,8 +156,10 @@ foreach rail {VDD VSS} volts [list $supply 0.0] {
   gets $file
   set worst 0.0
   set worst_pin ""
+  set pins 0
   while {[gets $file line] >= 0} {
     lassign [split $line ,] inst term layer x y voltage
+    incr pins
     set drop [expr {abs($voltage - $volts)}]
     if {$drop > $worst} {
       set worst $drop
@@ -165,6 +167,9 @@ foreach rail {VDD VSS} volts [list $supply 0.0] {
     }
   }
   close $file
+  if {$pins == 0} {
+    error "ir: the solution of $rail holds no pin"
+  }
   set percent [expr {100.0 * $worst / $supply}]
   puts [format "ir: %s worst drop %.2f mV, %.2f%% of %.2f V, at %s" $rail [expr {$worst * 1e3}] $percent $supply $worst_pin]
   dict set results $rail [list $worst $percent $worst_pin]
