@@ -12,8 +12,8 @@ foreach bterm [$block getBTerms] {
 }
 
 # Tie the blocks' scan inputs low and free their scan outputs
-# The source ties a block's scan inputs low, and the chains reach them only in layout. With scan_en held low a
-# block ignores its scan inputs, which its own proof shows, so the pins are compared with the value of the source.
+# The RTL ties each block's scan inputs low, and the chains reach them only in layout. With scan_en held low a
+# block ignores its scan inputs, as the block's own proof shows, so this copy ties them low again.
 set tie_net ""
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
