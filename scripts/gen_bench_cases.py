@@ -2,6 +2,7 @@
 # Testbench case generator
 
 import argparse
+import itertools
 import math
 import random
 import re
@@ -34,6 +35,7 @@ OP_PEAK = 0x0D
 OP_WATCHDOG = 0x0E
 OP_SCAN = 0x0F
 OP_HELD_RESET = 0x10
+OP_STREAMING = 0x11
 OP_END = 0xFF
 
 # ready patterns
@@ -46,6 +48,7 @@ READY_ALTERNATE = 3
 UPDATES = 0
 MEASUREMENTS = 1
 LANE_SLOTS = 8
+FILL_ROUNDS = 9
 
 # race rules
 RULE_CHANNEL = 0
@@ -142,6 +145,19 @@ class Case:
             taps.append((clamp16(i), clamp16(q)))
         return taps
 
+    def ramp(self, rising):
+        """Taps whose magnitude rises or falls across the correlator, in opposite quadrants."""
+        rng = self.rng
+        amplitude = rng.uniform(6000, 30000)
+        phase = rng.uniform(0.2, 1.3) + (0.0 if rising else math.pi / 2)
+        taps = []
+        for k in range(16):
+            scale = amplitude * ((k + 1) if rising else (16 - k)) / 16
+            i = scale * math.cos(phase) + rng.gauss(0, 40)
+            q = scale * math.sin(phase) + rng.gauss(0, 40)
+            taps.append((clamp16(i), clamp16(q)))
+        return taps
+
     # traffic
 
     def beat(self, tag, taps=None, gap=1):
@@ -165,6 +181,9 @@ class Case:
 
     def latency(self, enable):
         self.emit(OP_LATENCY, int(enable))
+
+    def streaming(self):
+        self.emit(OP_STREAMING)
 
     def peak(self, which, at_least, alone=None):
         blocker = 0 if alone is None else alone + 1
@@ -447,6 +466,41 @@ def concentrated(case, lane, first_channel, count=48, wait=100):
         case.beat(6 * (first_channel + n) + target)
 
 
+def park(case, lane, channels):
+    """Hold both output ports and park an entry of one lane in their port registers."""
+    case.ready(nco=READY_LOW, meas=READY_LOW)
+    case.beat(6 * next(channels[lane]) + lane)
+    case.wait(70)
+
+
+def fill_lane(case, lane, channels):
+    """Fill all eight slots of a lane behind an entry of its neighbour.
+
+    The oldest waiting entry falls and the newest rises, so that the two differ in
+    every sign bit of the update and the measurement."""
+    park(case, (lane + 1) % 6, channels)
+    for n in range(LANE_SLOTS):
+        rising = n == LANE_SLOTS - 1 or (n != 1 and case.rng.random() < 0.5)
+        case.beat(6 * next(channels[lane]) + lane, taps=case.ramp(rising))
+    case.wait(160)
+    case.peak(UPDATES, LANE_SLOTS, alone=lane)
+    case.peak(MEASUREMENTS, LANE_SLOTS)
+    case.ready()
+    case.drain()
+
+
+def shift_lanes(case, parked, channels):
+    """Let two entries of every other lane wait, so that the next fills meet each FIFO at another position."""
+    park(case, parked, channels)
+    for n in range(2):
+        for lane in range(6):
+            if lane != parked:
+                case.beat(6 * next(channels[lane]) + lane)
+    case.wait(80)
+    case.ready()
+    case.drain()
+
+
 def backpressure(multipliers):
     case = Case('backpressure', 104, multipliers)
     setup(case)
@@ -504,6 +558,13 @@ def backpressure(multipliers):
     for n in range(400):
         case.beat((2300 + n) % 3072 if n % 4 else 2300 + n % 7)
     case.drain()
+
+    # fill every lane FIFO of both collectors, in each round at another position of its storage
+    channels = [itertools.cycle(range(300, 512)) for _ in range(6)]
+    for round_number in range(FILL_ROUNDS):
+        for lane in range(6):
+            fill_lane(case, lane, channels)
+        shift_lanes(case, round_number % 6, channels)
 
     # both ready again, with repeated tags after the stall
     case.ready()
@@ -692,6 +753,23 @@ def readback(multipliers):
         case.read(state_address(n, 300, 0))
         case.read(magnitude_address(n, 300, 1))
     case.drain()
+
+    # An access to an idle channel must not wait for vectors of other channels. Each lane
+    # streams channels of one filter-state macro while the accesses go to another channel
+    # of that macro, so that they also meet its prefetch reads.
+    for lane, idle in ((0, 333), (3, 77)):
+        half = idle // 256
+        stream = [channel for channel in range(256 * half, 256 * half + 256) if channel != idle]
+        for n in range(300):
+            case.beat(6 * stream[n * 37 % len(stream)] + lane)
+        for n in range(20):
+            case.write(state_address(lane, idle, n % 4), rng.getrandbits(32), rng.choice([0xF, 0xF, 0x3, 0x8]))
+            case.read(state_address(lane, idle, n % 4))
+            case.wait(n % 5)
+            case.write(magnitude_address(lane, idle, n % 8), rng.getrandbits(32))
+            case.read(magnitude_address(lane, idle, (n + 3) % 8))
+        case.streaming()
+        case.drain()
 
     # every magnitude word of a channel pair, so that each of the four macros holds its own row
     # Lane 4 writes the pair in the other order, so that a write that also lands in another

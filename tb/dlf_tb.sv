@@ -52,6 +52,7 @@ module dlf_tb;
   localparam bit [7:0] OP_WATCHDOG = 8'h0E;
   localparam bit [7:0] OP_SCAN = 8'h0F;
   localparam bit [7:0] OP_HELD_RESET = 8'h10;
+  localparam bit [7:0] OP_STREAMING = 8'h11;
   localparam bit [7:0] OP_END = 8'hFF;
 
   localparam int READY_HIGH = 0;
@@ -1526,6 +1527,12 @@ module dlf_tb;
             blocked_alone[0][lane] = 0;
             blocked_alone[1][lane] = 0;
           end
+        end
+        OP_STREAMING: begin
+          if (queue_head == queue_tail && current_beat < 0)
+            report_error("every beat queued before the accesses was taken before their last response, so the accesses waited for the traffic");
+          else
+            $display("accesses done with %0d beats of the traffic still queued", queue_tail - queue_head);
         end
         OP_WATCHDOG: begin
           watchdog_limit = cycle + int'(b);
