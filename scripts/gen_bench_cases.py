@@ -476,8 +476,8 @@ def park(case, lane, channels):
 def fill_lane(case, lane, channels):
     """Fill all eight slots of a lane behind an entry of its neighbour.
 
-    The oldest waiting entry falls and the newest rises, so that the two differ in
-    every sign bit of the update and the measurement."""
+    The oldest waiting entry falls and the newest rises, so that the two differ in the
+    signs of their slopes and discriminators."""
     park(case, (lane + 1) % 6, channels)
     for n in range(LANE_SLOTS):
         rising = n == LANE_SLOTS - 1 or (n != 1 and case.rng.random() < 0.5)
