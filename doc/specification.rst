@@ -508,5 +508,4 @@ The lane's drop is taken from its M6 supply pins where the top's M7 straps cross
 them, and the top's from the bumps to every top cell and lane pin, with each lane
 drawing the power of its own run. Both are solved at the typical corner (0.7 V)
 with 0.2 transitions a cycle on every data net and input. ``make ir-lane`` and
-``make ir-top`` run the two checks. On the placed top this map gives a worst drop
-of 1.65%, where five rows on a 43.2-um square pitch gave 2.35%.
+``make ir-top`` run the two checks.
