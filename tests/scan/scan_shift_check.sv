@@ -113,6 +113,7 @@ module scan_shift_check #(
     for (int chain = 0; chain < CHAINS; chain++) begin
       int mismatches;
       int unknown;
+      int unknown_before;
       int first_bad;
       int delay;
       bit inverted;
@@ -120,7 +121,11 @@ module scan_shift_check #(
       parity = invert[chain][0];
       mismatches = 0;
       unknown = 0;
+      unknown_before = 0;
       first_bad = -1;
+      for (int cycle = 0; cycle < length[chain]; cycle++) begin
+        unknown_before += $isunknown(observed[chain][cycle]);
+      end
       for (int cycle = length[chain]; cycle < cycles; cycle++) begin
         if ($isunknown(observed[chain][cycle])) begin
           unknown++;
@@ -134,8 +139,8 @@ module scan_shift_check #(
         end
       end
       if (mismatches == 0 && unknown == 0) begin
-        $display("scan: chain %0d length %0d, %0d bits out %0s, passed", chain, length[chain],
-                 cycles - length[chain], parity ? "inverted" : "as shifted in");
+        $display("scan: chain %0d length %0d, %0d bits out %0s, passed (%0d unknown bits before it filled)", chain,
+                 length[chain], cycles - length[chain], parity ? "inverted" : "as shifted in", unknown_before);
         passed++;
         continue;
       end
