@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# ASAP7 cell library for Verilator
+# ASAP7 cell library for gate-level simulation
 
 import argparse
 import pathlib
