@@ -81,7 +81,8 @@ $(LANE_SYNTH_VIEW): $(LANE_SYNTH)/view.stamp
 	VIEW_TOP=dlf_lane VIEW_NETLIST=$(LANE_NETLIST) VIEW_SDC=$(LANE_SYNTH)/view.sdc VIEW_LIB=$@ VIEW_MACROS="$(MACROS)" \
 		openroad -no_init -no_splash -threads $(THREADS) -exit scripts/synth_view.tcl 2>&1 | tee $(LANE_SYNTH)/view.log
 
-LANE_VIEW = $(if $(wildcard $(LANE_SLOW_VIEW)),$(LANE_SLOW_VIEW),$(LANE_SYNTH_VIEW))
+# The top is synthesized against the synthesized lane's view, so that its netlist does not follow each lane layout.
+LANE_VIEW := $(LANE_SYNTH_VIEW)
 
 # Top synthesis, with each lane as a black box timed by its view
 TOP_RESETS := core_rst_n reg_rst_n
@@ -133,8 +134,19 @@ routing-lane: route-lane
 	$(SIGNOFF) signoff/dlf_lane.toml --only routing --out build/signoff/routing-lane
 
 # Project checks of both levels
-.PHONY: checks
+.PHONY: checks signoff signoff-lane signoff-top
 checks: $(SIGNOFF_CHECKS)
+
+# Whole sign-off of each level from its GDS, the lane first, then the project's own checks
+# The top's run reads the lane's run from build/signoff/dlf_lane. Each run needs about 30 GB.
+signoff-lane: gds-lane lane-views
+	$(SIGNOFF) signoff/dlf_lane.toml
+
+signoff-top: gds-top signoff-lane
+	$(SIGNOFF) signoff/dlf_top.toml
+
+signoff: signoff-lane signoff-top
+	$(MAKE) checks
 
 # Continuous integration: .ci/run calls these targets one by one
 ci: rtl-lint function-lane function-top synth-lane synth-top place-lane place-top check-floorplan early layout-lane layout-top routing-lane

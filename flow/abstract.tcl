@@ -14,14 +14,15 @@ set target [open $view_sdc w]
 puts $target [join [lsearch -all -inline -not -regexp $lines {^\s*(set_driving_cell|set_timing_derate)}] \n]
 close $target
 set ::env(SDC_FILE) $view_sdc
-load_design $::env(RESULTS_DIR)/3_place.odb
+set ::clock_tree_built 1
+load_design $::env(RESULTS_DIR)/5_route.odb
 
 # Free the scan enable and test mode, so that the view serves the shift mode too
 unset_case_analysis [get_ports {scan_en test_mode}]
 
-# Time with placement parasitics and an ideal clock from the port
-estimate_parasitics -placement
-set_clock_latency -source 0 [all_clocks]
+# Time the routed lane with its clock tree and extracted wires
+set_propagated_clock [all_clocks]
+read_spef $::env(RESULTS_DIR)/5_route.spef
 write_timing_model -library_name $::env(DESIGN)_$::env(CORNER) \
   $::env(VIEWS_DIR)/$::env(DESIGN)_$::env(CORNER).lib
 

@@ -38,6 +38,8 @@ LANE_ENV := DESIGN=dlf_lane \
 	OUTLINE="192 185" \
 	PLACE_DENSITY=0.60 \
 	SCAN_PASSES=3 SCAN_SYNC_PATTERN='(^|[./])u_\w+_sync[./]' \
+	SIGNAL_LAYERS=M2-M6 CLOCK_LAYERS=M5-M6 CLOCK_RC_LAYER=M5 \
+	LAYER_ADJUSTMENTS="M2 0.45 M3 0.25 M4 0.25 M5 0.15 M6 0.15" \
 	LEF_FILES="$(ASAP7_LEF) $(SRAM_LEF)"
 
 # Top settings
@@ -49,7 +51,13 @@ TOP_ENV := DESIGN=dlf_top \
 	SOUTH_BAND=30 NORTH_BAND=20 LANE_CHANNEL=10 \
 	PLACE_DENSITY=0.55 \
 	SCAN_PASSES=2 SCAN_SYNC_PATTERN='(^|[./])u_\w+_sync[./]' \
+	SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M6-M7 CLOCK_RC_LAYER=M6 \
+	LAYER_ADJUSTMENTS="M2 0.45 M3 0.25 M4 0.25 M5 0.2 M6 0.2 M7 0.15" \
 	LEF_FILES="$(ASAP7_LEF) $(SRAM_LEF) $(LANE_VIEWS)/dlf_lane.lef"
+
+FAST_LIBS := $(call cell_libs,FF) $(SRAM_LIB)
+TOP_SLOW_LIBS := $(SLOW_LIBS) $(LANE_VIEWS)/dlf_lane_slow.lib
+TOP_FAST_LIBS := $(FAST_LIBS) $(LANE_VIEWS)/dlf_lane_fast.lib
 
 # Run one stage with its log and time
 # $(1) settings, $(2) script, $(3) log
@@ -64,33 +72,67 @@ define layout_stage
 	fi
 endef
 
+# Stage stamps
+# A stage runs again only when the content of its inputs or its settings change, whatever the files' dates.
+FLOW_COMMON := flow/load.tcl $(PLATFORM_DIR)/liberty_suppressions.tcl $(PLATFORM_DIR)/setRC.tcl
+LANE_STAMPS := $(LANE_DIR)/stamps
+TOP_STAMPS := $(TOP_DIR)/stamps
+unquote = $(subst ',,$(subst ",,$(1)))
+LANE_SETTING := --setting '$(call unquote,$(PNR) $(THREADS) $(LANE_ENV) $(SLOW_LIBS) $(FAST_LIBS))'
+TOP_SETTING := --setting '$(call unquote,$(PNR) $(THREADS) $(TOP_ENV) $(TOP_SLOW_LIBS) $(TOP_FAST_LIBS))'
+
+
+$(LANE_STAMPS)/floorplan: $(LANE_NETLIST) FORCE
+	@$(STAMP) $@ $(LANE_NETLIST) flow/floorplan_lane.tcl flow/pdn_lane.tcl flow/scan_swap.tcl $(FLOW_COMMON) \
+	  constraints/dlf_lane_func_aged.sdc $(LANE_SETTING)
+$(LANE_STAMPS)/place: $(LANE_DIR)/2_floorplan.odb FORCE
+	@$(STAMP) $@ $< flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) $(LANE_SETTING)
+$(LANE_STAMPS)/cts: $(LANE_DIR)/3_place.odb FORCE
+	@$(STAMP) $@ $< flow/cts.tcl $(FLOW_COMMON) $(LANE_SETTING)
+$(LANE_STAMPS)/route: $(LANE_DIR)/4_cts.odb FORCE
+	@$(STAMP) $@ $< flow/route.tcl $(FLOW_COMMON) $(LANE_SETTING)
+$(LANE_STAMPS)/views: $(LANE_DIR)/5_route.odb FORCE
+	@$(STAMP) $@ $< $(LANE_DIR)/5_route.spef flow/abstract.tcl $(FLOW_COMMON) $(LANE_SETTING)
+$(LANE_STAMPS)/gds: $(LANE_DIR)/final/dlf_lane.def FORCE
+	@$(STAMP) $@ $< flow/gds.py --setting "$(GDS_SETTING)"
+
+$(TOP_STAMPS)/floorplan: $(TOP_NETLIST) $(LANE_VIEW_FILES) FORCE
+	@$(STAMP) $@ $(TOP_NETLIST) $(LANE_VIEW_FILES) flow/floorplan_top.tcl flow/pdn_top.tcl flow/scan_swap.tcl \
+	  $(FLOW_COMMON) constraints/dlf_top_func_aged.sdc $(TOP_SETTING)
+$(TOP_STAMPS)/place: $(TOP_DIR)/2_floorplan.odb FORCE
+	@$(STAMP) $@ $< flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) $(TOP_SETTING)
+$(TOP_STAMPS)/cts: $(TOP_DIR)/3_place.odb FORCE
+	@$(STAMP) $@ $< flow/cts.tcl $(FLOW_COMMON) $(TOP_SETTING)
+$(TOP_STAMPS)/route: $(TOP_DIR)/4_cts.odb FORCE
+	@$(STAMP) $@ $< flow/route.tcl $(FLOW_COMMON) $(TOP_SETTING)
+$(TOP_STAMPS)/gds: $(TOP_DIR)/final/dlf_top.def $(LANE_DIR)/final/dlf_lane.gds FORCE
+	@$(STAMP) $@ $^ flow/gds.py --setting "$(GDS_SETTING)"
+
 # Lane
-$(LANE_DIR)/2_floorplan.odb: $(LANE_NETLIST) flow/floorplan_lane.tcl flow/pdn_lane.tcl flow/scan_swap.tcl \
-		flow/load.tcl flow/layout.mk constraints/dlf_lane_func_aged.sdc
+$(LANE_DIR)/2_floorplan.odb: $(LANE_STAMPS)/floorplan
 	$(call layout_stage,$(LANE_ENV) LIB_FILES="$(SLOW_LIBS)",flow/floorplan_lane.tcl,$(LANE_DIR)/logs/2_floorplan.log)
 
-$(LANE_DIR)/3_place.odb $(LANE_PLACED) &: $(LANE_DIR)/2_floorplan.odb flow/place.tcl flow/scan_stitch.tcl
+$(LANE_DIR)/3_place.odb $(LANE_PLACED) &: $(LANE_STAMPS)/place
 	@mkdir -p $(dir $(LANE_PLACED))
 	$(call layout_stage,$(LANE_ENV) LIB_FILES="$(SLOW_LIBS)",flow/place.tcl,$(LANE_DIR)/logs/3_place.log)
 
-# Lane views for the top, one corner a session
-$(LANE_VIEWS)/dlf_lane.lef $(LANE_VIEWS)/dlf_lane_slow.lib &: $(LANE_DIR)/3_place.odb flow/abstract.tcl
+# Lane views for the top, from the routed lane, one corner a session
+$(LANE_VIEWS)/dlf_lane.lef $(LANE_VIEWS)/dlf_lane_slow.lib &: $(LANE_STAMPS)/views
 	$(call layout_stage,$(LANE_ENV) LIB_FILES="$(SLOW_LIBS)" CORNER=slow VIEWS_DIR=$(LANE_VIEWS) WRITE_LEF=1,flow/abstract.tcl,$(LANE_DIR)/logs/views_slow.log)
 
-$(LANE_VIEWS)/dlf_lane_typical.lib: $(LANE_DIR)/3_place.odb flow/abstract.tcl
+$(LANE_VIEWS)/dlf_lane_typical.lib: $(LANE_STAMPS)/views
 	$(call layout_stage,$(LANE_ENV) LIB_FILES="$(call cell_libs,TT) $(SRAM_LIB)" CORNER=typical VIEWS_DIR=$(LANE_VIEWS) WRITE_LEF=0,flow/abstract.tcl,$(LANE_DIR)/logs/views_typical.log)
 
-$(LANE_VIEWS)/dlf_lane_fast.lib: $(LANE_DIR)/3_place.odb flow/abstract.tcl
-	$(call layout_stage,$(LANE_ENV) LIB_FILES="$(call cell_libs,FF) $(SRAM_LIB)" CORNER=fast VIEWS_DIR=$(LANE_VIEWS) WRITE_LEF=0,flow/abstract.tcl,$(LANE_DIR)/logs/views_fast.log)
+$(LANE_VIEWS)/dlf_lane_fast.lib: $(LANE_STAMPS)/views
+	$(call layout_stage,$(LANE_ENV) LIB_FILES="$(FAST_LIBS)" CORNER=fast VIEWS_DIR=$(LANE_VIEWS) WRITE_LEF=0,flow/abstract.tcl,$(LANE_DIR)/logs/views_fast.log)
 
 # Top
-$(TOP_DIR)/2_floorplan.odb: $(TOP_NETLIST) $(LANE_VIEW_FILES) flow/floorplan_top.tcl flow/pdn_top.tcl \
-		flow/scan_swap.tcl flow/load.tcl flow/layout.mk constraints/dlf_top_func_aged.sdc
-	$(call layout_stage,$(TOP_ENV) LIB_FILES="$(SLOW_LIBS) $(LANE_VIEWS)/dlf_lane_slow.lib",flow/floorplan_top.tcl,$(TOP_DIR)/logs/2_floorplan.log)
+$(TOP_DIR)/2_floorplan.odb: $(TOP_STAMPS)/floorplan
+	$(call layout_stage,$(TOP_ENV) LIB_FILES="$(TOP_SLOW_LIBS)",flow/floorplan_top.tcl,$(TOP_DIR)/logs/2_floorplan.log)
 
-$(TOP_DIR)/3_place.odb $(TOP_PLACED) &: $(TOP_DIR)/2_floorplan.odb flow/place.tcl flow/scan_stitch.tcl
+$(TOP_DIR)/3_place.odb $(TOP_PLACED) &: $(TOP_STAMPS)/place
 	@mkdir -p $(dir $(TOP_PLACED))
-	$(call layout_stage,$(TOP_ENV) LIB_FILES="$(SLOW_LIBS) $(LANE_VIEWS)/dlf_lane_slow.lib",flow/place.tcl,$(TOP_DIR)/logs/3_place.log)
+	$(call layout_stage,$(TOP_ENV) LIB_FILES="$(TOP_SLOW_LIBS)",flow/place.tcl,$(TOP_DIR)/logs/3_place.log)
 
 # Floorplan and scan checks of the placed levels
 $(LANE_DIR)/floorplan_check.txt: $(LANE_PLACED) scripts/check_floorplan.py
@@ -121,17 +163,43 @@ place-top: $(TOP_PLACED)
 check-floorplan: $(LANE_DIR)/floorplan_check.txt $(TOP_DIR)/floorplan_check.txt
 layout-pictures: $(LANE_DIR)/layout.png $(TOP_DIR)/layout.png
 
-# Lane clock tree and routing, timed at the slow and the fast corner
-FAST_LIBS := $(call cell_libs,FF) $(SRAM_LIB)
-
+# Clock tree and routing, timed at the slow and the fast corner
 LANE_ROUTED ?= $(LANE_DIR)/final/dlf_lane.def
+TOP_ROUTED ?= $(TOP_DIR)/final/dlf_top.def
 
-$(LANE_DIR)/4_cts.odb: $(LANE_DIR)/3_place.odb flow/cts.tcl
+$(LANE_DIR)/4_cts.odb: $(LANE_STAMPS)/cts
 	$(call layout_stage,$(LANE_ENV) LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)",flow/cts.tcl,$(LANE_DIR)/logs/4_cts.log)
 
-$(LANE_DIR)/5_route.odb $(LANE_ROUTED) &: $(LANE_DIR)/4_cts.odb flow/route.tcl
+$(LANE_DIR)/5_route.odb $(LANE_DIR)/5_route.spef $(LANE_ROUTED) &: $(LANE_STAMPS)/route
 	$(call layout_stage,$(LANE_ENV) LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" ROUTED_DEF=$(LANE_ROUTED),flow/route.tcl,$(LANE_DIR)/logs/5_route.log)
 
-.PHONY: cts-lane route-lane
+$(TOP_DIR)/4_cts.odb: $(TOP_STAMPS)/cts
+	$(call layout_stage,$(TOP_ENV) LIB_FILES="$(TOP_SLOW_LIBS)" FAST_LIB_FILES="$(TOP_FAST_LIBS)",flow/cts.tcl,$(TOP_DIR)/logs/4_cts.log)
+
+$(TOP_DIR)/5_route.odb $(TOP_DIR)/5_route.spef $(TOP_ROUTED) &: $(TOP_STAMPS)/route
+	$(call layout_stage,$(TOP_ENV) LIB_FILES="$(TOP_SLOW_LIBS)" FAST_LIB_FILES="$(TOP_FAST_LIBS)" ROUTED_DEF=$(TOP_ROUTED),flow/route.tcl,$(TOP_DIR)/logs/5_route.log)
+
+# GDS of each level, cells and lanes merged from their own layouts
+# The SRAM models have no layout, so their cells stay empty in the GDS.
+PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_SETTING := $(CELL_GDS) $(ASAP7_LEF) $(SRAM_LEF)
+merge_gds = $(PYTHON_KLAYOUT) flow/gds.py --def $(1) --lef $(ASAP7_LEF) $(SRAM_LEF) $(3) --gds $(CELL_GDS) $(4) \
+	--tech $(PLATFORM_DIR)/KLayout/asap7.lyt --empty 'fakeram*' --out $(2)
+
+$(LANE_DIR)/final/dlf_lane.gds: $(LANE_STAMPS)/gds
+	$(call merge_gds,$(LANE_ROUTED),$@,,) > $(LANE_DIR)/logs/6_gds.log 2>&1 || { cat $(LANE_DIR)/logs/6_gds.log; exit 1; }
+	@cat $(LANE_DIR)/logs/6_gds.log
+
+$(TOP_DIR)/final/dlf_top.gds: $(TOP_STAMPS)/gds
+	$(call merge_gds,$(TOP_ROUTED),$@,$(LANE_VIEWS)/dlf_lane.lef,$(LANE_DIR)/final/dlf_lane.gds) > $(TOP_DIR)/logs/6_gds.log 2>&1 \
+	  || { cat $(TOP_DIR)/logs/6_gds.log; exit 1; }
+	@cat $(TOP_DIR)/logs/6_gds.log
+
+.PHONY: cts-lane route-lane gds-lane cts-top route-top gds-top
 cts-lane: $(LANE_DIR)/4_cts.odb
 route-lane: $(LANE_ROUTED)
+gds-lane: $(LANE_DIR)/final/dlf_lane.gds
+cts-top: $(TOP_DIR)/4_cts.odb
+route-top: $(TOP_ROUTED)
+gds-top: $(TOP_DIR)/final/dlf_top.gds
