@@ -117,12 +117,12 @@ proc report_clock_tree {} {
   set sinks [all_registers -clock_pins]
   foreach scene [sta::scenes] {
     set corner [$scene name]
-    set arrivals {register {} sram {}}
+    set arrivals {register {} macro {}}
     foreach pin $sinks {
       with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
       if {[regexp {\(\S+ \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
         set inst [[ord::get_db_block] findInst [get_full_name [$pin instance]]]
-        set kind [expr {[[$inst getMaster] isBlock] ? "sram" : "register"}]
+        set kind [expr {[[$inst getMaster] isBlock] ? "macro" : "register"}]
         dict lappend arrivals $kind $late
       }
     }
@@ -152,16 +152,14 @@ proc report_clock_tree {} {
 }
 
 # Set the routing layers and their global routing capacity
-# Signals use M2-M6 and the clock trunk M5-M6. M2 keeps room for pin access to the cells. The placed
-# lane's overflow was vertical in the channel in front of u_mag2 and horizontal between the weight
-# SRAMs, so the upper layers keep the most tracks.
+# Each level gives its signal and clock layers and a capacity adjustment for each layer. In the lane, M2
+# keeps room for pin access to the cells, and the placed lane's overflow was vertical in the channel in
+# front of u_mag2 and horizontal between the weight SRAMs, so the upper layers keep the most tracks.
 proc set_routing_rules {} {
-  set_routing_layers -signal M2-M6 -clock M5-M6
-  set_global_routing_layer_adjustment M2 0.45
-  set_global_routing_layer_adjustment M3 0.25
-  set_global_routing_layer_adjustment M4 0.25
-  set_global_routing_layer_adjustment M5 0.15
-  set_global_routing_layer_adjustment M6 0.15
+  set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+  foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
 }
 
 # Find the clock nets above the leaf level, which reach no register or SRAM clock pin
@@ -183,6 +181,15 @@ proc clock_trunk_nets {} {
     }
   }
   return $trunk
+}
+
+# Repair slew, load and fanout with the scan enable and test mode free
+# Functional mode ties both low, which leaves the scan enable tree out of the slew and load checks, while
+# sign-off judges every pin in every mode.
+proc repair_design_all_modes {} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
 
 # Report the worst setup and hold slack at each corner

@@ -22,13 +22,21 @@ insert_buffer -net scan_en -buffer_cell BUFx4f_ASAP7_75t_R \
   -buffer_name scan_en_root -net_name scan_en_tree \
   -location [list [expr {[$enable_pin xMax] / double($dbu) + 2.0}] [expr {[$enable_pin yMin] / double($dbu)}]]
 
-# Repair slew, load and fanout with the scan enable free
-# Functional mode ties the scan enable and test mode low, which would leave their nets unbuffered; they are
-# tied again for the setup repair, as in the functional constraints.
+# Buffer the scan outputs at their ports
+# The chains are stitched after synthesis buffered the ports, so each chain's end reaches its port bare.
+foreach bterm [$block getBTerms] {
+  if {[string match scan_out* [$bterm getName]]} {
+    set box [$bterm getBBox]
+    set name [string map {[ _ ] {}} [$bterm getName]]
+    insert_buffer -net [[$bterm getNet] getName] -load_pins [list [$bterm getName]] -buffer_cell BUFx2_ASAP7_75t_R \
+      -buffer_name ${name}_buffer -net_name ${name}_chain \
+      -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+  }
+}
+
+# Repair slew, load and fanout in every mode
 estimate_parasitics -placement
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_design_all_modes
 
 # Legalize
 detailed_placement

@@ -22,9 +22,40 @@ report_clock_tree
 
 # Repair timing on the global routes
 global_route -start_incremental
-repair_design
+repair_design_all_modes
 repair_timing -setup
 repair_timing -hold -hold_margin 10
+
+# Buffer every port that meets logic directly
+# Sign-off wants a buffer between each signal port and the logic behind it, and repair can take the port
+# buffers of synthesis away.
+set dbu [$block getDbUnitsPerMicron]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {!$bare} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+  set name [string map {[ _ ] {}} [$bterm getName]]
+  if {[$bterm getIoType] eq "INPUT"} {
+    insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name ${name}_port \
+      -net_name ${name}_port -location $location
+  } else {
+    insert_buffer -net [$net getName] -load_pins [list [$bterm getName]] -buffer_cell BUFx2_ASAP7_75t_R \
+      -buffer_name ${name}_port -net_name ${name}_port -location $location
+  }
+  puts "route: buffer added at port [$bterm getName]"
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repaired.rpt
 
@@ -50,7 +81,8 @@ global_connect
 check_placement -verbose
 
 # Route in detail
-detailed_route -output_drc $reports/5_2_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M6 -verbose 1
+detailed_route -output_drc $reports/5_2_route_drc.rpt -bottom_routing_layer M2 \
+  -top_routing_layer [lindex [split $::env(SIGNAL_LAYERS) -] end] -verbose 1
 set violations 0
 if {[file exists $reports/5_2_route_drc.rpt]} {
   set file [open $reports/5_2_route_drc.rpt]
@@ -103,7 +135,9 @@ write_spef $::env(RESULTS_DIR)/5_route.spef
 read_spef $::env(RESULTS_DIR)/5_route.spef
 report_stage_timing "detailed route"
 report_clock_tree
+unset_case_analysis [get_ports {scan_en test_mode}]
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 report_design_area
 
 # Stop on what the router or the timing leaves
