@@ -468,6 +468,12 @@ Each reset must stay low for at least 16 rising edges of ``core_clk``. The
 register clock runs through every reset, and the first cycle of a core reset may
 stretch one ``reg_clk_out`` period once.
 
+A scan shift (``scan_en`` high) loads every flop from its chain, so the outputs
+carry no valid transfer while it lasts, and the lanes' memories can be written
+with arbitrary data during it and until the next core reset. After scan test you
+hold both resets low, then clear the memories and load the weight profiles and
+gain sets again as after power-up.
+
 Lane ports
 ----------
 

@@ -419,6 +419,11 @@ the floorplan and stitched by location after global placement. Clock gates are
 the kit's ICG behind a ``clock_gate`` wrapper, with the test enable driven by
 ``scan_en``.
 
+No state survives a scan shift. Every flop takes its chain's data, and the SRAM
+enables that those flops drive can write the lanes' memories until the next core
+reset, so scan test ends with both resets and a fresh clear and load, as the
+interface guide's section Resets says.
+
 Floorplan
 ---------
 

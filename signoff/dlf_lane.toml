@@ -91,6 +91,11 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "each scan segment ends in a lockup latch on its last flop's clock, so that the next segment takes the data half a cycle later"
 
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the tester holds test_mode high through scan test, and no logic reads it, because scan_en alone opens the clock gates and every reset is synchronous"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
