@@ -68,12 +68,13 @@ set_input_delay {*}$outside -min 0 [get_ports {scan_in* scan_en test_mode}]
 set_output_delay {*}$outside -max 72 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
-# Chain links into the lanes
+# Chain links into the lanes and out of the last lane
 # Each lane segment ends in a lockup latch that launches on the falling edge, so a link into the next lane
-# has half a period and meets the duty-cycle error of the trunk. With scan_en held low every scan flop takes
-# its functional input, which the lane's equivalence proof at scan_en = 0 covers, so the links carry nothing
-# in this mode and only their setup is dropped. The shift mode times them.
+# or to a scan output has half a period and meets the duty-cycle error of the trunk. With scan_en held low
+# every scan flop takes its functional input, which the lane's equivalence proof at scan_en = 0 covers, so
+# the links carry nothing in this mode and only their setup is dropped. The shift mode times them.
 set_false_path -setup -to [get_pins u_lane*/scan_in*]
+set_false_path -setup -to [get_ports scan_out*]
 
 # Asynchronous resets
 set resets [get_ports {core_rst_n reg_rst_n}]

@@ -44,7 +44,8 @@ proc buffer_clock_loads {net loads cell x y} {
 # every 105 um, because a longer M6 run breaks the 55-ps edge. Under each lane the south spine feeds a drop buffer
 # to the lane's clock pin and a tap for the south band's registers nearest to that lane, and over each lane
 # the north spine feeds a tap for the north band's registers. The registers' own trees are built below the
-# taps, because a tree from one root crossed the lane row without repeaters.
+# taps, because a tree from one root crossed the lane row without repeaters, and are held to 30 ps of skew,
+# because the taps are balanced only on their mean.
 set lane_pins {}
 foreach inst [instances_of dlf_lane] {
   lappend lane_pins [$inst findITerm core_clk]
@@ -178,7 +179,7 @@ if {[llength $lane_pins]} {
       lappend taps [[$inst findITerm GCLK] getNet]
     }
   }
-  set tree_options [list -clk_nets [lmap net $taps {$net getName}]]
+  set tree_options [list -clk_nets [lmap net $taps {$net getName}] -max_skew 30]
 }
 
 # Build the register tree

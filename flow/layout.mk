@@ -90,7 +90,7 @@ $(LANE_STAMPS)/place: $(LANE_DIR)/2_floorplan.odb FORCE
 $(LANE_STAMPS)/cts: $(LANE_DIR)/3_place.odb FORCE
 	@$(STAMP) $@ $< flow/cts.tcl $(FLOW_COMMON) $(LANE_SETTING)
 $(LANE_STAMPS)/route: $(LANE_DIR)/4_cts.odb FORCE
-	@$(STAMP) $@ $< flow/route.tcl $(FLOW_COMMON) $(LANE_SETTING)
+	@$(STAMP) $@ $< flow/route.tcl $(FLOW_COMMON) $(LANE_SETTING) --setting "slack $(call slack_pending,dlf_lane)"
 $(LANE_STAMPS)/views: $(LANE_DIR)/5_route.odb FORCE
 	@$(STAMP) $@ $< $(LANE_DIR)/5_route.spef flow/abstract.tcl $(FLOW_COMMON) $(LANE_SETTING)
 $(LANE_STAMPS)/gds: $(LANE_DIR)/final/dlf_lane.def FORCE
@@ -104,7 +104,7 @@ $(TOP_STAMPS)/place: $(TOP_DIR)/2_floorplan.odb FORCE
 $(TOP_STAMPS)/cts: $(TOP_DIR)/3_place.odb FORCE
 	@$(STAMP) $@ $< flow/cts.tcl $(FLOW_COMMON) $(TOP_SETTING)
 $(TOP_STAMPS)/route: $(TOP_DIR)/4_cts.odb FORCE
-	@$(STAMP) $@ $< flow/route.tcl $(FLOW_COMMON) $(TOP_SETTING)
+	@$(STAMP) $@ $< flow/route.tcl $(FLOW_COMMON) $(TOP_SETTING) --setting "slack $(call slack_pending,dlf_top)"
 $(TOP_STAMPS)/gds: $(TOP_DIR)/final/dlf_top.def $(LANE_DIR)/final/dlf_lane.gds FORCE
 	@$(STAMP) $@ $^ flow/gds.py --setting "$(GDS_SETTING)"
 
@@ -164,6 +164,8 @@ check-floorplan: $(LANE_DIR)/floorplan_check.txt $(TOP_DIR)/floorplan_check.txt
 layout-pictures: $(LANE_DIR)/layout.png $(TOP_DIR)/layout.png
 
 # Clock tree and routing, timed at the slow and the fast corner
+# A level whose slack is listed as pending sign-off routes to the end despite a miss.
+slack_pending = $(if $(shell grep -E '^(dlf_\*|$(1)):slack\s' signoff/pending),1,0)
 LANE_ROUTED ?= $(LANE_DIR)/final/dlf_lane.def
 TOP_ROUTED ?= $(TOP_DIR)/final/dlf_top.def
 
@@ -171,13 +173,13 @@ $(LANE_DIR)/4_cts.odb: $(LANE_STAMPS)/cts
 	$(call layout_stage,$(LANE_ENV) LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)",flow/cts.tcl,$(LANE_DIR)/logs/4_cts.log)
 
 $(LANE_DIR)/5_route.odb $(LANE_DIR)/5_route.spef $(LANE_ROUTED) &: $(LANE_STAMPS)/route
-	$(call layout_stage,$(LANE_ENV) LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" ROUTED_DEF=$(LANE_ROUTED),flow/route.tcl,$(LANE_DIR)/logs/5_route.log)
+	$(call layout_stage,$(LANE_ENV) LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" ROUTED_DEF=$(LANE_ROUTED) SLACK_PENDING=$(call slack_pending,dlf_lane),flow/route.tcl,$(LANE_DIR)/logs/5_route.log)
 
 $(TOP_DIR)/4_cts.odb: $(TOP_STAMPS)/cts
 	$(call layout_stage,$(TOP_ENV) LIB_FILES="$(TOP_SLOW_LIBS)" FAST_LIB_FILES="$(TOP_FAST_LIBS)",flow/cts.tcl,$(TOP_DIR)/logs/4_cts.log)
 
 $(TOP_DIR)/5_route.odb $(TOP_DIR)/5_route.spef $(TOP_ROUTED) &: $(TOP_STAMPS)/route
-	$(call layout_stage,$(TOP_ENV) LIB_FILES="$(TOP_SLOW_LIBS)" FAST_LIB_FILES="$(TOP_FAST_LIBS)" ROUTED_DEF=$(TOP_ROUTED),flow/route.tcl,$(TOP_DIR)/logs/5_route.log)
+	$(call layout_stage,$(TOP_ENV) LIB_FILES="$(TOP_SLOW_LIBS)" FAST_LIB_FILES="$(TOP_FAST_LIBS)" ROUTED_DEF=$(TOP_ROUTED) SLACK_PENDING=$(call slack_pending,dlf_top),flow/route.tcl,$(TOP_DIR)/logs/5_route.log)
 
 # GDS of each level, cells and lanes merged from their own layouts
 # The SRAM models have no layout, so their cells stay empty in the GDS.

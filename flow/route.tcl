@@ -66,11 +66,15 @@ report_clock_tree
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 write_db $::env(RESULTS_DIR)/5_1_global_route.odb
 
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
+
 # Stop before detailed routing unless setup is nearly met
 # Detailed routing takes most of the stage, and repair on its wires costs a new route, so a miss of more
-# than 1.5% of the period goes back to the earlier stages.
+# than 1.5% of the period goes back to the earlier stages. A level whose slack miss is listed as pending
+# sign-off is routed to the end however far it misses, so that the miss can be judged.
 set setup [sta::worst_slack -max]
-if {$setup < -11.0} {
+set slack_listed [expr {[info exists ::env(SLACK_PENDING)] && $::env(SLACK_PENDING) eq "1"}]
+if {$setup < -11.0 && !$slack_listed} {
   error "route: worst setup slack [format %.1f $setup] ps on the global routes, too far to route in detail"
 }
 
@@ -143,6 +147,10 @@ report_design_area
 # Stop on what the router or the timing leaves
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
-if {$violations > 0 || $setup < 0.0 || $hold < 0.0} {
-  error "route: $violations router violations, worst setup slack [format %.1f $setup] ps, worst hold slack [format %.1f $hold] ps"
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
+set summary "$violations router violations, worst setup slack [format %.1f $setup] ps, worst hold slack [format %.1f $hold] ps"
+if {$violations > 0 || (($setup < 0.0 || $hold < 0.0) && !$slack_listed)} {
+  error "route: $summary"
 }
+puts "route: $summary[expr {$slack_listed ? {, a slack miss being listed as pending} : {}}]"
