@@ -5,20 +5,56 @@ set mode $::env(MODE)
 set results [open $::env(RESULTS_FILE) w]
 puts $results [join [list design $::env(DESIGN) $mode [sta::network_leaf_instance_count] [llength $blocks]] \t]
 
-# Find the tree from the clock's port
-# The walk follows every delay arc, through buffers, inverters and clock gates, and stops at clock pins.
+# Name the part of the hierarchy that holds a pin, a block instance or the top
+proc part_of {name blocks} {
+  foreach block $blocks {
+    if {[string match "$block/*" $name]} {
+      return $block
+    }
+  }
+  return top
+}
+
+# Walk the tree from the clock's port
+# The walk follows wires and combinational arcs, through buffers, inverters and clock gates, and stops at
+# clock pins. A block's clock pin has no timing node in the flat netlist, so the first pins that a wire
+# reaches inside a block are its entry, and the wire from the block's pin to them counts to the trunk.
 set clock [get_clocks $::env(CLOCK)]
 set source [lindex [get_property $clock sources] 0]
-set tree [get_fanout -from $source -trace_arcs all]
+set block_names [lmap block $blocks {get_full_name $block}]
+set tree [list $source]
+set groups [dict create [get_full_name $source] top]
+set entries {}
+for {set index 0} {$index < [llength $tree]} {incr index} {
+  set pin [lindex $tree $index]
+  set group [dict get $groups [get_full_name $pin]]
+  foreach vertex [$pin vertices] {
+    set edges [$vertex out_edge_iterator]
+    while {[$edges has_next]} {
+      set edge [$edges next]
+      set role [$edge role]
+      set next [$edge to_pin]
+      set name [get_full_name $next]
+      if {$role ni {wire combinational} || [dict exists $groups $name]} {
+        continue
+      }
+      set next_group [part_of $name $block_names]
+      dict set groups $name $next_group
+      lappend tree $next
+      if {$role eq "wire" && $next_group ni [list top $group]} {
+        lappend entries [list $next $name entry $next_group]
+      }
+    }
+    $edges finish
+  }
+}
 puts $results [join [list source [get_full_name $clock] [get_full_name $source] [llength $tree]] \t]
-puts "clock tree: $mode, [llength $tree] pins from [get_full_name $source]"
+puts "clock tree: $mode, [llength $tree] pins from [get_full_name $source], [llength $entries] entries into blocks"
 
-# Mark the cells that drive the tree
-set drivers [list $source]
+# Mark the cells that drive the tree, and the latches
 set driving_cells {}
 foreach pin $tree {
   if {![$pin is_top_level_port] && [get_property $pin direction] eq "output"} {
-    lappend drivers $pin
     dict set driving_cells [get_full_name [$pin instance]] 1
   }
 }
@@ -27,21 +63,13 @@ foreach pin [all_registers -level_sensitive -clock_pins] {
   dict set latches [get_full_name $pin] 1
 }
 
-# Sort the pins into tree cells and sinks, each under its block or the top
+# Sort the pins into tree cells and sinks
 set pins {}
-set groups {}
 foreach pin $tree {
   set name [get_full_name $pin]
-  set group top
-  foreach block $blocks {
-    if {[string match "[get_full_name $block]/*" $name]} {
-      set group [get_full_name $block]
-      break
-    }
-  }
-  dict set groups $name $group
+  set group [dict get $groups $name]
   if {[$pin is_top_level_port]} {
-    lappend pins [list $pin $name port $group]
+    lappend pins [list $pin $name [expr {$pin eq $source ? "source" : "port"}] $group]
     continue
   }
   set inst [$pin instance]
@@ -62,27 +90,12 @@ foreach pin $tree {
   lappend pins [list $pin $name $kind $group]
 }
 
-# Find where the tree enters each block
-# A block's clock pin has no timing node in the flat netlist, so the block's part is timed from the first
-# pins inside it, and the wire between its pin and these pins counts to the top's trunk.
-set entries {}
-foreach pin $drivers {
-  set group [dict get $groups [get_full_name $pin]]
-  foreach load [get_fanout -from $pin -pin_levels 1] {
-    set name [get_full_name $load]
-    if {[dict exists $groups $name] && [dict get $groups $name] ni [list top $group]} {
-      lappend entries [list $load $name entry [dict get $groups $name]]
-    }
-  }
-}
-puts "clock tree: $mode, [llength $entries] pins where the tree enters a block"
-
 # Report the late arrival of the clock's rising edge at the port, the block entries and every sink
 # An inverted sink sees a falling edge, so the late time of either transition under the rising source edge is taken.
 foreach corner $::env(ARRIVAL_CORNERS) {
   foreach entry [concat $pins $entries] {
     lassign $entry pin name kind group
-    if {$kind ni {port entry register latch sram}} {
+    if {$kind ni {source entry register latch sram}} {
       continue
     }
     with_output_to_variable text {report_arrival -scene $corner $pin}

@@ -11,20 +11,26 @@ foreach corner $corners {
 
 # Link every level into one netlist
 # Only the kit's LEF files are read, so a block instance links to its netlist and never to its abstract.
+# The hierarchy is kept, since parasitics read under a block instance can join the top's only then.
 foreach lef $::env(LEF_FILES) {
   read_lef $lef
 }
 foreach netlist $::env(NETLISTS) {
   read_verilog $netlist
 }
-link_design $::env(DESIGN)
+link_design -hier $::env(DESIGN)
 puts "flat: $::env(DESIGN) linked with [sta::network_leaf_instance_count] cells"
 
 # Read the top level's parasitics, then the block's once for each of its instances
 # A file name that holds CORNER stands for one file a corner, as the sign-off runs leave them.
 set blocks {}
 if {$::env(BLOCK_CELL) ne ""} {
-  set blocks [get_cells -filter "ref_name == $::env(BLOCK_CELL)" *]
+  # Copies of a block after its first instance link under names of their own, such as dlf_lane_u_lane1.
+  foreach inst [get_cells *] {
+    if {![$inst is_leaf] && [string match $::env(BLOCK_CELL)* [get_property $inst ref_name]]} {
+      lappend blocks $inst
+    }
+  }
   if {![llength $blocks]} {
     error "flat: $::env(DESIGN) has no instance of $::env(BLOCK_CELL)"
   }
@@ -74,6 +80,24 @@ foreach line [split $annotation \n] {
 puts "flat: $unloaded unloaded drivers without parasitics"
 if {[llength $missing]} {
   error "flat: [llength $missing] drivers of loads have no parasitics, first [lrange $missing 0 4]"
+}
+
+# Move exceptions that end at a block's pin onto the paths through it
+# The top's constraints see a block as a cell whose pins end paths. In the flat netlist such a pin ends
+# nothing, so an exception to it would match no path and leave the path into the block timed.
+foreach command {set_false_path set_multicycle_path set_max_delay set_min_delay} {
+  rename $command flat_$command
+  proc $command {args} [string map [list COMMAND flat_$command] {
+    set index [lsearch -exact $args -to]
+    if {$index >= 0} {
+      set targets [lindex $args $index+1]
+      set inner [lmap target $targets {expr {[sta::object_type $target] eq "Pin" && [$target is_hierarchical]}}]
+      if {[llength $inner] && 0 ni $inner} {
+        lset args $index -through
+      }
+    }
+    uplevel 1 [list COMMAND {*}$args]
+  }]
 }
 
 # Read the constraints on the built tree

@@ -12,8 +12,6 @@ from collections import defaultdict
 ALLOWED_WARNINGS = {
     "STA-1140": "the SRAM Liberty has one corner and is read again for every corner",
     "STA-1122": "the kit's fast SIMPLE RVT library has XOR arcs that the slow one lacks, and these are passed by",
-    "ORD-2056": "the kit's Liberty holds cells that its LEF lacks, which the netlists do not use",
-    "ODB-0394": "the three threshold LEF files define the same site",
 }
 ERROR_LINE = re.compile(r"^(\[ERROR|Error:|.*\bSegmentation fault\b)")
 WARNING_LINE = re.compile(r"^\[WARNING (\S+)\]")
@@ -209,7 +207,7 @@ def tree(arguments):
     if not check_level(report, session, arguments.level):
         return report.finish()
     arrivals = [record for record in session.records["arrival"] if record["corner"] == arguments.corner]
-    ports = [record["time"] for record in arrivals if record["kind"] == "port"]
+    ports = [record["time"] for record in arrivals if record["kind"] == "source"]
     sinks = defaultdict(list)
     entries = defaultdict(list)
     for record in arrivals:
@@ -227,7 +225,8 @@ def tree(arguments):
     for records in sinks.values():
         for record in records:
             counts[record["kind"]] += 1
-    report.say(f"source {session.records['source'][0]['pin']}, sinks: "
+    source = session.records["source"][0]["pin"] if session.records["source"] else "none"
+    report.say(f"source {source}, sinks: "
                + ", ".join(f"{counts[kind]} {kind}" for kind in ("register", "latch", "sram")))
     report.say(f"insertion {low:.1f} to {high:.1f} ps, mean {mean:.1f} ps, skew {high - low:.1f} ps")
     if high > arguments.insertion:

@@ -1,3 +1,9 @@
 # Slow leaf clock buffer
-# Swap the first leaf buffer of the lane's tree for the weakest buffer, which keeps its pins and wires.
-0,/^ BUFx12f_ASAP7_75t_L clkbuf_5_/s// BUFx2_ASAP7_75t_R clkbuf_5_/
+# Swap the first leaf buffer of the lane's tree for the weakest buffer, which keeps its pins and wires,
+# and copy the rest of the netlist as it is.
+/^ BUFx[0-9a-z]*_ASAP7_75t_[A-Z]* clkbuf_leaf_/{
+  s/^ BUFx[0-9a-z]*_ASAP7_75t_[A-Z]* / BUFx2_ASAP7_75t_R /
+  :rest
+  n
+  b rest
+}
