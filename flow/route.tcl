@@ -22,13 +22,10 @@ report_clock_tree
 
 # Repair timing on the global routes
 global_route -start_incremental
-repair_design_all_modes
-repair_timing -setup
-repair_timing -hold -hold_margin 10
 
 # Buffer every port that meets logic directly
-# Sign-off wants a buffer between each signal port and the logic behind it, and repair can take the port
-# buffers of synthesis away.
+# Sign-off wants a buffer between each signal port and the gates or latches behind it, and repair can take
+# the port buffers of synthesis away, so the new ones are kept from it. An inverter counts as a buffer.
 set dbu [$block getDbUnitsPerMicron]
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -37,7 +34,7 @@ foreach bterm [$block getBTerms] {
   }
   set bare 0
   foreach iterm [$net getITerms] {
-    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+    if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
       set bare 1
     }
   }
@@ -54,8 +51,16 @@ foreach bterm [$block getBTerms] {
     insert_buffer -net [$net getName] -load_pins [list [$bterm getName]] -buffer_cell BUFx2_ASAP7_75t_R \
       -buffer_name ${name}_port -net_name ${name}_port -location $location
   }
+  foreach iterm [[$bterm getNet] getITerms] {
+    [$iterm getInst] setDoNotTouch 1
+  }
   puts "route: buffer added at port [$bterm getName]"
 }
+
+# Repair slew, setup and hold
+repair_design_all_modes
+repair_timing -setup
+repair_timing -hold -hold_margin 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repaired.rpt
 

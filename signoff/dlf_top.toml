@@ -1,5 +1,5 @@
 # Top level sign-off
-include = "signoff/dlf_top.limits.toml"
+include = ["signoff/dlf_top.limits.toml", "signoff/dlf_top.bumps.toml"]
 design = "designs/dlf_top.json"
 
 # Lane views, and the layout stage whose DEF is judged: final, or place in CI
