@@ -2,6 +2,7 @@
 
 import argparse
 import fnmatch
+import os
 import sys
 
 import klayout.db as db
@@ -21,8 +22,9 @@ technology = db.Technology()
 technology.load(args.tech)
 options = technology.load_layout_options
 config = options.lefdef_config
-config.lef_files = args.lef
-config.macro_layout_files = args.gds
+# KLayout takes relative LEF paths from the DEF's folder, so every path is made absolute.
+config.lef_files = [os.path.abspath(path) for path in args.lef]
+config.macro_layout_files = [os.path.abspath(path) for path in args.gds]
 config.macro_resolution_mode = 2
 config.read_lef_with_def = False
 layout = db.Layout()
@@ -44,7 +46,9 @@ if unexpected:
     sys.exit(f"gds: {len(unexpected)} cells have no layout: {' '.join(unexpected[:20])}")
 print(f"gds: {len(set(empty))} macros without layout allowed: {' '.join(sorted(set(empty)))}")
 
-# Write
-layout.write(args.out)
+# Write without dates, so that the same layout gives the same file
+save = db.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(args.out, save)
 shapes = sum(1 for _ in top.begin_shapes_rec(layout.layer(19, 0)))
 print(f"gds: wrote {args.out}, top cell {top.name}, {len(list(top.each_inst()))} instances, {shapes} M1 shapes")

@@ -106,7 +106,7 @@ $(TOP_STAMPS)/cts: $(TOP_DIR)/3_place.odb FORCE
 $(TOP_STAMPS)/route: $(TOP_DIR)/4_cts.odb FORCE
 	@$(STAMP) $@ $< flow/route.tcl $(FLOW_COMMON) $(TOP_SETTING) --setting "slack $(call slack_pending,dlf_top)"
 $(TOP_STAMPS)/gds: $(TOP_DIR)/final/dlf_top.def $(LANE_DIR)/final/dlf_lane.gds FORCE
-	@$(STAMP) $@ $^ flow/gds.py --setting "$(GDS_SETTING)"
+	@$(STAMP) $@ $(TOP_ROUTED) $(LANE_DIR)/final/dlf_lane.gds flow/gds.py --setting "$(GDS_SETTING)"
 
 # Lane
 $(LANE_DIR)/2_floorplan.odb: $(LANE_STAMPS)/floorplan
