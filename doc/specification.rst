@@ -469,14 +469,24 @@ the north pins.
 Clock tree and power grid
 -------------------------
 
-The top's clock enters at the middle of the south edge. A balanced trunk on M6
-along the south band and M7 up to each lane's clock pin feeds the six lanes with
-equal delay, and the top's own flops are delayed to match the lanes' insertion.
-Inside a lane the wiring above the leaf buffers is on M5 and M6. The budgets hold
-at SS in ``func_aged``: insertion at most 646 ps from the port to any register
-(top trunk 280 ps, lane 320 ps), skew at most 120 ps across the hierarchy (50 ps
-inside a lane), and clock slew at most 55 ps at every clock pin and corner. SRAM
-clock pins hang on the register tree.
+The top's clock enters at the middle of the south edge. A root buffer at the
+port feeds a spine along the south band to each side and a riser up the middle
+channel to a spine along the north band, with a repeater at most every 105 um on
+M6 and M7. Under each lane the south spine feeds a drop buffer to the lane's clock
+pin and a tap for the south band's registers nearest to that lane, and over each
+lane the north spine feeds a tap for the north band's registers. The register
+clock gate sits on the north spine with a tap of its own. The tree builder grows
+the register trees below the taps, held to 30 ps of skew. Each branch is then
+padded with buffers until its registers, counted for a lane as the pin's arrival
+plus the insertion that the lane's view gives, arrive within about 15 ps of the
+branch that came latest. Inside a lane the wiring above the leaf buffers is on M5
+and M6, and SRAM clock pins hang on the register tree.
+
+The budgets hold at SS in ``func_aged``: insertion at most 646 ps from the port
+to any register (top trunk 280 ps, lane 320 ps), skew at most 120 ps across the
+hierarchy (50 ps inside a lane), and clock slew at most 55 ps at every clock pin
+and corner. The strip makes the trunk the longest part: a far lane's pin is six
+repeaters from the root, so its arrival sets the insertion of every branch.
 
 The lane grid has M1 and M2 rails and M5 and M6 straps, with supply pins on M6.
 The top's grid has M8 and M9 straps over the whole strip, fed from a bump array
@@ -503,9 +513,9 @@ rows over the two bands, where the dense logic of the top sets the worst drop.
    * - Array
      - 28 columns x 6 rows
    * - VDD bumps
-     - 84, the first at (27.98, 19.53) um
+     - 84, the first at (29.18, 19.53) um
    * - VSS bumps
-     - 84, the first at (27.98, 59.13) um
+     - 84, the first at (29.18, 59.13) um
    * - Feed points
      - 5 a bump, 4 um apart on the rail's M9 strap under the pad
 

@@ -115,6 +115,11 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "each scan segment ends in a lockup latch on its last flop's clock, so that the next segment takes the data half a cycle later"
 
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "every register is a 32-bit word, so the two byte-select bits of each AXI4-Lite address are not decoded"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
