@@ -205,3 +205,15 @@ gds-lane: $(LANE_DIR)/final/dlf_lane.gds
 cts-top: $(TOP_DIR)/4_cts.odb
 route-top: $(TOP_ROUTED)
 gds-top: $(TOP_DIR)/final/dlf_top.gds
+
+# Pictures of the routed levels
+$(LANE_DIR)/layout_routed.png: $(LANE_ROUTED) flow/render_layout.tcl
+	env LEF_FILES="$(ASAP7_LEF) $(SRAM_LEF)" LAYOUT_DEF=$< IMAGE=$@ RESOLUTION=0.2 QT_QPA_PLATFORM=offscreen \
+	  $(PICTURE) -no_init -exit flow/render_layout.tcl > $(LANE_DIR)/logs/picture_routed.log 2>&1
+
+$(TOP_DIR)/layout_routed.png: $(TOP_ROUTED) flow/render_layout.tcl
+	env LEF_FILES="$(ASAP7_LEF) $(SRAM_LEF) $(LANE_VIEWS)/dlf_lane.lef" LAYOUT_DEF=$< IMAGE=$@ RESOLUTION=1.2 \
+	  QT_QPA_PLATFORM=offscreen $(PICTURE) -no_init -exit flow/render_layout.tcl > $(TOP_DIR)/logs/picture_routed.log 2>&1
+
+.PHONY: routed-pictures
+routed-pictures: $(LANE_DIR)/layout_routed.png $(TOP_DIR)/layout_routed.png
