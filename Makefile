@@ -106,12 +106,12 @@ bench:
 	$(SIGNOFF) signoff/dlf_lane.toml --only design,bench --out build/signoff/bench-lane
 	$(SIGNOFF) signoff/dlf_top.toml --only design,bench --out build/signoff/bench-top
 
-# Lock, design, bench and mutants at each level
+# Lock, design, bench, coverage and mutants at each level
 function-lane:
-	$(SIGNOFF) signoff/dlf_lane.toml --only lock,design,bench,mutants --out build/signoff/function-lane
+	$(SIGNOFF) signoff/dlf_lane.toml --only lock,design,bench,coverage,mutants --out build/signoff/function-lane
 
 function-top:
-	$(SIGNOFF) signoff/dlf_top.toml --only lock,design,bench,mutants --out build/signoff/function-top
+	$(SIGNOFF) signoff/dlf_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/function-top
 
 # Constraints and taps on the placed design
 early: early-lane early-top

@@ -449,14 +449,26 @@ every east-west run of the top lies in a band.
      - Measurement collector, AXI4-Lite slave, configuration engine and bus,
        ``meas_`` and ``s_axil_`` pins in the middle
 
-The lane outline follows from its measured area. After placement (run r02) the
-lane holds 21,936 um2 of cells, taps and macros, of which the eight macros are
-11,539 um2. At 63% utilization that needs a core of 34,820 um2; the lane is
-192 x 185 um (core 189.8 x 182.8 um), slightly wider than tall so that the row of
-six 256x128 macros with their 10-um pin channels fits along the north edge. The
-strip is then 6 x 192 + 5 x 10 + 2 x 5 = 1,211.8 um wide and
-185 + 30 + 20 + 2.2 = 237.1 um tall, a ratio of 5.11 to 1. The outline is fixed
-at RTL freeze from the lane's area at that point.
+The lane outline follows from its measured area and is fixed at RTL freeze
+(section Design status). At freeze the placed lane holds 21,928 um2 of cells,
+taps and macros, of which the eight macros are 11,539 um2 (run r06). At 63%
+utilization that needs a core of 34,806 um2. The core keeps the width of 189.8 um
+that the row of six 256x128 macros (16.7 um wide) and their 10-um pin channels
+takes along the north edge, so it needs 183.4 um of height. With the 1.1-um edge
+around the core, the lane is 192 x 185 um (35,520 um2). Its core of 189.8 x
+182.8 um (34,695 um2, 677 rows) is two rows short of the exact figure and holds
+the placed lane at 63.2%. Clock tree, hold buffers and repair bring the routed
+lane to 64.4%.
+
+The strip follows from the lane. Six lanes with 10-um channels (at most 12 um)
+and a 5-um edge at each end are 6 x 192 + 5 x 10 + 2 x 5 = 1,212 um, snapped to
+1,211.76 um on the 0.432-um grid of the lane origins. The bands are as tall as
+their routing needs: with a 30-um south band and a 20-um north band the routed
+top's global routes leave 0.2% of the die above the real capacity of its layers,
+all of it in the bands' horizontal layers (M2, M4 and M6), and detailed routing
+ends with no violation (run r07), so a lower band would overflow. With the 1.08-um
+core margin the strip is 185 + 30 + 20 + 2.16 = 237.06 um tall, so the die is
+1,211.76 x 237.06 um (287,260 um2), a ratio of 5.11 to 1.
 
 Inside a lane the two weight SRAMs sit in the southern third against the west
 and east edges, with their pin edges facing each other and the multiply array
@@ -524,3 +536,14 @@ them, and the top's from the bumps to every top cell and lane pin, with each lan
 drawing the power of its own run. Both are solved at the typical corner (0.7 V)
 with 0.2 transitions a cycle on every data net and input. ``make ir-lane`` and
 ``make ir-top`` run the two checks.
+
+Design status
+-------------
+
+The RTL is frozen as it stands after commit ``1c01e88``, the RTL of runs r06 and
+r07. The first whole sign-off runs of both levels called for no RTL change: their
+misses lie in the layout, the testbench and the clock trunk. Coverage stands at
+99.6% of lines and 99.0% of branches in the lane, and 99.8% and 99.4% at the top.
+From now on an RTL change needs a reason from a report, a review finding or a
+failing test, and its commit gives that reason. The lane outline and the strip
+above are fixed with the RTL.
