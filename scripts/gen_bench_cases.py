@@ -102,6 +102,7 @@ class Case:
     def __init__(self, name, seed, multipliers):
         self.name = name
         self.rng = random.Random(seed)
+        self.multipliers = multipliers
         self.engine = Engine(multipliers=multipliers)
         self.program = []
         self.beats = []
@@ -223,6 +224,12 @@ class Case:
             resp = self.engine.axi_write(addr, data & MASK32, 0xF)
         self.emit(OP_HELD_RESET, addr | int(read) << 20, data, MASK32, RESPONSES[resp])
         self.engine.core_reset()
+
+    def scan_shift(self, cycles):
+        """A shift leaves every flop and memory word unknown, so the model starts again as at power-up."""
+        self.emit(OP_SCAN, 0, cycles)
+        self.engine = Engine(multipliers=self.multipliers)
+        self.tainted = {(lane, channel) for lane in range(6) for channel in range(512)}
 
     def taint(self, tags):
         self.tainted |= {(t % 6, t // 6) for t in tags if t < 3072}
@@ -361,9 +368,8 @@ def load_gains(case):
         case.write(lane * LANE_SPAN + GAIN_BASE + 12, gain_word(4 + lane, 9 + lane, 3 + lane, 7, 12 + lane))
 
 
-def setup(case, reset_length=24, channels=96, presets=12):
+def power_up(case, reset_length):
     rng = case.rng
-    case.emit(OP_WATCHDOG, 0, 400000)
     case.reset(BOTH, reset_length)
     case.clear_all()
     load_gains(case)
@@ -380,6 +386,12 @@ def setup(case, reset_length=24, channels=96, presets=12):
     # make profile 2 differ between lanes
     for lane in range(6):
         case.write(weight_address(lane, 2, 2, lane), rng.getrandbits(32))
+
+
+def setup(case, reset_length=24, channels=96, presets=12):
+    rng = case.rng
+    case.emit(OP_WATCHDOG, 0, 400000)
+    power_up(case, reset_length)
 
     # give some channels other profiles, gain sets and integrator presets
     for tag in rng.sample(range(3072), channels):
@@ -781,14 +793,24 @@ def readback(multipliers):
         for addr in words:
             case.read(addr)
 
-    # scan shift, then both resets and traffic again
-    case.emit(OP_SCAN, 0, 24)
-    case.reset(BOTH, 16)
+    # scan shift, then both resets, a clear and a full load as at power-up
+    case.scan_shift(24)
+    power_up(case, 16)
     case.read(0x3F000)
-    load_gains(case)
+    case.read(DROPPED)
+    for lane in range(6):
+        case.read(lane_gain_address(lane, 0))
+        case.read(weight_address(lane, 2, 2, lane))
+        case.read(state_address(lane, 511, 3))
+        case.read(magnitude_address(lane, 511, 7))
+
+    # traffic on every lane, then its state read back
     for n in range(60):
         case.beat(6 * (n % 60) + n % 6)
     case.drain()
+    for lane in range(6):
+        case.read(state_address(lane, 9, 0))
+        case.read(magnitude_address(lane, 9, 3))
     return case
 
 

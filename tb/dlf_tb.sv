@@ -1,6 +1,8 @@
 // Engine top-level testbench
 
 module dlf_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
   import dlf_lane_pkg::*;
 
   localparam int LATENCY_BOUND = 48 + PASSES;
@@ -213,7 +215,11 @@ module dlf_tb;
 
   // Outputs are judged only after the power-up reset, since the start state is arbitrary.
   localparam int POWER_UP_EDGES = 8;
+  localparam int RESET_EDGES = 16;
   bit judging = 1'b0;
+
+  // A scan shift leaves arbitrary state, so outputs go unjudged until both resets after it have acted.
+  bit scan_recovery = 1'b0;
 
   // reset windows, in core edges, and in register edges for the register reset
   int core_fall = 0;
@@ -1040,19 +1046,34 @@ module dlf_tb;
     return "core and register";
   endfunction
 
+  // Judge outputs again once both resets after a scan shift have acted, and never on one reset alone.
+  task automatic resume_after_scan(int kind, int length);
+    if (kind != (RESET_CORE | RESET_REG) || length < RESET_EDGES)
+      fail_now($sformatf("scan shift followed by a %s reset of %0d edges, where both resets for at least %0d are required",
+                         reset_name(kind), length, RESET_EDGES));
+    while (cycle < flush_edge || reg_edges < reg_fall_count + REG_LOW_EDGE)
+      @(negedge core_clk);
+    judging = 1'b1;
+    scan_recovery = 1'b0;
+    $asserton(0, dut);
+    $display("outputs and assertions judged again from edge %0d, after both resets acted", cycle + 1);
+  endtask
+
   task automatic apply_reset(int kind, int phase, int length, int delay);
     int fall = 1;
 
     // The power-up reset is low from time zero, so it holds for exactly length edges.
-    if (!judging) begin
+    if (!judging && !scan_recovery) begin
       wait_edge(length, phase);
       judging = 1'b1;
-      $asserton;
+      $asserton(0, dut);
     end else begin
       wait_cycles(delay);
       wait_edge(cycle + 1, phase);
       assert_reset(kind);
       fall = cycle + 1;
+      if (scan_recovery)
+        resume_after_scan(kind, length);
       wait_edge(fall + length - 1, phase);
     end
     release_reset(kind);
@@ -1195,6 +1216,11 @@ module dlf_tb;
     drain(4000);
     scan_active = 1'b1;
     scan_dirty = 1'b1;
+
+    // Stop judging ahead of the first shift edge, because every flop then takes chain data.
+    judging = 1'b0;
+    scan_recovery = 1'b1;
+    $assertoff(0, dut);
     @(negedge core_clk);
     scan_en = 1'b1;
     test_mode = 1'b1;
@@ -1397,6 +1423,8 @@ module dlf_tb;
       word = program_mem[pc];
       pc++;
       op = word[127:120];
+      if (scan_recovery && op != OP_RESET && op != OP_WAIT)
+        fail_now($sformatf("operation %02x at program word %0d comes after a scan shift and before both resets", op, pc - 1));
       a = word[119:96];
       b = word[95:64];
       c = word[63:32];
@@ -1551,7 +1579,7 @@ module dlf_tb;
   // its state, because a random start state can break them before that.
   initial begin
     string folder;
-    $assertoff;
+    $assertoff(0, dut);
     if (!$value$plusargs("test=%s", test_name))
       fail_now("no +test= given");
     if ($value$plusargs("period_ns=%f", period_ns) == 0)
