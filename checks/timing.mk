@@ -94,7 +94,7 @@ define tree_check
 	@$(TIMING_JUDGE) require --name $(1) --report $(TIMING_DIR)/$(2)/$(1).rpt $(FLAT_INPUTS_$(2))
 	@$(NETLISTS_$(2))
 	@$(call timing_session,$(2),scripts/clock_tree_report.tcl,func_aged,SS,$(TIMING_DIR)/$(2)/tree,\
-	  CLOCK=core_clk ARRIVAL_CORNERS=SS SLEW_CORNERS=)
+	  CLOCK=core_clk ARRIVAL_CORNERS=SS SLEWS=0)
 	@$(TIMING_JUDGE) tree --name $(1) --level $(2) --corner SS $(3) --report $(TIMING_DIR)/$(2)/$(1).rpt \
 	  $(TIMING_DIR)/$(2)/tree
 endef
@@ -105,13 +105,13 @@ define slew_check
 	@mkdir -p $(TIMING_DIR)/$(2)
 	@$(TIMING_JUDGE) require --name $(1) --report $(TIMING_DIR)/$(2)/$(1).rpt $(FLAT_INPUTS_$(2))
 	@$(NETLISTS_$(2))
-	@for mode in $(CLOCK_MODES); do \
-	  $(call timing_session,$(2),scripts/clock_tree_report.tcl,$${mode},$(CLOCK_CORNERS),$(TIMING_DIR)/$(2)/slew_$${mode},\
-	    CLOCK=core_clk ARRIVAL_CORNERS= SLEW_CORNERS="$(CLOCK_CORNERS)"); \
-	done
+	@for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do \
+	  $(call timing_session,$(2),scripts/clock_tree_report.tcl,$${mode},$${corner},$(TIMING_DIR)/$(2)/slew_$${mode}_$${corner},\
+	    CLOCK=core_clk ARRIVAL_CORNERS= SLEWS=1); \
+	done; done
 	@$(TIMING_JUDGE) slew --name $(1) --level $(2) --modes $(CLOCK_MODES) --corners $(CLOCK_CORNERS) \
-	  $(if $(CLOCK_SLEW_PS),--limit $(CLOCK_SLEW_PS),--limits-file signoff/$(2).limits.toml) \
-	  --report $(TIMING_DIR)/$(2)/$(1).rpt $(foreach mode,$(CLOCK_MODES),$(TIMING_DIR)/$(2)/slew_$(mode))
+	  $(if $(CLOCK_SLEW_PS),--limit $(CLOCK_SLEW_PS),--limits-file signoff/$(2).limits.toml) --report $(TIMING_DIR)/$(2)/$(1).rpt \
+	  $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),$(TIMING_DIR)/$(2)/slew_$(mode)_$(corner)))
 endef
 
 .PHONY: timing-flat timing-flat-lane clock-tree-lane clock-tree-top clock-slew-lane clock-slew-top

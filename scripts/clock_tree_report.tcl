@@ -118,17 +118,22 @@ foreach corner $::env(ARRIVAL_CORNERS) {
 }
 
 # Report the slew at every pin of the tree
-foreach corner $::env(SLEW_CORNERS) {
+# A pin's slew is read as the slowest over the session's corners, so a session of slews times one corner.
+if {$::env(SLEWS)} {
+  if {[llength $corners] != 1} {
+    error "clock tree: slews need a session of one corner, not $corners"
+  }
   foreach entry $pins {
     lassign $entry pin name kind group
-    with_output_to_variable text {report_slews -scenes $corner $pin}
-    set slews [lmap {pair late} [regexp -all -inline {[-0-9.]+:([-0-9.]+)} $text] {set late}]
-    if {![llength $slews]} {
-      error "clock tree: no slew at $name"
+    set slews {}
+    foreach vertex [$pin vertices] {
+      foreach edge {rise fall} {
+        lappend slews [sta::time_sta_ui [$vertex slew $edge max]]
+      }
     }
-    puts $results [join [list slew $corner $group $kind [format %.2f [tcl::mathfunc::max {*}$slews]] $name] \t]
+    puts $results [join [list slew $corners $group $kind [format %.2f [tcl::mathfunc::max {*}$slews]] $name] \t]
   }
-  puts "clock tree: $mode $corner, slews reported"
+  puts "clock tree: $mode $corners, slews reported"
 }
 
 puts $results "end"

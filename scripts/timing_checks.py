@@ -286,8 +286,9 @@ def slew(arguments):
         by_corner = defaultdict(list)
         for record in session.records["slew"]:
             by_corner[record["corner"]].append(record)
-        for corner in arguments.corners:
-            records = by_corner.get(corner, [])
+        if not by_corner:
+            report.miss(f"{session.prefix} holds no slews")
+        for corner, records in by_corner.items():
             if not source or len(records) != source["pins"]:
                 report.miss(f"{mode} {corner}: slews at {len(records)} pins of a tree of "
                             f"{source['pins'] if source else 0:.0f}")
@@ -301,8 +302,9 @@ def slew(arguments):
                 report.miss(f"{mode} {corner}: {len(over)} pins over {limit:g} ps, worst {worst['time']:.1f} ps "
                             f"at {worst['pin']}")
     for mode in arguments.modes:
-        if not any((mode, corner) in seen for corner in arguments.corners):
-            report.miss(f"no slews in {mode}")
+        for corner in arguments.corners:
+            if (mode, corner) not in seen:
+                report.miss(f"no slews in {mode} at {corner}")
     report.say()
     report.table(["mode", "corner", "pins", "worst ps", "kind", "worst pin", "over"], rows)
     if over_all:
