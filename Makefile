@@ -34,6 +34,8 @@ include tools/tools.mk
 -include flow/layout.mk
 
 # Project checks for sign-off, each adding its targets to SIGNOFF_CHECKS
+# Jobs of several gigabytes take this lock one at a time.
+BIG_JOB_LOCK ?= build/.bigjob.lock
 SIGNOFF_CHECKS :=
 include $(sort $(wildcard checks/*.mk))
 include $(sort $(filter-out tools/tools.mk,$(wildcard tools/*.mk)))

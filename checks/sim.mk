@@ -6,8 +6,8 @@ SCAN_RUN := $(PYTHON) tests/scan/run_scan.py
 SCAN_LANE_LOG ?= $(LANE_DIR)/logs/3_place.log
 SCAN_TOP_LOG ?= $(TOP_DIR)/logs/3_place.log
 
-# The top's bench takes about 6 GB to compile, so it waits for the machine's lock on large jobs
-SIM_LOCK ?= /var/cache/dlf/bigjob.lock
+# The top's bench takes about 6 GB to compile, so it waits for the lock on large jobs
+SIM_LOCK ?= $(BIG_JOB_LOCK)
 
 # Netlists after stitching, as the flow left them: the routed level where it has a database, else the placed one
 # The checks never start a layout run, so they name no layout stage as a prerequisite.

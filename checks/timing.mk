@@ -33,7 +33,7 @@ LANE_SKEW_PS ?= 50
 CLOCK_SLEW_PS ?=
 
 # Run sessions of more than 4 GB one at a time, so that together they never exhaust the machine's memory
-BIG_JOB ?= flock /var/cache/dlf/bigjob.lock
+BIG_JOB ?= flock $(BIG_JOB_LOCK)
 
 # Netlists and inputs of each level
 FLAT_LANE_VERILOG = $(or $(FLAT_LANE_NETLIST),$(FLAT_NETLIST_DIR)/dlf_lane.v)
