@@ -53,8 +53,11 @@ ir-top-placed: ir-lane
 IR_BAD_TOP = $(if $(wildcard $(TOP_DIR)/5_route.odb),$(TOP_DIR)/5_route.odb,$(TOP_DIR)/3_place.odb)
 IR_BAD_SPEF = $(if $(wildcard $(TOP_DIR)/5_route.odb),$(TOP_DIR)/5_route.spef)
 
-ir-bad: ir-lane
+$(IR_DIR)/top_inner_rows.tcl: $(IR_FEEDS) $(IR_CASES)/inner_rows.py
+	$(PYTHON) $(IR_CASES)/inner_rows.py < $< > $@
+
+ir-bad: ir-lane $(IR_DIR)/top_inner_rows.tcl
 	$(call ir_must_fail,lane,$(LANE_DIR)/5_route.odb,$(LANE_DIR)/5_route.spef,constraints/dlf_lane_func.sdc,1.0,$(IR_CASES)/lane_sparse_feed.tcl,$(IR_DIR)/bad_lane,$(TYPICAL_LIBS))
-	$(call ir_must_fail,top,$(IR_BAD_TOP),$(IR_BAD_SPEF),constraints/dlf_top_func.sdc,2.0,$(IR_CASES)/top_inner_rows.tcl,$(IR_DIR)/bad_top,$(TOP_TYPICAL_LIBS))
+	$(call ir_must_fail,top,$(IR_BAD_TOP),$(IR_BAD_SPEF),constraints/dlf_top_func.sdc,2.0,$(IR_DIR)/top_inner_rows.tcl,$(IR_DIR)/bad_top,$(TOP_TYPICAL_LIBS))
 
 SIGNOFF_CHECKS += ir-lane ir-top ir-bad
