@@ -121,3 +121,23 @@ capacity; DRC counts the router's own violations.
      - 976
      - 
      - 60,043 cells; 228,189 um2, 80.3%
+   * - r06
+     - ``f5487c2``
+     - lane
+     - GDS, whole sign-off (third run)
+     - +21.5
+     - 0
+     - +4.0
+     - 36
+     - 0
+     - 10,744 um2 of cells, 64.4%
+   * - r07
+     - ``f5487c2``
+     - top
+     - GDS
+     - -85.3
+     - -2.05
+     - +8.8
+     - 7,387
+     - 0
+     - 230,221 um2, 81%

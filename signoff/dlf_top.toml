@@ -103,12 +103,6 @@ from = ["core_rst_n", "reg_rst_n"]
 modes = ["func", "func_aged"]
 reason = "asynchronous reset inputs, each through a two-stage synchroniser on its own clock"
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "reg_rst_n"]
-modes = ["shift"]
-reason = "in scan shift every flop loads its scan input, so the synchronisers' data inputs are not captured"
-
 # Scan
 [[allow]]
 what = "latch"

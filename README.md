@@ -8,38 +8,44 @@ the correlator array and measurements to the navigation processor. It is built o
 ASAP7 for 1,381.05 MHz (724 ps) with a 15-year aging derate, as six hardened lane
 partitions (`dlf_lane`) in a row under a top level (`dlf_top`) with 48 SRAMs.
 
-![The placed top: six lanes between the south and north bands](runs/layout_top_placed.png)
+![The routed top: six lanes between the south and north bands, with the top's M7 straps](runs/layout_top_routed.png)
 
-**The design is not signed off.** Both levels are synthesized and placed at full
-size, and the lane is routed; the top's clock tree and routing, the GDS of both
-levels and the whole `signoff run` are still to come. `signoff/pending` lists
-every open check.
+**The design is not signed off.** Both levels are routed at full size and have
+GDS, and each has had whole `signoff run`s. The lane's last run leaves one check
+open (run r06); the top's first whole run is recorded in run r08. The top misses
+setup by 85 ps and its clock insertion budget by 27 ps, and `signoff/pending`
+lists every open check with its figure. The RTL is frozen (the specification,
+section Design status), and the lane and strip outlines are derived there.
 
 ## Targets and results
 
-Every figure comes from run r05 (`runs/r05_ci_clean_clone.rst`), the CI script
-on a clean clone of commit `aede196`, unless the row names another run. Timing is
-the flow's own at SS in `func_aged` for setup and at FF for hold, not yet
-sign-off's; figures that rest on the SRAMs' typical-only Liberty are estimates.
+Figures name the run behind them; the records are in `runs/`. Sign-off figures
+come from `signoff run`; the others are the flow's own or the project's checks
+(`make checks`). Figures that rest on the lanes' Liberty views or the SRAMs'
+typical-only Liberty are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Epoch, 3,072 vectors in tag order | at most 5,760 cycles | 5,670 | r05, bench run `workload` |
-| Beat-to-update latency | at most 48 + P = 59 cycles | 49 in tag order, 57 in random order | r05, bench runs `workload`, `random_order` |
-| Mutants caught, lane | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 | r05 |
-| Mutants caught, top | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 | r05 |
-| Lane cells (`MULTIPLIERS` = 12) | 50,000 planned | 57,192 | r05, synthesis |
-| Top cells | 28,000 planned | 60,043 | r05, synthesis |
-| Lane setup after placement | within 5% of 724 ps | +16.5 ps | r05 |
-| Top setup after placement | within 5% of 724 ps | 0.0 ps | r05 |
-| Lane setup and hold after routing | 0 ps | +20.6 ps setup, +8.8 ps hold | r05 |
-| Lane router violations | 0 | 0 | r05, `signoff run --only routing` |
-| Lane clock insertion, skew, slowest edge | 320, 50, 55 ps | 244, 26.6, 43.9 ps | r05 (r03 for the method) |
-| Lane utilization | 63% | 63.0% placed, 64% routed | r05 |
-| Channels between lanes | at most 12 um | 9.7 to 10.2 um | r05, floorplan check |
-| Outline | 5:1 strip | 1,211.8 x 237.1 um (5.11:1), lane 192 x 185 um | r05 |
-| SLVT share | at most 32% of cells | lane 13.1%, top 3.0% (synthesis) | r05 |
-| Top clock tree, routing, IR drop, DRC, LVS | `SIGNOFF PASS` | not run yet | |
+| Epoch, 3,072 vectors in tag order | at most 5,760 cycles | 5,670 | r06, bench run `workload` |
+| Beat-to-update latency | at most 48 + P = 59 cycles | 49 in tag order, 57 in random order | r06; r05 for random order |
+| Coverage, lines and branches | 90% | lane 99.6%, 99.0%; top 99.8%, 99.4% | r06, r08 |
+| Mutants caught, lane | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | r06 |
+| Mutants caught, top | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 | r08 |
+| Lane setup and hold, every mode and corner | 0 ps | +21.5 ps, +4.0 ps | r06, sign-off |
+| Top setup and hold | 0 ps | -85.3 ps, +8.8 ps (flow, extracted) | r07 |
+| Flat timing across the hierarchy | 0 ps | -85.3 ps setup, -29.0 ps hold at output ports in shift | r07, `make timing-flat` |
+| Clock insertion, port to any register, SS `func_aged` | at most 646 ps | 591 to 673 ps | r07, `make clock-tree-top` |
+| Clock skew across the hierarchy | at most 120 ps | 81.2 ps | r07, `make clock-tree-top` |
+| Top trunk and lane shares of insertion | 280 ps, 320 ps | 415 to 447 ps, 200 to 224 ps | r07, `make clock-tree-top` |
+| Clock slew at every clock pin | at most 55 ps | lane 43.7 ps (SS); top 54.5 ps (SS, flow) | r06, r07 |
+| Static IR drop, lane and top shares | 1%, 2% | 0.61% / 0.69%; 1.73% / 1.60% (VDD / VSS) | r06, r07, `make ir-lane ir-top` |
+| Router violations, DRC | 0 | 0 at both levels; lane DRC and LVS pass | r06, r07 |
+| SLVT share | at most 32% of cells | lane 9.9%, top 2.0% | r06, r07, `make vt-share-lane vt-share-top` |
+| Lane utilization | 63% | 63.2% placed, 64.4% routed | r06 |
+| Channels between lanes | at most 12 um | 9.7 to 10.2 um | r07, `make floorplan-routed-top` |
+| Outline | 5:1 strip | 1,211.76 x 237.06 um (5.11:1), lane 192 x 185 um | specification, Floorplan |
+| Lane power, workload at TT | | 83.9 mW | r06, sign-off |
+| Clock wiring above the leaf buffers | M5-M6 in a lane, M6-M7 at the top | 2.6 um below M5 in the lane, 374 um below M6 at the top | r06, r07, `make clock-layers-lane clock-layers-top` |
 
 ## Documents
 
@@ -64,12 +70,15 @@ the sign-off command `signoff`, which judges every result of the project.
 | `make rtl-lint` | Lints and elaborates the RTL of both levels |
 | `make synth-lane synth-top` | Synthesizes the lane and the top |
 | `make place-lane place-top` | Floorplan, power grid, scan and placement of both levels |
+| `make route-lane route-top` | Clock tree and routing; stops on a router violation, or on negative slack unless `signoff/pending` lists the level's slack |
+| `make lane-views` | The routed lane's abstract and Liberty views, one corner a session |
+| `make gds-lane gds-top` | GDS of each level, the top with the lane's layout |
 | `make check-floorplan` | Holds the placed levels to the floorplan and scan targets |
-| `make route-lane` | Clock tree and routing of the lane; stops on a router violation or negative slack |
-| `make layout-lane layout-top routing-lane` | `signoff run --only macros,grid` on the placed levels, `--only routing` on the routed lane |
-| `make function-lane function-top` | `signoff run --only lock,design,bench,mutants` at each level |
+| `make function-lane function-top` | `signoff run --only lock,design,bench,coverage,mutants` at each level |
 | `make early` | `signoff run --early` on each placed level |
-| `bash .ci/run` | Everything above, as CI runs it; the test command of the project |
+| `make checks` | The project's own checks: flat timing, clock insertion, skew and slew, clock wire layers, SLVT share, utilization and channels, IR drop shares, scan shift and four-state runs, equivalence |
+| `make signoff` | Whole `signoff run` of the lane, then of the top, then `make checks` |
+| `bash .ci/run` | CI: the tests, the flow through routing at both levels, the proofs and the fast checks |
 
 A stage is rebuilt when the content of its inputs changes, so a second `make`
 does nothing.
@@ -79,7 +88,10 @@ does nothing.
 `bash .ci/run` is the project's test command. It runs the model's unit tests,
 the RTL lint, the unit benches of the lane and the top, the reset runs from random
 start states, the sign-off function checks at both levels (the testbench's eleven
-runs and the mutants), synthesis and placement at full size, the floorplan check,
-the early sign-off run and the macro and grid checks on each placed level, and the
-lane's clock tree, routing and routing check. It ends with a line
-`N passed, N failed` and takes about 30 minutes on 15 cores.
+runs, coverage and the mutants), synthesis, placement, clock tree and routing of
+both levels at full size, the floorplan check, the early sign-off runs and the
+macro and grid checks, the lane's routing check, the equivalence proofs of both
+routed netlists, and the project's fast checks with their bad inputs. A project
+check whose miss `signoff/pending` lists is reported as a listed miss. It ends
+with a line `N passed, N failed, N listed misses` and takes about 40 minutes on
+15 cores (run r09).
