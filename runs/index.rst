@@ -141,3 +141,33 @@ capacity; DRC counts the router's own violations.
      - 7,387
      - 0
      - 230,221 um2, 81%
+   * - r08
+     - ``216d3c1``
+     - top
+     - whole sign-off, stopped for memory
+     -
+     -
+     -
+     -
+     -
+     -
+   * - r09
+     - ``07fa1e8``
+     - lane
+     - detailed route (CI, clean clone)
+     - +16.9
+     - 0
+     - +5.2
+     - 36
+     - 0
+     - 57,195 cells
+   * - r09
+     - ``07fa1e8``
+     - top
+     - detailed route (CI, clean clone)
+     - -85.3
+     - -2.05
+     - +8.8
+     - 7,387
+     - 0
+     - 59,779 cells

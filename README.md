@@ -28,9 +28,9 @@ typical-only Liberty are estimates.
 |---|---|---|---|
 | Epoch, 3,072 vectors in tag order | at most 5,760 cycles | 5,670 | r06, bench run `workload` |
 | Beat-to-update latency | at most 48 + P = 59 cycles | 49 in tag order, 57 in random order | r06; r05 for random order |
-| Coverage, lines and branches | 90% | lane 99.6%, 99.0%; top 99.8%, 99.4% | r06, r08 |
-| Mutants caught, lane | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | r06 |
-| Mutants caught, top | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 | r08 |
+| Coverage, lines and branches | 90% | lane 99.6%, 99.0%; top 99.8%, 99.4% | r09 |
+| Mutants caught, lane | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | r06, r09 |
+| Mutants caught, top | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | r09 |
 | Lane setup and hold, every mode and corner | 0 ps | +21.5 ps, +4.0 ps | r06, sign-off |
 | Top setup and hold | 0 ps | -85.3 ps, +8.8 ps (flow, extracted) | r07 |
 | Flat timing across the hierarchy | 0 ps | -85.3 ps setup, -29.0 ps hold at output ports in shift | r07, `make timing-flat` |
@@ -94,4 +94,4 @@ macro and grid checks, the lane's routing check, the equivalence proofs of both
 routed netlists, and the project's fast checks with their bad inputs. A project
 check whose miss `signoff/pending` lists is reported as a listed miss. It ends
 with a line `N passed, N failed, N listed misses` and takes about 40 minutes on
-15 cores (run r09).
+15 cores (run r09, commit `07fa1e8`).
