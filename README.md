@@ -11,8 +11,9 @@ partitions (`dlf_lane`) in a row under a top level (`dlf_top`) with 48 SRAMs.
 ![The routed top: six lanes between the south and north bands, with the top's M7 straps](runs/layout_top_routed.png)
 
 **The design is not signed off.** Both levels are routed at full size and have
-GDS, and each has had whole `signoff run`s. The lane's last run leaves one check
-open (run r06); the top's first whole run is recorded in run r08. The top misses
+GDS. The lane's last whole `signoff run` leaves one check open (run r06). The
+top's whole runs were stopped by the machine's memory before their timing, DRC and
+power checks, which have not yet been judged by sign-off (run r08). The top misses
 setup by 85 ps and its clock insertion budget by 27 ps, and `signoff/pending`
 lists every open check with its figure. The RTL is frozen (the specification,
 section Design status), and the lane and strip outlines are derived there.
