@@ -71,9 +71,25 @@ r09. When this record was written they had given:
    FAIL  crossings    5 of 6 items passed, 451 s      (only the pending row, now removed)
    PASS  grid         7 of 7 items passed, 881 s
    PASS  placement    4 of 4 items passed, 1051 s
+   PASS  lvs          7 of 7 items passed, 2264 s
+   PASS  macros       7 of 7 items passed, 2763 s
+   FAIL  parasitics   3 of 4 items passed, 3137 s     (only the pending row, now removed)
+   OPEN  electrical   15 of 19 items passed, 3138 s
+   OPEN  slack        52 of 54 items passed, 3146 s
+   FAIL  corners      14 of 15 items passed, 3148 s   (only the pending row, now removed)
 
-Parasitics, slack, corners, electrical, clocks, constraints, routing, DRC, power,
-IR drop and levels had not finished, so sign-off has not yet judged the top's
-timing, DRC or power, and their rows in ``signoff/pending`` still stand. The
-flow's and the project's own figures for them are in run r07 and run r09. The
-RTL check was not run again.
+   fail setup/func_aged/SS: -0.074021 ns (at least 0), u_vector_east.g_stage[0].data[277]$_DFFE_PP_/QN
+        to u_vector_east.g_stage[1].data[277]$_DFFE_PP_/D; 209 of 40285 endpoints miss, by 2.325 ns in all
+   fail setup/func/SS: -0.024875 ns (at least 0), same path; 11 of 40285 endpoints miss
+   fail slew/func_aged/SS: 12 pins over; worst load_slew64908/A 0.1274 ns (at most 0.11),
+        u_vector_east.g_stage[1].data[305]$_DFFE_PP_/SE 0.1248 ns
+   fail port_buffers: 1 ports meet logic with no buffer or pad between: reg_clk_out
+
+Sign-off reads the top's setup at -74.0 ps in ``func_aged`` and -24.9 ps in
+``func`` at SS, against the flow's -85.3 ps, and finds every hold check met in
+every mode and corner. The slew misses are on the east band bus's second stage
+and its scan enables, and ``reg_clk_out`` leaves the register clock gate's tree
+with no buffer of its own. Clocks, constraints, routing, DRC, power, IR drop and
+levels had not finished, so their rows in ``signoff/pending`` still stand; the
+flow's and the project's own figures for them are in runs r07 and r09. The RTL
+check was not run again.
