@@ -12,8 +12,9 @@ partitions (`dlf_lane`) in a row under a top level (`dlf_top`) with 48 SRAMs.
 
 **The design is not signed off.** Both levels are routed at full size and have
 GDS. The lane's last whole `signoff run` leaves one check open (run r06). The
-top's whole runs were stopped by the machine's memory before their timing, DRC and
-power checks, which have not yet been judged by sign-off (run r08). The top misses
+top's whole runs were stopped by the machine's memory, and its layout checks were
+then run on their own: sign-off reads its setup at -74.0 ps, and its DRC and power
+have not yet been judged (run r08). The top misses
 setup by 85 ps and its clock insertion budget by 27 ps, and `signoff/pending`
 lists every open check with its figure. The RTL is frozen (the specification,
 section Design status), and the lane and strip outlines are derived there.
@@ -33,7 +34,7 @@ typical-only Liberty are estimates.
 | Mutants caught, lane | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | r06, r09 |
 | Mutants caught, top | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | r09 |
 | Lane setup and hold, every mode and corner | 0 ps | +21.5 ps, +4.0 ps | r06, sign-off |
-| Top setup and hold | 0 ps | -85.3 ps, +8.8 ps (flow, extracted) | r07 |
+| Top setup and hold | 0 ps | -74.0 ps setup, hold met (sign-off); -85.3 ps, +8.8 ps (flow) | r08, r07 |
 | Flat timing across the hierarchy | 0 ps | -85.3 ps setup, -29.0 ps hold at output ports in shift | r07, `make timing-flat` |
 | Clock insertion, port to any register, SS `func_aged` | at most 646 ps | 591 to 673 ps | r07, `make clock-tree-top` |
 | Clock skew across the hierarchy | at most 120 ps | 81.2 ps | r07, `make clock-tree-top` |
