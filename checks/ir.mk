@@ -42,7 +42,7 @@ ir-lane: $(IR_FEEDS)
 
 # Top from its bumps to the lane pins and its own cells, within 2%
 ir-top: ir-lane
-	$(call ir_drop,top,$(TOP_DIR)/5_route.odb,$(TOP_DIR)/5_route.spef,constraints/dlf_top_func.sdc,2.0,$(IR_FEEDS),$(IR_DIR)/dlf_top,$(TOP_TYPICAL_LIBS))
+	$(call ir_drop,top,$(TOP_FINAL_DB),$(TOP_FINAL_SPEF),constraints/dlf_top_func.sdc,2.0,$(IR_FEEDS),$(IR_DIR)/dlf_top,$(TOP_TYPICAL_LIBS))
 
 # Placed top, with parasitics estimated from the placement, for early figures only
 ir-top-placed: ir-lane
@@ -50,8 +50,8 @@ ir-top-placed: ir-lane
 
 # Bad feeds: the lane fed from every fourth M7 strap of the top, and the top without its outer bump rows
 # The top case runs on the routed top once it exists, and on the placed top until then.
-IR_BAD_TOP = $(if $(wildcard $(TOP_DIR)/5_route.odb),$(TOP_DIR)/5_route.odb,$(TOP_DIR)/3_place.odb)
-IR_BAD_SPEF = $(if $(wildcard $(TOP_DIR)/5_route.odb),$(TOP_DIR)/5_route.spef)
+IR_BAD_TOP = $(if $(wildcard $(TOP_FINAL_DB)),$(TOP_FINAL_DB),$(TOP_DIR)/3_place.odb)
+IR_BAD_SPEF = $(if $(wildcard $(TOP_FINAL_DB)),$(TOP_FINAL_SPEF))
 
 $(IR_DIR)/top_inner_rows.tcl: $(IR_FEEDS) $(IR_CASES)/inner_rows.py
 	$(PYTHON) $(IR_CASES)/inner_rows.py < $< > $@

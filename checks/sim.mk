@@ -12,7 +12,7 @@ SIM_LOCK ?= $(BIG_JOB_LOCK)
 # Netlists after stitching, as the flow left them: the routed level where it has a database, else the placed one
 # The checks never start a layout run, so they name no layout stage as a prerequisite.
 SCAN_LANE_DB ?= $(LANE_DIR)/5_route.odb
-SCAN_TOP_DB ?= $(TOP_DIR)/5_route.odb
+SCAN_TOP_DB ?= $(TOP_FINAL_DB)
 SCAN_LANE_NETLIST ?= $(if $(wildcard $(SCAN_LANE_DB)),$(SIM_DIR)/dlf_lane_routed.v,$(LANE_DIR)/3_place.v)
 SCAN_TOP_NETLIST ?= $(if $(wildcard $(SCAN_TOP_DB)),$(SIM_DIR)/dlf_top_routed.v,$(TOP_DIR)/3_place.v)
 

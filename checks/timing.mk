@@ -11,8 +11,8 @@ FLAT_LANE_DB ?= $(LANE_DIR)/5_route.odb
 FLAT_LANE_SPEF ?= $(LANE_DIR)/5_route.spef
 FLAT_LANE_NETLIST ?=
 FLAT_LANE_SDC ?= constraints/dlf_lane_MODE.sdc
-FLAT_TOP_DB ?= $(TOP_DIR)/5_route.odb
-FLAT_TOP_SPEF ?= $(TOP_DIR)/5_route.spef
+FLAT_TOP_DB ?= $(TOP_FINAL_DB)
+FLAT_TOP_SPEF ?= $(TOP_FINAL_SPEF)
 FLAT_TOP_NETLIST ?=
 FLAT_TOP_SDC ?= constraints/dlf_top_MODE.sdc
 

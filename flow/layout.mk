@@ -105,6 +105,8 @@ $(TOP_STAMPS)/cts: $(TOP_DIR)/3_place.odb FORCE
 	@$(STAMP) $@ $< flow/cts.tcl $(FLOW_COMMON) $(TOP_SETTING)
 $(TOP_STAMPS)/route: $(TOP_DIR)/4_cts.odb FORCE
 	@$(STAMP) $@ $< flow/route.tcl $(FLOW_COMMON) $(TOP_SETTING) --setting "slack $(call slack_pending,dlf_top)"
+$(TOP_STAMPS)/eco: $(TOP_DIR)/5_route.odb FORCE
+	@$(STAMP) $@ $< flow/eco.tcl $(FLOW_COMMON) $(TOP_SETTING) --setting "slack $(call slack_pending,dlf_top)"
 $(TOP_STAMPS)/gds: $(TOP_DIR)/final/dlf_top.def $(LANE_DIR)/final/dlf_lane.gds FORCE
 	@$(STAMP) $@ $(TOP_ROUTED) $(LANE_DIR)/final/dlf_lane.gds flow/gds.py --setting "$(GDS_SETTING)"
 
@@ -169,6 +171,11 @@ slack_pending = $(if $(shell grep -E '^(dlf_\*|$(1)):slack\s' signoff/pending),1
 LANE_ROUTED ?= $(LANE_DIR)/final/dlf_lane.def
 TOP_ROUTED ?= $(TOP_DIR)/final/dlf_top.def
 
+# The top's routed database goes through a timing ECO, whose results are the top's final ones
+TOP_ROUTE_DEF := $(TOP_DIR)/route/dlf_top.def
+TOP_FINAL_DB := $(TOP_DIR)/6_eco.odb
+TOP_FINAL_SPEF := $(TOP_DIR)/6_eco.spef
+
 $(LANE_DIR)/4_cts.odb: $(LANE_STAMPS)/cts
 	$(call layout_stage,$(LANE_ENV) LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)",flow/cts.tcl,$(LANE_DIR)/logs/4_cts.log)
 
@@ -178,8 +185,12 @@ $(LANE_DIR)/5_route.odb $(LANE_DIR)/5_route.spef $(LANE_ROUTED) &: $(LANE_STAMPS
 $(TOP_DIR)/4_cts.odb: $(TOP_STAMPS)/cts
 	$(call layout_stage,$(TOP_ENV) LIB_FILES="$(TOP_SLOW_LIBS)" FAST_LIB_FILES="$(TOP_FAST_LIBS)",flow/cts.tcl,$(TOP_DIR)/logs/4_cts.log)
 
-$(TOP_DIR)/5_route.odb $(TOP_DIR)/5_route.spef $(TOP_ROUTED) &: $(TOP_STAMPS)/route
-	$(call layout_stage,$(TOP_ENV) LIB_FILES="$(TOP_SLOW_LIBS)" FAST_LIB_FILES="$(TOP_FAST_LIBS)" ROUTED_DEF=$(TOP_ROUTED) SLACK_PENDING=$(call slack_pending,dlf_top),flow/route.tcl,$(TOP_DIR)/logs/5_route.log)
+$(TOP_DIR)/5_route.odb $(TOP_DIR)/5_route.spef $(TOP_ROUTE_DEF) &: $(TOP_STAMPS)/route
+	$(call layout_stage,$(TOP_ENV) LIB_FILES="$(TOP_SLOW_LIBS)" FAST_LIB_FILES="$(TOP_FAST_LIBS)" ROUTED_DEF=$(TOP_ROUTE_DEF) SLACK_PENDING=$(call slack_pending,dlf_top),flow/route.tcl,$(TOP_DIR)/logs/5_route.log)
+
+$(TOP_FINAL_DB) $(TOP_FINAL_SPEF) $(TOP_ROUTED) &: $(TOP_STAMPS)/eco
+	@mkdir -p $(dir $(TOP_ROUTED))
+	$(call layout_stage,$(TOP_ENV) LIB_FILES="$(TOP_SLOW_LIBS)" FAST_LIB_FILES="$(TOP_FAST_LIBS)" ROUTED_DEF=$(TOP_ROUTED) SLACK_PENDING=$(call slack_pending,dlf_top),flow/eco.tcl,$(TOP_DIR)/logs/6_eco.log)
 
 # GDS of each level, cells and lanes merged from their own layouts
 # The SRAM models have no layout, so their cells stay empty in the GDS.

@@ -1,0 +1,99 @@
+# Timing ECO on the routed top
+# The routed top missed setup by 85 ps at SS in func_aged, on inputs from the north and south edges and on
+# the east band bus, and its forwarded register clock left the port on the clock gate's own net (run r08).
+# Repair on the global routes had stopped where its price of area for period said so, so this stage
+# repairs again on extracted wires, with a higher price, and routes only what it changes.
+
+source [file join [file dirname [info script]] load.tcl]
+set ::clock_tree_built 1
+load_design $::env(RESULTS_DIR)/5_route.odb
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set reports $::env(RESULTS_DIR)/reports
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+set top_layer [lindex [split $::env(SIGNAL_LAYERS) -] end]
+set_dont_use {BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL HB*_ASAP7_75t_SL}
+set_routing_rules
+extract_parasitics -for_timing -ext_model_file $rules
+report_stage_timing "routed"
+
+# Buffer the forwarded register clock at its port
+# The port hangs on the net between the register clock gate and its tree, and sign-off wants a buffer
+# between a port and any gate.
+set dbu [$block getDbUnitsPerMicron]
+set bterm [$block findBTerm reg_clk_out]
+set box [$bterm getBBox]
+insert_buffer -net [[$bterm getNet] getName] -load_pins reg_clk_out -buffer_cell BUFx4_ASAP7_75t_R \
+  -buffer_name reg_clk_out_port -net_name reg_clk_out_port \
+  -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+foreach iterm [[$bterm getNet] getITerms] {
+  [$iterm getInst] setDoNotTouch 1
+}
+
+# Repair limits with the scan enable and test mode free
+# Functional mode ties both low, which leaves the scan enable tree out of the slew checks, while sign-off
+# judges every pin in every mode: the routed top had 12 scan enable pins over the 110-ps limit.
+set route_args "-bottom_routing_layer M2 -top_routing_layer $top_layer"
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_routed_timing -extract_args "-ext_model_file $rules" -route_args $route_args -rounds 1 -skip_hold
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# Repair setup and hold on extracted wires
+# One percent of period is priced at 20 percent of area, since the top's core has room (its cells take
+# under half of it), and every round that gains is routed.
+# The port buffers that routing added may be sized here, not removed.
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst isDoNotTouch] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      lappend port_buffers $inst
+      $inst setDoNotTouch 0
+    }
+  }
+}
+set_opt_config -area_per_period 20
+repair_routed_timing -extract_args "-ext_model_file $rules" -route_args $route_args -all_gains -more_rounds \
+  -repair_args "-skip_buffer_removal"
+foreach inst $port_buffers {
+  $inst setDoNotTouch 1
+}
+
+# Save
+write_db $::env(RESULTS_DIR)/6_eco.odb
+write_def $::env(ROUTED_DEF)
+extract_parasitics -ext_model_file $rules
+write_spef $::env(RESULTS_DIR)/6_eco.spef
+read_spef $::env(RESULTS_DIR)/6_eco.spef
+
+# Report, with the scan enable and test mode free for the limits
+report_stage_timing "eco"
+report_clock_tree
+unset_case_analysis [get_ports {scan_en test_mode}]
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+report_design_area
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
+
+# Check the final wiring against the rules, as the router does, and for opens
+# Repair rounds that lost are undone, so the router's last report need not be the layout's.
+drt::check_drc -output_file $reports/6_eco_drc.rpt
+set file [open $reports/6_eco_drc.rpt]
+set violations [regexp -all -line {^\s*violation type} [read $file]]
+close $file
+set opens [check_wiring]
+
+# Stop on rule violations or opens, or on slack that the pending list does not hold
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+set listed [expr {[info exists ::env(SLACK_PENDING)] && $::env(SLACK_PENDING) eq "1"}]
+set summary [format "eco: %d rule violations, %d wiring faults, worst setup slack %.1f ps, worst hold slack %.1f ps" \
+  $violations $opens $setup $hold]
+if {$violations > 0 || $opens > 0 || (min($setup, $hold) < 0.0 && !$listed)} {
+  error $summary
+}
+puts "$summary[expr {$listed ? {, a slack miss being listed as pending} : {}}]"
