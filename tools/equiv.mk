@@ -11,7 +11,7 @@ SIGNOFF_CHECKS += equiv-lane equiv-top
 # Stamp the inputs of each proof
 # The stamps hold the proofs to the flow's results as they stand, so that a proof never starts a layout run.
 EQUIV_LANE_DB := $(LANE_DIR)/5_route.odb
-EQUIV_TOP_DB := $(firstword $(wildcard $(TOP_DIR)/5_route.odb) $(TOP_DIR)/3_place.odb)
+EQUIV_TOP_DB := $(firstword $(wildcard $(TOP_FINAL_DB)) $(TOP_DIR)/3_place.odb)
 
 $(EQUIV_LANE)/synth.stamp: FORCE
 	@$(STAMP) $@ $(LANE_RTL) constraints/dlf_lane_func_aged.sdc $(SYNTH_INPUTS) tools/equiv_synth.tcl \
