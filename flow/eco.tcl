@@ -1,8 +1,10 @@
 # Timing ECO on the routed top
 # The routed top missed setup by 85 ps at SS in func_aged, on inputs from the north and south edges and on
-# the east band bus, and its forwarded register clock left the port on the clock gate's own net (run r08).
-# Repair on the global routes had stopped where its price of area for period said so, so this stage
-# repairs again on extracted wires, with a higher price, and routes only what it changes.
+# the east band bus, its registers' clocks spread over 80 ps, and its forwarded register clock left the port
+# on the clock gate's own net (runs r07, r08). Repair on the global routes had stopped where its price of
+# area for period said so, so this stage balances the trunk and repairs again on extracted wires, with a
+# higher price, and routes only what it changes. Setup is repaired before the trunk is balanced, since
+# repair rounds on the balanced trunk rerouted part of a spine onto M2 and M4 and broke the clock slew limit.
 
 source [file join [file dirname [info script]] load.tcl]
 set ::clock_tree_built 1
@@ -40,8 +42,8 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Repair setup and hold on extracted wires
 # One percent of period is priced at 20 percent of area, since the top's core has room (its cells take
-# under half of it), and every round that gains is routed.
-# The port buffers that routing added may be sized here, not removed.
+# under half of it), and every round that gains is routed. Hold is repaired to 5 ps. The port buffers that
+# routing added may be sized here, not removed, and the clock tree's cells and nets are kept as they are.
 set port_buffers {}
 foreach bterm [$block getBTerms] {
   if {[[$bterm getNet] getSigType] ne "SIGNAL"} {
@@ -55,12 +57,82 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+set clock_cells {}
+set clock_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  if {![$net isDoNotTouch]} {
+    lappend clock_nets $net
+    $net setDoNotTouch 1
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && ![$inst isDoNotTouch] && ![[$inst getMaster] isBlock]} {
+      lappend clock_cells $inst
+      $inst setDoNotTouch 1
+    }
+  }
+}
 set_opt_config -area_per_period 20
 repair_routed_timing -extract_args "-ext_model_file $rules" -route_args $route_args -all_gains -more_rounds \
-  -repair_args "-skip_buffer_removal"
+  -repair_args "-skip_buffer_removal" -hold_margin 5
 foreach inst $port_buffers {
   $inst setDoNotTouch 1
 }
+foreach inst $clock_cells {
+  $inst setDoNotTouch 0
+}
+foreach net $clock_nets {
+  $net setDoNotTouch 0
+}
+
+# Balance the trunk's branches on the routed wires
+# The clock tree stage padded each branch from wire estimates, and after routing the top's registers spread
+# over 80 ps (591 to 673 ps at SS in func_aged, run r07). Each branch that comes later than the latest branch
+# left without pads loses pads, nearest its head first, while a pad's delay on the extracted wires leaves the
+# branch at most 10 ps early.
+source [file join [file dirname [info script]] balance.tcl]
+set table [lane_view_table [lindex [lsearch -all -inline $::env(LIB_FILES) *dlf_lane_slow.lib] 0]]
+set heads [trunk_heads]
+set arrivals [head_arrivals $heads $table]
+report_heads "eco: before balancing" $heads $arrivals
+set target 0.0
+dict for {head pads} $heads {
+  if {![llength $pads]} {
+    set target [expr {max($target, [dict get $arrivals $head])}]
+  }
+}
+set removed {}
+dict for {head pads} $heads {
+  set excess [expr {[dict get $arrivals $head] - $target}]
+  foreach pad $pads {
+    set delay [expr {[slow_arrival [get_pins [$pad getName]/Y]] - [slow_arrival [get_pins [$pad getName]/A]]}]
+    if {$delay > $excess + 10.0} {
+      break
+    }
+    lappend removed [$pad getName]
+    set excess [expr {$excess - $delay}]
+  }
+}
+puts [format "eco: %d trunk pads taken out, aiming at %.1f ps" [llength $removed] $target]
+if {[llength $removed]} {
+  remove_buffers {*}$removed
+}
+
+# Read the constraints again on the balanced trunk and its extracted wires
+# The port budgets count from the register clock pin nearest the mean arrival, which the constraints choose
+# as they are read.
+extract_parasitics -for_timing -ext_model_file $rules
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+report_stage_timing "balanced"
+
+# Repair what balancing moved
+# Moving the branches' clocks changes setup and hold on the paths between them, and the port budgets.
+repair_routed_timing -extract_args "-ext_model_file $rules" -route_args $route_args -all_gains -rounds 2 \
+  -repair_args "-skip_buffer_removal" -hold_margin 5
 
 # Save
 write_db $::env(RESULTS_DIR)/6_eco.odb
@@ -68,10 +140,14 @@ write_def $::env(ROUTED_DEF)
 extract_parasitics -ext_model_file $rules
 write_spef $::env(RESULTS_DIR)/6_eco.spef
 read_spef $::env(RESULTS_DIR)/6_eco.spef
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 
 # Report, with the scan enable and test mode free for the limits
 report_stage_timing "eco"
 report_clock_tree
+set heads [trunk_heads]
+report_heads "eco: after balancing" $heads [head_arrivals $heads $table]
 unset_case_analysis [get_ports {scan_en test_mode}]
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 set_case_analysis 0 [get_ports {scan_en test_mode}]

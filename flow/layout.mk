@@ -106,7 +106,7 @@ $(TOP_STAMPS)/cts: $(TOP_DIR)/3_place.odb FORCE
 $(TOP_STAMPS)/route: $(TOP_DIR)/4_cts.odb FORCE
 	@$(STAMP) $@ $< flow/route.tcl $(FLOW_COMMON) $(TOP_SETTING) --setting "slack $(call slack_pending,dlf_top)"
 $(TOP_STAMPS)/eco: $(TOP_DIR)/5_route.odb FORCE
-	@$(STAMP) $@ $< flow/eco.tcl $(FLOW_COMMON) $(TOP_SETTING) --setting "slack $(call slack_pending,dlf_top)"
+	@$(STAMP) $@ $< flow/eco.tcl flow/balance.tcl $(FLOW_COMMON) $(TOP_SETTING) --setting "slack $(call slack_pending,dlf_top)"
 $(TOP_STAMPS)/gds: $(TOP_DIR)/final/dlf_top.def $(LANE_DIR)/final/dlf_lane.gds FORCE
 	@$(STAMP) $@ $(TOP_ROUTED) $(LANE_DIR)/final/dlf_lane.gds flow/gds.py --setting "$(GDS_SETTING)"
 
@@ -166,8 +166,9 @@ check-floorplan: $(LANE_DIR)/floorplan_check.txt $(TOP_DIR)/floorplan_check.txt
 layout-pictures: $(LANE_DIR)/layout.png $(TOP_DIR)/layout.png
 
 # Clock tree and routing, timed at the slow and the fast corner
-# A level whose slack is listed as pending sign-off routes to the end despite a miss.
-slack_pending = $(if $(shell grep -E '^(dlf_\*|$(1)):slack\s' signoff/pending),1,0)
+# A level whose flow slack is listed in signoff/pending (a row of the project's own, route-slack-LEVEL) routes to
+# the end despite a miss.
+slack_pending = $(if $(shell grep -E '^route-slack-$(1)\s' signoff/pending),1,0)
 LANE_ROUTED ?= $(LANE_DIR)/final/dlf_lane.def
 TOP_ROUTED ?= $(TOP_DIR)/final/dlf_top.def
 
