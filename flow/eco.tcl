@@ -7,6 +7,7 @@
 # repair rounds on the balanced trunk rerouted part of a spine onto M2 and M4 and broke the clock slew limit.
 
 source [file join [file dirname [info script]] load.tcl]
+source $::env(ECO_HOOKS)
 set ::clock_tree_built 1
 load_design $::env(RESULTS_DIR)/5_route.odb
 set_propagated_clock [all_clocks]
@@ -37,7 +38,7 @@ foreach iterm [[$bterm getNet] getITerms] {
 # judges every pin in every mode: the routed top had 12 scan enable pins over the 110-ps limit.
 set route_args "-bottom_routing_layer M2 -top_routing_layer $top_layer"
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_routed_timing -extract_args "-ext_model_file $rules" -route_args $route_args -rounds 1 -skip_hold
+eco_repair_limits $rules $route_args
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Repair setup and hold on extracted wires
@@ -75,9 +76,7 @@ foreach net [$block getNets] {
     }
   }
 }
-set_opt_config -area_per_period 20
-repair_routed_timing -extract_args "-ext_model_file $rules" -route_args $route_args -all_gains -more_rounds \
-  -repair_args "-skip_buffer_removal" -hold_margin 5
+eco_repair_timing $rules $route_args more 5
 foreach inst $port_buffers {
   $inst setDoNotTouch 1
 }
@@ -131,8 +130,7 @@ report_stage_timing "balanced"
 
 # Repair what balancing moved
 # Moving the branches' clocks changes setup and hold on the paths between them, and the port budgets.
-repair_routed_timing -extract_args "-ext_model_file $rules" -route_args $route_args -all_gains -rounds 2 \
-  -repair_args "-skip_buffer_removal" -hold_margin 5
+eco_repair_timing $rules $route_args 2 5
 
 # Save
 write_db $::env(RESULTS_DIR)/6_eco.odb
@@ -161,7 +159,7 @@ drt::check_drc -output_file $reports/6_eco_drc.rpt
 set file [open $reports/6_eco_drc.rpt]
 set violations [regexp -all -line {^\s*violation type} [read $file]]
 close $file
-set opens [check_wiring]
+set opens [eco_wiring_faults]
 
 # Stop on rule violations or opens, or on slack that the pending list does not hold
 set setup [sta::worst_slack -max]
