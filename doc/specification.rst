@@ -484,15 +484,19 @@ Clock tree and power grid
 The top's clock enters at the middle of the south edge. A root buffer at the
 port feeds a spine along the south band to each side and a riser up the middle
 channel to a spine along the north band, with a repeater at most every 105 um on
-M6 and M7. Under each lane the south spine feeds a drop buffer to the lane's clock
-pin and a tap for the south band's registers nearest to that lane, and over each
-lane the north spine feeds a tap for the north band's registers. The register
-clock gate sits on the north spine with a tap of its own. The tree builder grows
-the register trees below the taps, held to 30 ps of skew. Each branch is then
-padded with buffers until its registers, counted for a lane as the pin's arrival
-plus the insertion that the lane's view gives, arrive within about 15 ps of the
-branch that came latest. Inside a lane the wiring above the leaf buffers is on M5
-and M6, and SRAM clock pins hang on the register tree.
+M6 and M7. Under each lane the south spine feeds a drop buffer to the lane's
+clock pin and a tap for the south band's registers nearest to that lane, and
+over each lane the north spine feeds a tap for the north band's registers. The
+register clock gate sits on the north spine with a tap of its own. The tree
+builder grows the register trees below the taps, held to 30 ps of skew. Each
+branch is then padded with buffers until its registers, counted for a lane as
+the pin's arrival plus the insertion that the lane's view gives, arrive within
+about 15 ps of the branch that came latest. After routing, the top's last stage
+times the branches again on the extracted wires and takes pads out of the
+branches that came late, until each is within about 10 ps of the latest branch
+that has no pad left; the branches then lie within 26 ps of each other (run
+r11). Inside a lane the wiring above the leaf buffers is on M5 and M6, and SRAM
+clock pins hang on the register tree.
 
 The budgets hold at SS in ``func_aged``: insertion at most 646 ps from the port
 to any register (top trunk 280 ps, lane 320 ps), skew at most 120 ps across the

@@ -120,6 +120,4 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
 
-[power]
-macro_mw.fakeram_256x128 = 3.0
-macro_mw.fakeram7_64x256 = 2.5
+# Power: the SRAMs sit inside the lanes, whose power at the top is each lane's own whole run's, SRAMs and all
