@@ -6,7 +6,9 @@ flow's own at SS in ``func_aged`` (setup) and at FF (hold), with OCV, the aging
 derate, the SRAM derate and 22 ps of uncertainty; before the clock tree it uses
 ideal clocks. Figures that rest on the SRAMs' typical-only Liberty are
 estimates. Overflow counts global-route gcell edges over their adjusted
-capacity; DRC counts the router's own violations.
+capacity; DRC counts the router's own violations. The rows of whole sign-off
+runs (r06, r10, r12) give sign-off's own setup, TNS and hold, over every mode
+and corner.
 
 .. list-table::
    :header-rows: 1
@@ -171,3 +173,33 @@ capacity; DRC counts the router's own violations.
      - 7,387
      - 0
      - 59,779 cells
+   * - r10
+     - ``916918b``
+     - lane
+     - whole sign-off, SIGNOFF PASS
+     - +21.5
+     - 0
+     - +4.0
+     - 
+     - 0
+     - 10,744 um2 of cells
+   * - r11
+     - ``2e82357``
+     - top
+     - timing ECO on the routed top
+     - -10.1
+     - -0.09
+     - +7.3
+     - 
+     - 0
+     - 230,282 um2, 81%
+   * - r12
+     - ``2e82357``
+     - top
+     - whole sign-off (SIGNOFF FAIL: power and IR configuration; open: slack, equiv, rtl)
+     - -13.8
+     - -0.13
+     - +4.2
+     - 
+     - 0
+     - 16,745 um2 of cells, 81.0%

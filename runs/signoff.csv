@@ -15,3 +15,19 @@ dlf_lane,setup_slack_ns,0.021485
 dlf_lane,synth_cells,57195
 dlf_lane,timed_endpoints,67602
 dlf_lane,wire_length_um,595459
+dlf_top,bench_epoch_cycles,5670
+dlf_top,bench_epoch_end_ns,9044
+dlf_top,bench_epoch_start_ns,4938
+dlf_top,bench_update_latency,49
+dlf_top,cell_area_um2,16745.4
+dlf_top,core_area_um2,284135
+dlf_top,die_area_um2,287260
+dlf_top,excepted_endpoints,124
+dlf_top,exceptions,16
+dlf_top,hold_slack_ns,0.004219
+dlf_top,max_delays_ns,0.724
+dlf_top,period_ns,0.724
+dlf_top,setup_slack_ns,-0.013839
+dlf_top,synth_cells,59773
+dlf_top,timed_endpoints,121655
+dlf_top,wire_length_um,1.97409e+06

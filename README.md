@@ -11,13 +11,19 @@ partitions (`dlf_lane`) in a row under a top level (`dlf_top`) with 48 SRAMs.
 ![The routed top: six lanes between the south and north bands, with the top's M7 straps](runs/layout_top_routed.png)
 
 **The design is not signed off.** Both levels are routed at full size and have
-GDS. The lane's last whole `signoff run` leaves one check open (run r06). The
-top's whole runs were stopped by the machine's memory, and its layout checks were
-then run on their own: sign-off reads its setup at -74.0 ps, and its DRC and power
-have not yet been judged (run r08). The top misses
-setup by 85 ps and its clock insertion budget by 27 ps, and `signoff/pending`
-lists every open check with its figure. The RTL is frozen (the specification,
-section Design status), and the lane and strip outlines are derived there.
+GDS, and each has had a whole `signoff run`. The lane is signed off: SIGNOFF
+PASS with 27 checks passed (run r10). The top's whole run passed 24 checks,
+DRC, LVS, clocks, electrical and routing among them (run r12). Three are open:
+setup misses by 13.8 ps at SS in `func_aged` on 20 paths from input ports, and
+the equivalence and RTL checks find the 48 lane `scan_in` pins that layout
+stitches into the chains, where the RTL ties them low. Power and IR drop failed
+on a configuration entry (the SRAMs' power named at the top, where the lanes
+hold them), since removed, and are not yet judged by sign-off at the top. The
+project's own checks still miss the trunk's share of clock insertion (the
+lanes' pins at 399 to 419 ps against 280), the clock wire layers and flat
+timing; `signoff/pending` lists each open item with its figure. The RTL is
+frozen (the specification, section Design status), and the lane and strip
+outlines are derived there.
 
 ## Targets and results
 
@@ -28,26 +34,26 @@ typical-only Liberty are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Epoch, 3,072 vectors in tag order | at most 5,760 cycles | 5,670 | r06, bench run `workload` |
-| Beat-to-update latency | at most 48 + P = 59 cycles | 49 in tag order, 57 in random order | r06; r05 for random order |
-| Coverage, lines and branches | 90% | lane 99.6%, 99.0%; top 99.8%, 99.4% | r09 |
-| Mutants caught, lane | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | r06, r09 |
-| Mutants caught, top | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | r09 |
-| Lane setup and hold, every mode and corner | 0 ps | +21.5 ps, +4.0 ps | r06, sign-off |
-| Top setup and hold | 0 ps | -74.0 ps setup, hold met (sign-off); -85.3 ps, +8.8 ps (flow) | r08, r07 |
-| Flat timing across the hierarchy | 0 ps | -85.3 ps setup, -29.0 ps hold at output ports in shift | r07, `make timing-flat` |
-| Clock insertion, port to any register, SS `func_aged` | at most 646 ps | 591 to 673 ps | r07, `make clock-tree-top` |
-| Clock skew across the hierarchy | at most 120 ps | 81.2 ps | r07, `make clock-tree-top` |
-| Top trunk and lane shares of insertion | 280 ps, 320 ps | 415 to 447 ps, 200 to 224 ps | r07, `make clock-tree-top` |
-| Clock slew at every clock pin | at most 55 ps | lane 43.7 ps (SS); top 54.5 ps (SS, flow) | r06, r07 |
-| Static IR drop, lane and top shares | 1%, 2% | 0.61% / 0.69%; 1.73% / 1.60% (VDD / VSS) | r06, r07, `make ir-lane ir-top` |
-| Router violations, DRC | 0 | 0 at both levels; lane DRC and LVS pass | r06, r07 |
-| SLVT share | at most 32% of cells | lane 9.9%, top 2.0% | r06, r07, `make vt-share-lane vt-share-top` |
+| Epoch, 3,072 vectors in tag order | at most 5,760 cycles | 5,670 | r10, r12, bench run `workload` |
+| Beat-to-update latency | at most 48 + P = 59 cycles | 49 in tag order, 57 in random order | r10, r12; r05 for random order |
+| Coverage, lines and branches | 90% | lane 99.6%, 99.0%; top 99.8%, 99.4% | r10, r12 |
+| Mutants caught, lane | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | r06, r10 |
+| Mutants caught, top | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | r12 |
+| Lane setup and hold, every mode and corner | 0 ps | +21.5 ps, +4.0 ps | r10, sign-off |
+| Top setup and hold, every mode and corner | 0 ps | -13.8 ps setup at SS in `func_aged` on 20 input paths, met elsewhere; hold +4.2 ps (sign-off); -10.1 ps, +7.3 ps (flow) | r12, r11 |
+| Flat timing across the hierarchy | 0 ps | -21.0 ps setup at SS in `func_aged`, -22.2 ps hold at the AXI4-Lite outputs in shift | r12, `make timing-flat` |
+| Clock insertion, port to any register, SS `func_aged` | at most 646 ps | 591 to 644 ps | r12, `make clock-tree-top` |
+| Clock skew across the hierarchy | at most 120 ps | 52.1 ps | r12, `make clock-tree-top` |
+| Top trunk and lane shares of insertion | 280 ps, 320 ps | 399 to 419 ps, 200 to 224 ps | r12, `make clock-tree-top` |
+| Clock slew at every clock pin | at most 55 ps | lane 43.7 ps (SS); top 54.5 ps (SS, flow), 35.5 ps (sign-off) | r06, r11, r12 |
+| Static IR drop, lane and top shares | 1%, 2% | 0.61% / 0.69%; 1.73% / 1.60% (VDD / VSS) | r10, r12, `make ir-lane ir-top` |
+| Router violations, DRC, LVS | 0 | 0 at both levels; DRC and LVS pass at both levels | r10, r12 |
+| SLVT share | at most 32% of cells | lane 9.9%, top 2.0% | r06, r12, `make vt-share-lane vt-share-top` |
 | Lane utilization | 63% | 63.2% placed, 64.4% routed | r06 |
-| Channels between lanes | at most 12 um | 9.7 to 10.2 um | r07, `make floorplan-routed-top` |
+| Channels between lanes | at most 12 um | 9.7 to 10.2 um | r12, `make floorplan-routed-top` |
 | Outline | 5:1 strip | 1,211.76 x 237.06 um (5.11:1), lane 192 x 185 um | specification, Floorplan |
-| Lane power, workload at TT | | 83.9 mW | r06, sign-off |
-| Clock wiring above the leaf buffers | M5-M6 in a lane, M6-M7 at the top | 2.6 um below M5 in the lane, 374 um below M6 at the top | r06, r07, `make clock-layers-lane clock-layers-top` |
+| Lane power, workload at TT | | 83.9 mW | r10, sign-off |
+| Clock wiring above the leaf buffers | M5-M6 in a lane, M6-M7 at the top | 2.6 um below M5 in the lane, 380 um below M6 at the top | r06, r12, `make clock-layers-lane clock-layers-top` |
 
 ## Documents
 
@@ -72,7 +78,7 @@ the sign-off command `signoff`, which judges every result of the project.
 | `make rtl-lint` | Lints and elaborates the RTL of both levels |
 | `make synth-lane synth-top` | Synthesizes the lane and the top |
 | `make place-lane place-top` | Floorplan, power grid, scan and placement of both levels |
-| `make route-lane route-top` | Clock tree and routing; stops on a router violation, or on negative slack unless `signoff/pending` lists the level's slack |
+| `make route-lane route-top` | Clock tree and routing, and at the top a timing ECO on the routed wires; stops on a router violation, or on negative slack unless `signoff/pending` lists the level's flow slack (`route-slack-LEVEL`) |
 | `make lane-views` | The routed lane's abstract and Liberty views, one corner a session |
 | `make gds-lane gds-top` | GDS of each level, the top with the lane's layout |
 | `make check-floorplan` | Holds the placed levels to the floorplan and scan targets |
