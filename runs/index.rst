@@ -203,3 +203,13 @@ and corner.
      - 
      - 0
      - 16,745 um2 of cells, 81.0%
+   * - r13
+     - ``b5fe5db``
+     - both
+     - CI, clean clone: 30 passed, 0 failed, 4 listed misses
+     - -10.1 (top)
+     - -0.09
+     - +7.3
+     - 
+     - 0
+     - 

@@ -102,8 +102,30 @@ The open and failed checks
                   u_lane5/scan_in[2], u_lane5/scan_in[3], u_lane5/scan_in[4] and 43 more
 
 - ``power`` and ``ir``: the configuration named the SRAMs' power for the top,
-  whose layout holds no SRAM (they are the lanes'). The entries are gone, and each
-  lane counts at the top with its own run's power.
+  whose layout holds no SRAM (they are the lanes'). The entries are gone (commit
+  ``b5fe5db``), and each lane counts at the top with its own run's power. The two
+  checks were then run alone on the same layout (``--only power,ir -j 4``, into
+  ``build/signoff/dlf_top_power``); power passes and IR drop fails:
+
+  .. code-block:: text
+
+     PASS  power        3 of 3 items passed, 616 s
+             note: activity comes from a run without cell delays, so glitch power is left out
+             note: each dlf_lane counts with the 83.88 mW of its own run
+     FAIL  ir           0 of 2 items passed, 1338 s
+             fail drop/VDD: 3.2566 % (at most 2), 22.8 mV at u_lane1 (302.481, 121.749)
+             fail drop/VSS: 3.0917 % (at most 2), 21.6 mV at u_lane1 (302.481, 121.365)
+             note: static, with ideal supplies: VDD at the 420 points of power.sources; VSS at the 420 points
+                   of power.sources
+     figures: power_mw=563.09
+
+  The worst drop sits at the supply pins in the middle of lane 1, fed through the
+  top's M9, M8 and M7 straps from the bumps. The project's own check (``make
+  ir-top``) reads 1.73% and 1.60% on the same layout with the same feed points
+  (572.3 mW): it under-reads sign-off by a factor near two, and why (the straps'
+  resistance, or how the lanes' current is spread over their pins) has not been
+  found. The grid needs more metal or more feed points over the lanes; that is a
+  floorplan change, not made here.
 
 The project's own checks on the same layout
 -------------------------------------------
@@ -121,6 +143,7 @@ Run at commit ``2e82357`` and after, each in ``make checks``:
    vt-share-top: PASS SLVT 2348 cells, 2.0%, at most 32%
    floorplan-routed-top: PASS channels 9.74, 10.18, 10.18, 9.74, 10.18 um, at most 12.0; utilization 81.0%
    ir: VDD worst drop 12.09 mV, 1.73% of 0.70 V; VSS 11.22 mV, 1.60%; top passed, both rails within 2.0%
+        (sign-off reads 3.26% and 3.09%, above)
    scan: top chains 10,142 to 10,149 flops, 2 runs each; scan: top passed
    equiv: dlf_top proof exit 0, EQUIVALENT with scan_en = 0, test_mode = 0
 

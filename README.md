@@ -13,17 +13,17 @@ partitions (`dlf_lane`) in a row under a top level (`dlf_top`) with 48 SRAMs.
 **The design is not signed off.** Both levels are routed at full size and have
 GDS, and each has had a whole `signoff run`. The lane is signed off: SIGNOFF
 PASS with 27 checks passed (run r10). The top's whole run passed 24 checks,
-DRC, LVS, clocks, electrical and routing among them (run r12). Three are open:
-setup misses by 13.8 ps at SS in `func_aged` on 20 paths from input ports, and
-the equivalence and RTL checks find the 48 lane `scan_in` pins that layout
-stitches into the chains, where the RTL ties them low. Power and IR drop failed
-on a configuration entry (the SRAMs' power named at the top, where the lanes
-hold them), since removed, and are not yet judged by sign-off at the top. The
+DRC, LVS, clocks, electrical and routing among them, and its power check passes
+at 563.1 mW (run r12). Open at the top: setup misses by 13.8 ps at SS in
+`func_aged` on 20 paths from input ports; static IR drop reads 3.26% against its
+2% share; and the equivalence and RTL checks find the 48 lane `scan_in` pins
+that layout stitches into the chains, where the RTL ties them low. The
 project's own checks still miss the trunk's share of clock insertion (the
 lanes' pins at 399 to 419 ps against 280), the clock wire layers and flat
-timing; `signoff/pending` lists each open item with its figure. The RTL is
-frozen (the specification, section Design status), and the lane and strip
-outlines are derived there.
+timing, and its IR check under-reads sign-off's drop (1.73%).
+`signoff/pending` lists each open item with its figure. The RTL is frozen (the
+specification, section Design status), and the lane and strip outlines are
+derived there.
 
 ## Targets and results
 
@@ -46,13 +46,13 @@ typical-only Liberty are estimates.
 | Clock skew across the hierarchy | at most 120 ps | 52.1 ps | r12, `make clock-tree-top` |
 | Top trunk and lane shares of insertion | 280 ps, 320 ps | 399 to 419 ps, 200 to 224 ps | r12, `make clock-tree-top` |
 | Clock slew at every clock pin | at most 55 ps | lane 43.7 ps (SS); top 54.5 ps (SS, flow), 35.5 ps (sign-off) | r06, r11, r12 |
-| Static IR drop, lane and top shares | 1%, 2% | 0.61% / 0.69%; 1.73% / 1.60% (VDD / VSS) | r10, r12, `make ir-lane ir-top` |
+| Static IR drop, lane and top shares | 1%, 2% | lane 0.43% (sign-off), 0.61% / 0.69% (own); top 3.26% / 3.09% (sign-off), 1.73% / 1.60% (own, under-reads) (VDD / VSS) | r06, r10, r12, `make ir-lane ir-top` |
 | Router violations, DRC, LVS | 0 | 0 at both levels; DRC and LVS pass at both levels | r10, r12 |
 | SLVT share | at most 32% of cells | lane 9.9%, top 2.0% | r06, r12, `make vt-share-lane vt-share-top` |
 | Lane utilization | 63% | 63.2% placed, 64.4% routed | r06 |
 | Channels between lanes | at most 12 um | 9.7 to 10.2 um | r12, `make floorplan-routed-top` |
 | Outline | 5:1 strip | 1,211.76 x 237.06 um (5.11:1), lane 192 x 185 um | specification, Floorplan |
-| Lane power, workload at TT | | 83.9 mW | r10, sign-off |
+| Power, workload at TT | | lane 83.9 mW; top 563.1 mW with the six lanes | r10, r12, sign-off |
 | Clock wiring above the leaf buffers | M5-M6 in a lane, M6-M7 at the top | 2.6 um below M5 in the lane, 380 um below M6 at the top | r06, r12, `make clock-layers-lane clock-layers-top` |
 
 ## Documents
@@ -101,5 +101,5 @@ both levels at full size, the floorplan check, the early sign-off runs and the
 macro and grid checks, the lane's routing check, the equivalence proofs of both
 routed netlists, and the project's fast checks with their bad inputs. A project
 check whose miss `signoff/pending` lists is reported as a listed miss. It ends
-with a line `N passed, N failed, N listed misses` and takes about 40 minutes on
-15 cores (run r09, commit `07fa1e8`).
+with a line `N passed, N failed, N listed misses` and takes about 45 minutes on
+15 cores (run r13, commit `b5fe5db`: 30 passed, 0 failed, 4 listed misses).
