@@ -172,3 +172,8 @@ and aging derates over some 600 ps of insertion. Before balancing (trial h):
 in series before it splits. The east band bus, whose stage 0 to 1 path missed
 by 74 ps at sign-off, meets in the flow. Lower insertion would give these ports
 back part of the derated clock.
+
+``flow/balance.tcl`` repeats, in procedures of its own, the reading of the lane
+view's insertion table and the late-arrival query that ``flow/cts.tcl`` does
+inline. Moving the clock tree stage onto those procedures reruns that stage at
+both levels, and was left for the next change to it.
