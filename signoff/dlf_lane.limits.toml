@@ -25,3 +25,8 @@ uncertainty_ns = [0.008, 0.022]
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# Outline fixed at RTL freeze: 192 x 185 um at 63% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 35520

@@ -89,3 +89,8 @@ max = 5760
 [[goal]]
 figure = "bench_update_latency"
 max = 59
+
+# Outline fixed at RTL freeze: 1,211.76 x 237.06 um strip of six lanes and two bands
+[[goal]]
+figure = "die_area_um2"
+max = 287260
