@@ -32,6 +32,7 @@ TOP_PLACED := build/dlf_top/place/dlf_top.def
 
 include tools/tools.mk
 -include flow/layout.mk
+-include flow/handoff.mk
 
 # Project checks for sign-off, each adding its targets to SIGNOFF_CHECKS
 # Jobs of several gigabytes take this lock one at a time.

@@ -188,12 +188,42 @@ def length_near_pins(piece, shapes, reach):
     return round(covered * wire_length(piece))
 
 
+def write_layer_report(path, level, def_file, layers, lengths, scale, tree_line, stray_vias):
+    # Clock wire by layer, in three parts: the trunk above the leaf buffers without its pin access, the pin
+    # access, and the leaf nets
+    targets = LEVELS[level]
+    lowest = targets["trunk_layers"][0]
+    rows = []
+    for layer in layers:
+        trunk = lengths["trunk"][layer] - lengths["access"][layer]
+        if trunk or lengths["access"][layer] or lengths["leaf"][layer]:
+            rows.append((layer, trunk, lengths["access"][layer], lengths["leaf"][layer]))
+    totals = tuple(sum(row[index] for row in rows) for index in (1, 2, 3))
+    stray = sum(lengths["stray"].values())
+    lines = [f"Clock wire by layer: {level}",
+             f"routed DEF: {def_file}",
+             tree_line.removeprefix("check_clock_layers: "),
+             f"trunk: nets above the leaf buffers, without pin access; pin access: trunk wire below {lowest} "
+             f"within {PIN_ACCESS_UM} um of a pin shape of its net; leaf: nets that reach a clock pin",
+             "",
+             f"{'layer':6} {'trunk um':>12} {'access um':>12} {'leaf um':>12}"]
+    for layer, trunk, access, leaf in rows + [("total",) + totals]:
+        lines.append(f"{layer:6} {trunk / scale:12.1f} {access / scale:12.1f} {leaf / scale:12.1f}")
+    lines += ["",
+              f"trunk layers: {'-'.join(targets['trunk_layers'])}; trunk wire below {lowest} outside pin access: "
+              f"{stray / scale:.2f} um and {stray_vias} vias and patches"]
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print(f"check_clock_layers: layer report written to {path}", flush=True)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Report clock wiring by layer and hold the trunk to its layers.")
     parser.add_argument("--level", required=True, choices=sorted(LEVELS))
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF of the level")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--report", help="file to hold a copy of the report")
+    parser.add_argument("--layer-report", help="file to hold the wire length by layer of the trunk, pin access and leaves")
     return run_check("check_clock_layers", check_level, parser.parse_args())
 
 
@@ -303,6 +333,10 @@ def check_level(arguments, report):
                  + (" in " + ", ".join(f"{net}" for net, _ in above_nets.most_common(5)) if above_nets else "")
                  + (f"; special nets that carry signals: {', '.join(layout['special_signals'][:5])}"
                     if layout["special_signals"] else ""))
+    if arguments.layer_report:
+        tree_line = next(line for line in report.lines if line.startswith("check_clock_layers: tree"))
+        write_layer_report(arguments.layer_report, arguments.level, arguments.def_file, layers, lengths, scale,
+                           tree_line, stray_shapes)
     report.line(f"check_clock_layers: {arguments.level} "
                 + (f"failed, {report.failures} misses" if report.failures else "passed"))
     return 1 if report.failures else 0
