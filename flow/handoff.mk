@@ -45,12 +45,17 @@ TIMING_RUNS := func_aged.SS func_aged.TT func_aged.FF func.SS func.TT func.FF sh
 run_mode = $(word 1,$(subst ., ,$(1)))
 run_corner = $(word 2,$(subst ., ,$(1)))
 
+# Interfaces whose port registers the reports give the clock arrival of
+PORT_GROUPS_dlf_lane := vec upd msr cfg
+PORT_GROUPS_dlf_top := tap nco meas s_axil
+
 # $(1) level, $(2) mode, $(3) corner
 define timing_report_rule
 $(HANDOFF_REPORTS)/$(1)/$(2)_$(3).rpt: $(HANDOFF_DB_$(1)) $(HANDOFF_SPEF_$(1)) $(call handoff_libs,$(1),$(3)) \
   constraints/$(1)_$(2).sdc flow/timing_report.tcl
 	$$(call handoff_session,DESIGN=$(1) MODE=$(2) CORNER=$(3) LIB_FILES="$(call handoff_libs,$(1),$(3))" \
-	  LAYOUT_DB=$(HANDOFF_DB_$(1)) SPEF_FILE=$(HANDOFF_SPEF_$(1)) SDC_FILE=constraints/$(1)_$(2).sdc REPORT_FILE=$$@,\
+	  LAYOUT_DB=$(HANDOFF_DB_$(1)) SPEF_FILE=$(HANDOFF_SPEF_$(1)) SDC_FILE=constraints/$(1)_$(2).sdc REPORT_FILE=$$@ \
+	  PORT_GROUPS="$(PORT_GROUPS_$(1))",\
 	  flow/timing_report.tcl,$(HANDOFF_REPORTS)/$(1)/logs/$(2)_$(3).log)
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach run,$(TIMING_RUNS),\

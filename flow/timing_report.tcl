@@ -74,6 +74,65 @@ foreach {check side} {setup max hold min} {
   puts "timing report: $design $mode $corner $summary"
 }
 
+# Report the clock arrival that the port budgets count from
+# An arrival is taken midway between its early and late times, as the budgets take it, from the clock's
+# rising edge.
+proc rise_arrivals {pin} {
+  with_output_to_variable text {report_arrival -digits 2 $pin}
+  set found {}
+  foreach {line clock early late} [regexp -all -inline -line {^\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text] {
+    set edge [sta::time_sta_ui [lindex [[get_clocks $clock] waveform] 0]]
+    dict set found $clock [expr {($early + $late) / 2.0 - $edge}]
+  }
+  return $found
+}
+
+puts $report ""
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  if {[get_property $clock is_generated] && [llength [get_ports -quiet $name]]} {
+    dict for {source time} [rise_arrivals [get_ports $name]] {
+      puts $report [format "clock %s: %s arrives at its port at %.1f ps" $name $source $time]
+    }
+  } elseif {![catch {mean_clock_arrival $name} mean]} {
+    puts $report [format "clock %s: mean arrival at its registers %.1f ps" $name $mean]
+  }
+}
+
+# Report the clock arrival at the registers behind each interface's ports
+foreach group $::env(PORT_GROUPS) {
+  set clock_pins {}
+  set inputs [get_ports -quiet -filter "direction == input" ${group}_*]
+  if {[llength $inputs]} {
+    foreach pin [get_fanout -from $inputs -endpoints_only] {
+      if {![$pin is_top_level_port]} {
+        foreach clock_pin [get_pins -quiet -of_objects [$pin instance] -filter "is_register_clock"] {
+          dict set clock_pins [get_full_name $clock_pin] $clock_pin
+        }
+      }
+    }
+  }
+  set outputs [get_ports -quiet -filter "direction == output" ${group}_*]
+  if {[llength $outputs]} {
+    foreach pin [get_fanin -to $outputs -startpoints_only] {
+      if {![$pin is_top_level_port] && [get_property $pin is_register_clock]} {
+        dict set clock_pins [get_full_name $pin] $pin
+      }
+    }
+  }
+  set times {}
+  dict for {name pin} $clock_pins {
+    dict for {clock time} [rise_arrivals $pin] {
+      dict lappend times $clock $time
+    }
+  }
+  dict for {clock values} $times {
+    set values [lsort -real $values]
+    puts $report [format "ports %s_*: %d registers on %s, clock arrival %.1f to %.1f ps" $group [llength $values] \
+      $clock [lindex $values 0] [lindex $values end]]
+  }
+}
+
 foreach {check side} {setup max hold min} {
   puts $report "\n$check: the ten worst paths, one for each endpoint\n"
   puts $report [format "%9s  %-8s %-8s  %s" "slack ps" start end "startpoint -> endpoint"]
