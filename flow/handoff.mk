@@ -166,3 +166,30 @@ VIEW_FILES := $(foreach level,$(HANDOFF_LEVELS),$(call view_files,$(level)))
 .PHONY: views
 views: $(VIEW_FILES)
 	@$(HANDOFF_SUMMARY) views --out $(HANDOFF_VIEWS)/README.txt $(VIEW_FILES)
+
+# Bad inputs, on which the summaries and a session must fail
+HANDOFF_CASES := tests/cases/handoff
+HANDOFF_CASE_DIR := build/checks/handoff
+
+# Run one case, which must fail with the pattern in its output
+# $(1) case, $(2) command, $(3) pattern
+handoff_case = @mkdir -p $(HANDOFF_CASE_DIR); echo "handoff-cases: $(1).."; \
+	if $(2) > $(HANDOFF_CASE_DIR)/$(1).log 2>&1; then \
+	  tail -n 20 $(HANDOFF_CASE_DIR)/$(1).log; echo "handoff-cases: $(1) passed, but must fail"; exit 1; \
+	fi; \
+	if ! grep -q -E '$(3)' $(HANDOFF_CASE_DIR)/$(1).log; then \
+	  tail -n 20 $(HANDOFF_CASE_DIR)/$(1).log; echo "handoff-cases: $(1) failed, but not with '$(3)'"; exit 1; \
+	fi; \
+	echo "handoff-cases: $(1) failed as it must: $$(grep -m1 -E '$(3)' $(HANDOFF_CASE_DIR)/$(1).log)"
+
+.PHONY: checks-selftest-handoff
+checks-selftest-handoff:
+	$(call handoff_case,truncated-report,$(HANDOFF_SUMMARY) timing --out $(HANDOFF_CASE_DIR)/summary.txt \
+	  --clock-wire $(HANDOFF_CASES)/truncated.rpt --reports $(HANDOFF_CASES)/truncated.rpt,no hold summary in)
+	$(call handoff_case,missing-report,$(HANDOFF_SUMMARY) timing --out $(HANDOFF_CASE_DIR)/summary.txt \
+	  --clock-wire $(HANDOFF_CASES)/truncated.rpt --reports $(HANDOFF_CASES)/no_such_report.rpt,missing timing report)
+	$(call handoff_case,empty-view,$(HANDOFF_SUMMARY) views --out $(HANDOFF_CASE_DIR)/views.txt \
+	  $(HANDOFF_CASES)/empty.lib $(HANDOFF_CASES)/no_such_view.lib,2 views missing or empty)
+	$(call handoff_case,broken-database,$(MAKE) --no-print-directory HANDOFF_REPORTS=$(HANDOFF_CASE_DIR)/reports \
+	  HANDOFF_DB_dlf_lane=$(HANDOFF_CASES)/broken.odb $(HANDOFF_CASE_DIR)/reports/dlf_lane/func_SS.rpt,func_SS.rpt failed)
+	@echo "handoff-cases: passed"

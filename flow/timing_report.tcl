@@ -38,7 +38,7 @@ proc end_model {pin} {
   return cell
 }
 
-# Summarize setup and hold, then list the ten worst paths of each
+# Summarize setup and hold
 set report [open $::env(REPORT_FILE).part w]
 puts $report "timing report: $design, mode $mode, corner $corner"
 puts $report "database: $::env(LAYOUT_DB)"
@@ -58,14 +58,11 @@ foreach {check side} {setup max hold min} {
   }
   set worst_paths [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 10 -endpoint_path_count 1]
   set worst_paths [lrange $worst_paths 0 9]
-  set models {}
-  foreach end $worst_paths {
-    dict incr models [end_model [get_property $end startpoint]]/[end_model [get_property $end endpoint]]
-  }
   set estimated 0
-  dict for {pair count} $models {
-    if {[regexp {sram|lane} $pair]} {
-      incr estimated $count
+  foreach end $worst_paths {
+    set ends_on [list [end_model [get_property $end startpoint]] [end_model [get_property $end endpoint]]]
+    if {"sram" in $ends_on || "lane" in $ends_on} {
+      incr estimated
     }
   }
   set summary [format "%s: worst slack %.1f ps, total negative slack %.1f ps, %d failing endpoints, %d of the %d worst paths end on an SRAM or lane model" \
@@ -133,6 +130,7 @@ foreach group $::env(PORT_GROUPS) {
   }
 }
 
+# List the ten worst paths of each check, then report each in full
 foreach {check side} {setup max hold min} {
   puts $report "\n$check: the ten worst paths, one for each endpoint\n"
   puts $report [format "%9s  %-8s %-8s  %s" "slack ps" start end "startpoint -> endpoint"]

@@ -14,21 +14,20 @@ foreach lib $::env(LIB_FILES) {
 read_db $::env(LAYOUT_DB)
 set_thread_count $::env(THREADS)
 
-# Leave fillers, taps and tie-off spacers out of the netlist for simulation and timing
-set physical {}
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL}} {
-    dict set physical [$master getName] 1
-  }
-}
-
 switch $view {
   lef {
     # Close every routing layer of the level but the pins
     write_abstract_lef -bloat_occupied_layers $output
   }
   netlist {
+    # Leave fillers, taps and antenna cells out, since they have no function or timing
+    set physical {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      set master [$inst getMaster]
+      if {[$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL}} {
+        dict set physical [$master getName] 1
+      }
+    }
     write_verilog -remove_cells [dict keys $physical] $output
   }
   netlist_pg {
