@@ -23,15 +23,15 @@ VIEW_NOTES = [
     "The SRAMs have typical-only models (fakeram), so the SS and FF Liberty arcs through them are estimates, "
     "as is every top arc that passes a lane.",
     "Liberty is written from the routed database and its extracted wires, with the mode's constraints less "
-    "their port drivers and derates. The func views are fresh; the func_aged views carry the 5% late aging "
-    "derate on every cell delay, and your own variation derates go on top of either. The scan enable and "
+    "their port drivers and derates. The func views are fresh, and the func_aged views carry the 5% late "
+    "aging derate on every cell delay. Your own variation derates go on top of either. The scan enable and "
     "test mode are left free, so the func_aged views serve the shift mode too.",
     "The kit has one extraction rule set, so the SPEF is the only corner of parasitics: read it at every "
     "corner.",
     "LEVEL_MODE.sdc is the committed constraint file, which sources the sign-off helper for its port budgets. "
     "LEVEL_MODE_routed.sdc is the same mode as read on the routed level at SS, with the budgets' reference "
     "pin written out, and needs no helper.",
-    "LEVEL.v leaves out fillers and taps; LEVEL_pg.v holds every cell with its supply pins.",
+    "LEVEL.v leaves out fillers, taps and antenna cells, and LEVEL_pg.v holds every cell with its supply pins.",
 ]
 
 
