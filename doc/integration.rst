@@ -528,10 +528,10 @@ scan arcs are tighter than in the top's own timing. The arcs through the SRAMs a
 top arc that passes a lane.
 
 The kit has one extraction rule set, so the SPEF is the only parasitics corner:
-read it at every corner. The committed SDC files source the sign-off helper
-that places the port budgets at the mean clock arrival. The ``_routed.sdc``
+read it at every corner. The committed SDC files source the sign-off SDC procedures
+that place the port budgets at the mean clock arrival. The ``_routed.sdc``
 files hold the same constraints as read on the routed level at SS, with the
-reference register written out, and need no helper.
+reference register written out, and need none of them.
 
 The lane's own views for the top (``make lane-views``, in
 ``build/dlf_lane/views``) are those that the top's layout and sign-off read.

@@ -28,9 +28,9 @@ VIEW_NOTES = [
     "test mode are left free, so the func_aged views serve the shift mode too.",
     "The kit has one extraction rule set, so the SPEF is the only corner of parasitics: read it at every "
     "corner.",
-    "LEVEL_MODE.sdc is the committed constraint file, which sources the sign-off helper for its port budgets. "
+    "LEVEL_MODE.sdc is the committed constraint file, which sources the sign-off SDC procedures for its port budgets. "
     "LEVEL_MODE_routed.sdc is the same mode as read on the routed level at SS, with the budgets' reference "
-    "pin written out, and needs no helper.",
+    "pin written out, and needs none of them.",
     "LEVEL.v leaves out fillers, taps and antenna cells, and LEVEL_pg.v holds every cell with its supply pins.",
 ]
 
