@@ -22,3 +22,9 @@ proc eco_repair_timing {rules route_args rounds hold_margin} {
 proc eco_wiring_faults {} {
   check_wiring
 }
+
+# Repair hold only, in a session that times a mode with ample setup slack, keeping every buffer
+proc eco_repair_hold {rules route_args hold_margin} {
+  repair_routed_timing -extract_args "-ext_model_file $rules" -route_args $route_args -rounds 2 \
+    -hold_margin $hold_margin -skip_design -repair_args "-skip_buffer_removal"
+}
