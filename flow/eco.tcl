@@ -58,34 +58,12 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-set clock_cells {}
-set clock_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  if {![$net isDoNotTouch]} {
-    lappend clock_nets $net
-    $net setDoNotTouch 1
-  }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isOutputSignal] && ![$inst isDoNotTouch] && ![[$inst getMaster] isBlock]} {
-      lappend clock_cells $inst
-      $inst setDoNotTouch 1
-    }
-  }
-}
+set clock_tree [keep_clock_tree]
 eco_repair_timing $rules $route_args more 5
 foreach inst $port_buffers {
   $inst setDoNotTouch 1
 }
-foreach inst $clock_cells {
-  $inst setDoNotTouch 0
-}
-foreach net $clock_nets {
-  $net setDoNotTouch 0
-}
+free_clock_tree $clock_tree
 
 # Balance the trunk's branches on the routed wires
 # The clock tree stage padded each branch from wire estimates, and after routing the top's registers spread

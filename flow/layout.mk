@@ -106,7 +106,8 @@ $(TOP_STAMPS)/cts: $(TOP_DIR)/3_place.odb FORCE
 $(TOP_STAMPS)/route: $(TOP_DIR)/4_cts.odb FORCE
 	@$(STAMP) $@ $< flow/route.tcl $(FLOW_COMMON) $(TOP_SETTING) --setting "slack $(call slack_pending,dlf_top)"
 $(TOP_STAMPS)/eco: $(TOP_DIR)/5_route.odb FORCE
-	@$(STAMP) $@ $< flow/eco.tcl flow/balance.tcl $(ECO_HOOKS) $(FLOW_COMMON) $(TOP_SETTING) --setting "slack $(call slack_pending,dlf_top)"
+	@$(STAMP) $@ $< flow/eco.tcl flow/eco_shift.tcl flow/balance.tcl constraints/dlf_top_shift.sdc $(ECO_HOOKS) \
+	  $(FLOW_COMMON) $(TOP_SETTING) --setting "slack $(call slack_pending,dlf_top)"
 $(TOP_STAMPS)/gds: $(TOP_DIR)/final/dlf_top.def $(LANE_DIR)/final/dlf_lane.gds FORCE
 	@$(STAMP) $@ $(TOP_ROUTED) $(LANE_DIR)/final/dlf_lane.gds flow/gds.py --setting "$(GDS_SETTING)"
 
@@ -192,6 +193,7 @@ $(TOP_DIR)/5_route.odb $(TOP_DIR)/5_route.spef $(TOP_ROUTE_DEF) &: $(TOP_STAMPS)
 $(TOP_FINAL_DB) $(TOP_FINAL_SPEF) $(TOP_ROUTED) &: $(TOP_STAMPS)/eco
 	@mkdir -p $(dir $(TOP_ROUTED))
 	$(call layout_stage,$(TOP_ENV) LIB_FILES="$(TOP_SLOW_LIBS)" FAST_LIB_FILES="$(TOP_FAST_LIBS)" ROUTED_DEF=$(TOP_ROUTED) SLACK_PENDING=$(call slack_pending,dlf_top) ECO_HOOKS=$(ECO_HOOKS),flow/eco.tcl,$(TOP_DIR)/logs/6_eco.log)
+	$(call layout_stage,$(TOP_ENV) SDC_FILE=constraints/dlf_top_shift.sdc LIB_FILES="$(TOP_SLOW_LIBS)" FAST_LIB_FILES="$(TOP_FAST_LIBS)" ROUTED_DEF=$(TOP_ROUTED) ECO_HOOKS=$(ECO_HOOKS),flow/eco_shift.tcl,$(TOP_DIR)/logs/6_eco_shift.log)
 
 # GDS of each level, cells and lanes merged from their own layouts
 # The SRAM models have no layout, so their cells stay empty in the GDS.

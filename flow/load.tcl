@@ -203,3 +203,31 @@ proc report_stage_timing {stage} {
   report_tns
   report_wns
 }
+
+# Keep the clock tree's cells and nets out of repair, or give them back to it
+# Returns what it marked, so that the same objects can be freed afterwards.
+proc keep_clock_tree {} {
+  set marked {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    if {![$net isDoNotTouch]} {
+      lappend marked $net
+      $net setDoNotTouch 1
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] && ![$inst isDoNotTouch] && ![[$inst getMaster] isBlock]} {
+        lappend marked $inst
+        $inst setDoNotTouch 1
+      }
+    }
+  }
+  return $marked
+}
+proc free_clock_tree {marked} {
+  foreach object $marked {
+    $object setDoNotTouch 0
+  }
+}
