@@ -100,9 +100,69 @@ foreach command {set_false_path set_multicycle_path set_max_delay set_min_delay}
   }]
 }
 
+# Choose the port reference among the top's own registers
+# The SDC counts the port budgets from the register nearest the mean clock arrival. The top alone sees each
+# lane as a macro and takes that mean over its own registers only, while flat the lanes' registers would join
+# it, so the flat run reads a copy of the SDC that calls this search instead. The rule is the same: the
+# register whose arrival lies nearest the mean at every corner.
+proc top_reference {clock} {
+  set_propagated_clock [all_clocks]
+  set head "([get_name [get_clocks $clock]] ^) r "
+  set arrivals {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    if {[regexp {/.*/} [get_full_name $pin]]} {
+      continue
+    }
+    foreach scene [sta::scenes] {
+      with_output_to_variable text {report_arrival -scene [$scene name] -digits 6 $pin}
+      set at [string first $head $text]
+      if {$at >= 0 && [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] == 2} {
+        dict set arrivals $pin [$scene name] [expr {($early + $late) / 2.0}]
+      }
+    }
+  }
+  if {![dict size $arrivals]} {
+    error "flat: no register of the top's own is clocked by $clock"
+  }
+  set means {}
+  foreach scene [sta::scenes] {
+    set corner [$scene name]
+    set values [lmap pin [dict keys $arrivals] {dict get $arrivals $pin $corner}]
+    dict set means $corner [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  set best ""
+  set best_off Inf
+  foreach pin [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} [dict keys $arrivals]] {
+    set off 0.0
+    dict for {corner mean} $means {
+      set off [expr {max($off, abs([dict get $arrivals $pin $corner] - $mean))}]
+    }
+    if {$off < $best_off} {
+      set best $pin
+      set best_off $off
+    }
+  }
+  puts [format "flat: port reference %s, %d registers of the top's own, means %s ps" [get_full_name $best] \
+    [dict size $arrivals] [join [dict values [dict map {corner mean} $means {format %.1f $mean}]] /]]
+  return [list -clock $clock -reference_pin $best]
+}
+
 # Read the constraints on the built tree
-# The SDC places its port budgets at the registers' mean clock arrival once the tree is marked as built,
-# and it is read after the parasitics so that the mean is taken on the extracted wires.
+# The SDC places its port budgets once the tree is marked as built, and it is read after the parasitics so
+# that the arrivals are taken on the extracted wires.
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+set sdc_file $::env(SDC_FILE)
+if {$::env(BLOCK_CELL) ne ""} {
+  set source [open $sdc_file]
+  set text [read $source]
+  close $source
+  if {![regsub -all {\[at_mean_arrival (\w+)\]} $text {[top_reference \1]} text]} {
+    error "flat: $sdc_file sets no port budget from at_mean_arrival"
+  }
+  set sdc_file [file rootname $::env(RESULTS_FILE)].sdc
+  set target [open $sdc_file w]
+  puts -nonewline $target $text
+  close $target
+}
+read_sdc $sdc_file
 set_propagated_clock [all_clocks]
