@@ -173,6 +173,13 @@ high.
 NCO updates and measurements
 ----------------------------
 
+``nco_valid`` with ``nco_ready`` and ``meas_valid`` with ``meas_ready`` follow the
+same valid/ready rules as the tap port. An update or a measurement is accepted
+on a rising edge of ``core_clk`` at which both signals of its port are high. Once
+the valid output is high, it stays high and the data stay unchanged until they
+are accepted or a core reset clears them. Neither valid output depends on its
+ready input within a cycle.
+
 Every accepted beat with a valid tag produces exactly one update and exactly one
 measurement. Updates of one tag leave in the order of their beats; updates of
 different tags may leave in any order, and so may measurements. The update and

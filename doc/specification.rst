@@ -59,7 +59,8 @@ a 16-bit Q. The lane of a tag is ``tag mod 6`` and its channel within the lane i
    * - Output
      - lane, then top
      - Update to the south band, measurement to the north band; round-robin
-       collectors with FIFOs in front of the ``nco_`` and ``meas_`` ports
+       collectors with FIFOs and a skid register in front of the ``nco_`` and
+       ``meas_`` ports
 
 ``M`` is the lane parameter ``MULTIPLIERS`` in the package ``dlf_lane_pkg``. It is
 never overridden at instantiation; the top reads it from the same package.
@@ -325,6 +326,17 @@ round-robin arbiter chooses among the six FIFO heads. A lane holds at most
 (6 at ``M`` = 12, 7 at ``M`` = 16), so the slots never limit the rate. A FIFO of 8
 entries keeps the read select to eight inputs, where one shared 48-entry FIFO
 missed the clock by 501 ps after placement.
+
+Behind the arbiter, each collector has an output register that drives the port
+and a skid register of one entry. The arbiter takes a FIFO head at every edge at
+which the skid register is empty, whatever the port does. An entry taken while
+the port holds its own entry waits in the skid register, and the arbiter stops
+until it has moved on to the output register. ``nco_ready`` and ``meas_ready``
+therefore load only the output register, the two valid bits and the slot
+release, and never reach the arbiter or the FIFOs. With the ready input high the
+skid register stays empty, and the latency and the rate are those given above.
+An entry in the skid register keeps its slot, which is released only when the
+entry is accepted at the port.
 
 Configuration path
 ------------------

@@ -35,7 +35,8 @@ module dlf_collector #(
   logic [LANES-1:0]              pop;
   logic [LANES-1:0]              candidate;
 
-  logic                          port_free;
+  logic                          accept;
+  logic                          taken;
   logic [LANES-1:0]              grant;
   logic [SLICES-1:0][LANES-1:0]  grant_copy;
   logic                          granted;
@@ -45,6 +46,10 @@ module dlf_collector #(
   logic [LANES-1:0]              first_lane;
   logic [LANES-1:0]              first_lane_next;
   logic [WIDTH-1:0]              port_select;
+  logic                          port_free;
+  logic                          skid_valid;
+  logic [WIDTH-1:0]              skid_data;
+  logic [LANES-1:0]              skid_lane;
   logic [LANES-1:0]              port_lane;
 
   function automatic logic [LANES-1:0] rotate(logic [LANES-1:0] lanes);
@@ -156,13 +161,13 @@ module dlf_collector #(
       !push || int'(count) < STORE);
   end
 
-  // The grant register names the head that goes to the port at the next
-  // edge. Both outcomes of the port handshake are arbitrated ahead of it, so
-  // the late ready input only selects between them. A lane is a candidate
-  // when its head is valid or will be loaded at this edge.
-  assign port_free = !out_valid || out_ready;
+  // The grant register names the head that leaves its FIFO at the next edge,
+  // which it does whenever the skid register is empty. The port ready input
+  // never reaches the arbiter, so it only loads the output stage. A lane is a
+  // candidate when its head is valid or will be loaded at this edge.
+  assign accept = !skid_valid;
   assign granted = |grant;
-  assign pop = grant & {LANES{port_free}};
+  assign pop = grant & {LANES{accept}};
   assign candidate = head_valid | stored | in_valid;
 
   function automatic logic [LANES-1:0] round_robin(logic [LANES-1:0] request, logic [LANES-1:0] first);
@@ -188,7 +193,7 @@ module dlf_collector #(
     if (!granted) begin
       grant_next = grant_idle;
       first_lane_next = first_lane;
-    end else if (port_free) begin
+    end else if (accept) begin
       grant_next = grant_after;
       first_lane_next = rotate(grant);
     end else begin
@@ -220,19 +225,34 @@ module dlf_collector #(
     end
   end
 
-  // load port register
+  // The skid register takes the entry that leaves the FIFOs in a cycle in
+  // which the port holds its own entry. Its data is loaded in every cycle in
+  // which it is empty, so that only its valid bit depends on out_ready.
+  assign port_free = !out_valid || out_ready;
+  assign taken = granted && accept;
+
   always_ff @(posedge clk) begin
     if (!port_rst_n) begin
       out_valid <= 1'b0;
-    end else if (port_free) begin
-      out_valid <= granted;
+      skid_valid <= 1'b0;
+    end else begin
+      out_valid <= skid_valid || taken || !port_free;
+      skid_valid <= (skid_valid || taken) && !port_free;
     end
   end
 
   always_ff @(posedge clk) begin
+    if (!skid_valid) begin
+      skid_data <= port_select;
+      skid_lane <= grant;
+    end
+  end
+
+  // load port register
+  always_ff @(posedge clk) begin
     if (port_free) begin
-      out_data <= port_select;
-      port_lane <= grant;
+      out_data <= skid_valid ? skid_data : port_select;
+      port_lane <= skid_valid ? skid_lane : grant;
     end
   end
 
@@ -248,5 +268,9 @@ module dlf_collector #(
   // check that a grant always names a valid head
   grant_valid : assert property (@(posedge clk) disable iff (!rst_n)
     (grant & ~head_valid) == '0);
+
+  // check that the skid register fills only behind a held port entry
+  skid_behind_port : assert property (@(posedge clk) disable iff (!port_rst_n)
+    !skid_valid || out_valid);
 
 endmodule
