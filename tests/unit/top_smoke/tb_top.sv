@@ -882,9 +882,11 @@ module tb_top;
     deepest = 0;
     nco_ready_percent = (port == 0) ? 0 : 100;
     meas_ready_percent = (port == 1) ? 0 : 100;
-    // A lane 1 entry ahead of a lane 0 stream is held in the port, so that
-    // all eight lane 0 entries wait in their FIFO.
+    // A lane 2 and a lane 1 entry ahead of a lane 0 stream are held in the
+    // port and the skid register, so that all eight lane 0 entries wait in
+    // their FIFO.
     if (one_lane) begin
+      queue_beat(2);
       queue_beat(1);
       for (int index = 0; index < 60; index++) begin
         queue_beat(6 * index);
@@ -921,15 +923,15 @@ module tb_top;
       fail($sformatf("lane 0 stream filled %0d slots and %0d store entries, not 8 and 7", most[0], deepest));
     end
 
-    // Let the lane 1 entry and one lane 0 entry leave while lane 0 is idle.
-    // The freed slot must take exactly one more lane 0 beat, although the
-    // lane could start two back to back.
+    // Let the lane 2 and lane 1 entries and one lane 0 entry leave while
+    // lane 0 is idle. The freed slot must take exactly one more lane 0 beat,
+    // although the lane could start two back to back.
     if (one_lane) begin
       accepted_before = accepted_beats;
       @(negedge core_clk);
       nco_ready_percent = (port == 0) ? 100 : nco_ready_percent;
       meas_ready_percent = (port == 1) ? 100 : meas_ready_percent;
-      repeat (2) @(negedge core_clk);
+      repeat (3) @(negedge core_clk);
       nco_ready_percent = (port == 0) ? 0 : nco_ready_percent;
       meas_ready_percent = (port == 1) ? 0 : meas_ready_percent;
       repeat (100) @(negedge core_clk);
