@@ -936,7 +936,7 @@ module tb_top;
       meas_ready_percent = (port == 1) ? 0 : meas_ready_percent;
       repeat (100) @(negedge core_clk);
       open_after = (port == 0) ? lane_updates[0] : lane_measures[0];
-      $display("  two entries let out: %0d beats took the freed slot, %0d lane 0 entries open",
+      $display("  three entries let out: %0d beats took the freed slot, %0d lane 0 entries open",
                accepted_beats - accepted_before, open_after);
       if (accepted_beats - accepted_before != 1 || open_after != 8) begin
         fail("a freed slot did not take exactly one beat");
