@@ -3,7 +3,8 @@ Milanor-DLF design review
 
 The plan was reviewed before design work against the requirements alone. Each
 finding below was worked through a concrete case, and each names the fix in the
-specification and the test or run that must show it. R1 to R11 come from the first review of the plan, S1 to S6 from a second one.
+specification and the test or run that must show it. R1 to R11 come from the first review of the plan, S1 to S6 from a second one,
+and T1 to T4 from the review of the closure changes.
 
 .. list-table::
    :header-rows: 1
@@ -156,3 +157,59 @@ specification and the test or run that must show it. R1 to R11 come from the fir
        the vector, and a configuration write waits until no vector of the channel
        is in flight.
      - Testbench run writing the profile index and gain set at every cycle offset
+   * - T1
+     - high
+     - The lanes' own pair of M7 straps replaces the strip's M7 straps over every
+       lane, because a macro grid takes over the layers that it draws. Over
+       ``u_lane0`` the floorplan holds 2 M7 straps instead of 34, so the lane's 34
+       VDD straps on M6 are fed only at its centre line. At the workload's
+       83.9 mW (119.8 mA at 0.7 V), spread evenly over the 189.8-um width, the
+       lane's M6 straps (0.288 um at 0.38 ohm per square) with its M1 and M2 rails
+       have about 2.5 ohm from the centre to an edge, so the edges drop
+       59.9 mA x 2.5 ohm / 2 = 75 mV (10.7%), against 0.2 mV with a pair every
+       10.8 um. Neither analysis sees this drop, because the lane's is fed over
+       the whole length of its M6 pins and the top's feeds each pin at the centre
+       line, right under the new straps.
+     - Open. The strip's M7 straps must stay over the lanes, with the centre pair
+       added to the top's own grid, so that each lane is fed every 10.8 um as
+       well as at its centre line.
+     - The lane's sign-off drop analysis fed only at the points where the top's M7
+       straps cross its M6 pins; with the centre pair alone it reads about 10%
+   * - T2
+     - medium
+     - With the SLVT trunk the routed top has the lane clock pins at 324.8 to
+       349.2 ps at SS in ``func_aged``, 45 to 69 ps over the trunk's share of
+       280 ps, while the lanes take 199.9 to 224.4 ps of their 320 ps. The total
+       of about 574 ps meets 646 ps, but the hierarchy clock script holds each
+       part to its share and still fails, as it did at 399.3 to 419.0 ps with the
+       LVT trunk.
+     - Open. The split must follow the built tree (for example trunk 360 ps and
+       lane 240 ps, with 46 ps kept), in the specification and in the script's
+       limits, or the trunk must lose another 70 ps.
+     - The hierarchy clock script on the routed top, ``func_aged`` at SS
+   * - T3
+     - low
+     - In shift the constraints and the sign-off configuration count the
+       ``s_axil_`` budgets from the core clock's mean arrival, while the
+       specification counts them from ``reg_clk_out`` in every mode. Against that
+       mean, ``s_axil_wready``, ``s_axil_arready`` and ``s_axil_awready`` missed
+       hold at FF by 10.0, 9.0 and 8.8 ps, and the shift ECO session put 34 hold
+       buffers on them. The same outputs meet hold at FF in ``func``, where they
+       count from ``reg_clk_out`` through the same clock path.
+     - Open. The ``s_axil_`` budgets count from ``reg_clk_out`` in shift as well,
+       which leaves the shift session nothing to repair, or the specification
+       states the exception and its reason.
+     - Sign-off timing of the ``s_axil_`` ports in ``shift`` at FF
+   * - T4
+     - low
+     - The Test section tells you to drive ``scan_in`` while the clock is high.
+       A tester that changes ``scan_in`` 100 ps after the rising edge at the
+       ``core_clk`` port does so at FF before ``u_lane0`` takes that edge. The
+       lanes' clock pins see the edge at 215 to 236 ps, and the lane's view wants
+       ``scan_in`` held for 58 to 102 ps after that, so the lane's first flop
+       takes the new bit one shift early. The constraints allow a change only from
+       the mean clock arrival (about 351 ps at FF and 542 ps at SS) until
+       2,000 ps after it.
+     - Open. The Test section gives the window at the port, between 0.6 ns and
+       2.3 ns after the rising edge of ``core_clk``, which holds at both corners.
+     - Sign-off timing of the ``scan_in`` ports in ``shift`` at SS and FF
