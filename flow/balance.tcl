@@ -93,7 +93,7 @@ proc trunk_heads {} {
         break
       }
       set previous [$driver getInst]
-      if {![string match clock_trunk* [$previous getName]] || [[$previous getMaster] getName] ne "BUFx4_ASAP7_75t_L"
+      if {![string match clock_trunk* [$previous getName]] || [[$previous getMaster] getName] ne "BUFx4_ASAP7_75t_SL"
           || [llength [[$driver getNet] getITerms]] != 2} {
         break
       }
@@ -136,4 +136,13 @@ proc report_heads {stage heads arrivals} {
     lappend report "[$head getName] [format %.1f $arrival] ([llength [dict get $heads $head]] pads)"
   }
   puts "$stage: branch registers at [join $report {, }] ps"
+}
+
+# Late slew of the rising edge at a pin, at the slow corner
+proc slow_slew {pin} {
+  with_output_to_variable text {report_slews -scenes slow $pin}
+  if {![regexp {\^\s+[-0-9.]+:([-0-9.]+)} $text -> late]} {
+    error "balance: no slew at [get_full_name $pin]"
+  }
+  return $late
 }

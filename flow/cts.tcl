@@ -45,7 +45,10 @@ proc buffer_clock_loads {net loads cell x y} {
 # to the lane's clock pin and a tap for the south band's registers nearest to that lane, and over each lane
 # the north spine feeds a tap for the north band's registers. The registers' own trees are built below the
 # taps, because a tree from one root crossed the lane row without repeaters, and are held to 30 ps of skew,
-# because the taps are balanced only on their mean.
+# because the taps are balanced only on their mean. The root, spine, drop and tap buffers are SLVT, since the
+# trunk's delay comes mostly from its repeaters and adds to every register's insertion, of which the derates
+# take about 15% from each port budget. The balancing pads are SLVT too: LVT pads against an SLVT spine left the
+# padded middle branches later than the far ones at FF, and hold repair then loaded the port inputs with delay.
 set lane_pins {}
 foreach inst [instances_of dlf_lane] {
   lappend lane_pins [$inst findITerm core_clk]
@@ -108,11 +111,11 @@ if {[llength $lane_pins]} {
   set taps {}
   foreach pin $lane_pins {
     set x [dict get $lane_x $pin]
-    buffer_clock_loads $port_net [list $pin] BUFx12f_ASAP7_75t_L $x [expr {$spine_y + 1.5}]
+    buffer_clock_loads $port_net [list $pin] BUFx12f_ASAP7_75t_SL $x [expr {$spine_y + 1.5}]
     dict set branches [list $pin drop] [$pin getNet]
     foreach band {south north gate} y [list [expr {$spine_y - 1.5}] [expr {$north_y + 1.5}] [expr {$north_y + 1.5}]] {
       if {[dict exists $tap_loads [list $pin $band]]} {
-        set tap_net [buffer_clock_loads $port_net [dict get $tap_loads [list $pin $band]] BUFx16f_ASAP7_75t_L $x $y]
+        set tap_net [buffer_clock_loads $port_net [dict get $tap_loads [list $pin $band]] BUFx16f_ASAP7_75t_SL $x $y]
         lappend taps $tap_net
         dict set branches [list $pin $band] $tap_net
       }
@@ -124,7 +127,7 @@ if {[llength $lane_pins]} {
 
   # Lay the root, the riser and the spines
   set feed_root [buffer_clock_loads $port_net [lmap net [dict values $branches] {branch_input $net}] \
-    BUFx24_ASAP7_75t_L [expr {$port_x + 3.0}] [expr {$port_y + 2.0}]]
+    BUFx24_ASAP7_75t_SL [expr {$port_x + 3.0}] [expr {$port_y + 2.0}]]
   set north_heads {}
   dict for {key net} $branches {
     if {[lindex $key 1] in {north gate}} {
@@ -133,7 +136,7 @@ if {[llength $lane_pins]} {
   }
   set feed_north $feed_root
   for {set y [expr {$row_bottom + 60.0}]} {$y < $north_y} {set y [expr {$y + 70.0}]} {
-    set feed_north [buffer_clock_loads $feed_north $north_heads BUFx24_ASAP7_75t_L $port_x $y]
+    set feed_north [buffer_clock_loads $feed_north $north_heads BUFx24_ASAP7_75t_SL $port_x $y]
   }
   foreach band {south north} feed_start [list $feed_root $feed_north] y [list $spine_y $north_y] {
     foreach side {-1 1} {
@@ -166,7 +169,7 @@ if {[llength $lane_pins]} {
           }
         }
         if {[llength $loads]} {
-          set feed [buffer_clock_loads $feed $loads BUFx24_ASAP7_75t_L [expr {$port_x + $side * $stop}] $y]
+          set feed [buffer_clock_loads $feed $loads BUFx24_ASAP7_75t_SL [expr {$port_x + $side * $stop}] $y]
         }
       }
     }
@@ -180,6 +183,11 @@ if {[llength $lane_pins]} {
     }
   }
   set tree_options [list -clk_nets [lmap net $taps {$net getName}] -max_skew 30]
+
+  # Aim the register trees at 50 ps
+  # Built to the 55-ps limit, a tree below a tap came out at 56 ps on the extracted wires, so the trees keep
+  # 5 ps in hand. The constraints' own limit is read again once the trunk is balanced.
+  set_max_transition -clock_path 50 [all_clocks]
 }
 
 # Build the register tree
@@ -352,11 +360,11 @@ if {[llength $lane_pins]} {
     puts "cts: trunk round $round, branch registers at [join $report {, }] ps"
     set padded 0
     dict for {key arrival} $arrivals {
-      set pads [expr {$target - $arrival > 15.0 ? max(1, int(($target - $arrival) / 27.0 + 0.5)) : 0}]
+      set pads [expr {$target - $arrival > 15.0 ? max(1, int(($target - $arrival) / 20.0 + 0.5)) : 0}]
       set input [branch_input [dict get $branches $key]]
       set box [[$input getInst] getBBox]
       for {set pad 0} {$pad < $pads} {incr pad} {
-        buffer_clock_loads [$input getNet] [list $input] BUFx4_ASAP7_75t_L [expr {[$box xMin] / double($dbu)}] \
+        buffer_clock_loads [$input getNet] [list $input] BUFx4_ASAP7_75t_SL [expr {[$box xMin] / double($dbu)}] \
           [expr {[$box yMin] / double($dbu)}]
         incr padded
       }
@@ -370,8 +378,9 @@ if {[llength $lane_pins]} {
 }
 
 # Space the trunk from its neighbours
-# Double spacing keeps coupling off the long trunk runs. A wider wire is not asked for, because the kit's
-# vias and widths leave the router only the least width.
+# Double spacing keeps coupling off the long trunk runs. Double width was tried and gained nothing on the
+# extracted trunk, whose repeaters' own delay dominates, while the wider register-tree nets slowed their
+# edges to 75 ps.
 create_ndr -name clock_trunk -spacing *2
 set trunk [clock_trunk_nets]
 foreach net $trunk {

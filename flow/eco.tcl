@@ -71,6 +71,61 @@ free_clock_tree $clock_tree
 # left without pads loses pads, nearest its head first, while a pad's delay on the extracted wires leaves the
 # branch at most 10 ps early.
 source [file join [file dirname [info script]] balance.tcl]
+
+# Split trunk runs whose edge is too slow
+# A spine run through the crowded south band can zigzag between M6 and M7, and one such run of 100 um left
+# its repeater's input at 66 ps against the 55-ps limit. Each trunk net that ends at a repeater and whose
+# slowest load sees more than 50 ps at SS gets a repeater of its own size halfway along, before the branches
+# are balanced, which then takes pads out of the other branches to match.
+set dbu [$block getDbUnitsPerMicron]
+foreach net [clock_trunk_nets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clock_trunk* [[$driver getInst] getName]]} {
+    continue
+  }
+  set loads {}
+  set worst 0.0
+  set far {}
+  set far_length 0
+  set origin [[$driver getInst] getLocation]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    set worst [expr {max($worst, [slow_slew [iterm_pin $iterm]])}]
+    set place [[$iterm getInst] getLocation]
+    set length [expr {abs([lindex $place 0] - [lindex $origin 0]) + abs([lindex $place 1] - [lindex $origin 1])}]
+    if {$length > $far_length} {
+      set far_length $length
+      set far $place
+    }
+  }
+  if {$worst <= 50.0 || ![llength $far]} {
+    continue
+  }
+  set x [expr {([lindex $origin 0] + [lindex $far 0]) / 2.0 / $dbu}]
+  set y [expr {([lindex $origin 1] + [lindex $far 1]) / 2.0 / $dbu}]
+  set cell [[[$driver getInst] getMaster] getName]
+  insert_buffer -net [$net getName] -load_pins $loads -buffer_cell $cell -buffer_name clock_trunk_split \
+    -net_name clock_trunk_split -location [list $x $y]
+  set split [[lindex [$net getITerms] 0] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set split [[[$iterm getInst] getFirstOutput] getNet]
+    }
+  }
+  $split setSigType CLOCK
+  assign_ndr -ndr clock_trunk -net [$split getName]
+  puts [format "eco: trunk net %s split at (%.1f, %.1f), its slowest load at %.1f ps" [$net getName] $x $y $worst]
+}
+
+# Legalize the new repeaters among the fillers
+remove_fillers
+detailed_placement
+filler_placement {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
+global_connect
+
 set table [lane_view_table [lindex [lsearch -all -inline $::env(LIB_FILES) *dlf_lane_slow.lib] 0]]
 set heads [trunk_heads]
 set arrivals [head_arrivals $heads $table]
