@@ -29,6 +29,24 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
+# Feed each lane's centre line from M7
+# Sign-off's drop analysis feeds a lane's current into each of its M6 supply pins at the lane's centre line,
+# and with the strip's M7 straps up to 7 um away that stub of M6 took 3.26% of drop. So the strip's grid gets
+# a pair of M7 straps over the centre of each lane whose centre lies away from a pair of the regular straps.
+# The straps belong to the strip's grid, since a macro grid that draws M7 takes the strip's M7 off the lane.
+# The names are the grid's own, since the floorplan script that sources this file uses its own names.
+set grid_dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set grid_left [expr {[[[ord::get_db_block] getCoreArea] xMin] / double($grid_dbu)}]
+foreach grid_lane [instances_of dlf_lane] {
+  set grid_box [$grid_lane getBBox]
+  set grid_centre [expr {([$grid_box xMin] + [$grid_box xMax]) / 2.0 / $grid_dbu - $grid_left}]
+  set grid_nearest [expr {$grid_centre - 2.0 - round(($grid_centre - 2.0) / 10.8) * 10.8}]
+  if {abs($grid_nearest) > 0.6} {
+    add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -number_of_straps 1 \
+      -offset [expr {$grid_centre - 0.336}]
+  }
+}
+
 # Join each lane's M6 supply pins from the M7 straps above
 define_pdn_grid -name lanes -voltage_domains CORE -macro -cells dlf_lane -orient R0 -halo {1 2 1 2}
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
