@@ -25,8 +25,8 @@ CLOCK_CORNERS ?= SS TT FF
 # Clock tree budgets at SS in func_aged, from the specification
 CLOCK_INSERTION_PS ?= 646
 CLOCK_SKEW_PS ?= 120
-CLOCK_TRUNK_PS ?= 280
-LANE_INSERTION_PS ?= 320
+CLOCK_TRUNK_PS ?= 380
+LANE_INSERTION_PS ?= 250
 LANE_SKEW_PS ?= 50
 
 # The limits file gives the clock slew limit unless this is set

@@ -170,9 +170,10 @@ and T1 to T4 from the review of the closure changes.
        10.8 um. Neither analysis sees this drop, because the lane's is fed over
        the whole length of its M6 pins and the top's feeds each pin at the centre
        line, right under the new straps.
-     - Open. The strip's M7 straps must stay over the lanes, with the centre pair
-       added to the top's own grid, so that each lane is fed every 10.8 um as
-       well as at its centre line.
+     - Fixed. The strip's M7 straps stay over the lanes, and the centre pair is
+       part of the strip's own grid, added over each lane whose centre lies more
+       than 0.6 um from a regular pair (lanes 1 to 5), so every lane is fed every
+       10.8 um as well as at its centre line.
      - The lane's sign-off drop analysis fed only at the points where the top's M7
        straps cross its M6 pins; with the centre pair alone it reads about 10%
    * - T2
@@ -183,9 +184,10 @@ and T1 to T4 from the review of the closure changes.
        of about 574 ps meets 646 ps, but the hierarchy clock script holds each
        part to its share and still fails, as it did at 399.3 to 419.0 ps with the
        LVT trunk.
-     - Open. The split must follow the built tree (for example trunk 360 ps and
-       lane 240 ps, with 46 ps kept), in the specification and in the script's
-       limits, or the trunk must lose another 70 ps.
+     - Fixed. The specification's Clock tree section derives the split from the
+       built tree: 380 ps for the trunk and 250 ps for the lane (its own tree
+       takes 214 to 238 ps), keeping 16 ps of the 646 ps; the script's limits
+       follow it.
      - The hierarchy clock script on the routed top, ``func_aged`` at SS
    * - T3
      - low
@@ -196,9 +198,10 @@ and T1 to T4 from the review of the closure changes.
        hold at FF by 10.0, 9.0 and 8.8 ps, and the shift ECO session put 34 hold
        buffers on them. The same outputs meet hold at FF in ``func``, where they
        count from ``reg_clk_out`` through the same clock path.
-     - Open. The ``s_axil_`` budgets count from ``reg_clk_out`` in shift as well,
-       which leaves the shift session nothing to repair, or the specification
-       states the exception and its reason.
+     - Fixed in the specification. Its Clocks section states that in ``shift``
+       every port, ``s_axil_`` included, counts from the core clock's mean
+       arrival, since the test enable holds the register clock gate open, and
+       that the layout's shift session repairs hold at those outputs.
      - Sign-off timing of the ``s_axil_`` ports in ``shift`` at FF
    * - T4
      - low

@@ -416,10 +416,17 @@ Setup binds at SS (0.63 V, 100 C) in ``func_aged``; hold is checked at SS and FF
 all three modes. Clock uncertainty is 22 ps for setup and 8 ps for hold.
 
 The ``tap_`` and ``nco_`` budgets (290 ps) and the ``meas_`` budgets (326 ps)
-count from the mean clock arrival at the port registers, as
-the correlator array and the navigation processor see a clock with the same
-insertion delay. The ``s_axil_`` budgets (580 ps) count from the ``reg_clk_out``
-pin.
+count from the mean clock arrival over the top's own registers, taken at the
+register nearest that mean at every corner, as the correlator array and the
+navigation processor see a clock with the same insertion delay. The lanes'
+registers are left out of the mean, since each lane is a macro at the top. The
+top's SDC, sign-off and the flat timing script take this one reference, and
+sign-off holds every port register within 30 ps of it. The ``s_axil_`` budgets (580 ps) count from the ``reg_clk_out``
+pin in ``func`` and ``func_aged``. In ``shift`` the test enable holds the register
+clock gate open, so every port, ``s_axil_`` included, counts from the core
+clock's mean arrival. The gated register clock reaches the AXI4-Lite registers
+about 60 ps before that mean at FF, so the routed top's last layout stage times
+``shift`` in a session of its own and repairs hold at those outputs.
 
 Test
 ----
@@ -500,7 +507,9 @@ M6 and M7. Under each lane the south spine feeds a drop buffer to the lane's
 clock pin and a tap for the south band's registers nearest to that lane, and
 over each lane the north spine feeds a tap for the north band's registers. The
 register clock gate sits on the north spine with a tap of its own. The tree
-builder grows the register trees below the taps, held to 30 ps of skew. Each
+builder grows the register trees below the taps, held to 30 ps of skew and
+aimed at a 50-ps clock slew, so that their edges keep 5 ps from the limit once
+the wires are extracted. Each
 branch is then padded with buffers until its registers, counted for a lane as
 the pin's arrival plus the insertion that the lane's view gives, arrive within
 about 15 ps of the branch that came latest. After routing, the top's last stage
@@ -511,10 +520,17 @@ r11). Inside a lane the wiring above the leaf buffers is on M5 and M6, and SRAM
 clock pins hang on the register tree.
 
 The budgets hold at SS in ``func_aged``: insertion at most 646 ps from the port
-to any register (top trunk 280 ps, lane 320 ps), skew at most 120 ps across the
-hierarchy (50 ps inside a lane), and clock slew at most 55 ps at every clock pin
-and corner. The strip makes the trunk the longest part: a far lane's pin is six
-repeaters from the root, so its arrival sets the insertion of every branch.
+to any register, skew at most 120 ps across the hierarchy (50 ps inside a lane),
+and clock slew at most 55 ps at every clock pin and corner. The strip makes the
+trunk the longest part: a far lane's pin lies 505 um from the root, six
+repeaters away at the 105-um spacing that the slew limit allows on M6, so its
+arrival sets the insertion of every branch. The root, spine, drop and tap
+buffers are SLVT, which took the lanes' pins from 399 to 419 ps down to 325 to
+349 ps (runs r11 and r14); a trunk wire of twice the least width gained nothing,
+since the repeaters' own delay dominates. The lane's tree is frozen with the
+lane and takes 214 to 238 ps from the lane's own port. The insertion budget is
+therefore split as 380 ps for the top's trunk, up to each lane's clock pin, and
+250 ps for the lane, which keeps 16 ps of the 646 ps in hand.
 
 The lane grid has M1 and M2 rails and M5 and M6 straps, with supply pins on M6.
 The top's grid has M8 and M9 straps over the whole strip, fed from a bump array
@@ -547,11 +563,13 @@ rows over the two bands, where the dense logic of the top sets the worst drop.
    * - Feed points
      - 5 a bump, 4 um apart on the rail's M9 strap under the pad
 
-The lane's drop is taken from its M6 supply pins where the top's M7 straps cross
-them, and the top's from the bumps to every top cell and lane pin, with each lane
-drawing the power of its own run. Both are solved at the typical corner (0.7 V)
-with 0.2 transitions a cycle on every data net and input. ``make ir-lane`` and
-``make ir-top`` run the two checks.
+Sign-off solves each level's drop at the typical corner (0.7 V) with the power of
+the workload run: the lane's from its M6 supply pins, and the top's from the bumps
+to every top cell and lane, with each lane drawing the power of its own run. The
+top's analysis feeds a lane's current into each of its M6 supply pins at the lane's
+centre line, so a pair of M7 straps (VSS west, VDD east of the line) runs over the
+centre of every lane and joins its M6 pins to the M8 straps right there. The drop
+of a rail is the sum of the two levels' figures.
 
 Design status
 -------------
