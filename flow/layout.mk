@@ -231,3 +231,10 @@ $(TOP_DIR)/layout_routed.png: $(TOP_ROUTED) flow/render_layout.tcl
 
 .PHONY: routed-pictures
 routed-pictures: $(LANE_DIR)/layout_routed.png $(TOP_DIR)/layout_routed.png
+
+# Picture of the top's GDS, with the lanes outlined, for the README
+$(TOP_DIR)/layout_gds.png: $(TOP_DIR)/final/dlf_top.gds flow/picture.py
+	$(PYTHON_KLAYOUT) flow/picture.py --gds $< --block dlf_lane --width 1200 --out $@
+
+.PHONY: gds-picture
+gds-picture: $(TOP_DIR)/layout_gds.png
