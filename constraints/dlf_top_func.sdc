@@ -67,12 +67,14 @@ set_input_delay {*}$outside -min 0 [get_ports {scan_in* scan_en test_mode}]
 set_output_delay {*}$outside -max 72 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
-# Chain links into the lanes and out of the last lane
-# Each lane segment ends in a lockup latch that launches on the falling edge, so a link into the next lane
-# or to a scan output has half a period and meets the duty-cycle error of the trunk. With scan_en held low
-# every scan flop takes its functional input, which the lane's equivalence proof at scan_en = 0 covers, so
-# the links carry nothing in this mode and only their setup is dropped. The shift mode times them.
-set_false_path -setup -to [get_pins u_lane*/scan_in*]
+# Chain links out of the lanes and out of the top's segment
+# Every lane segment and the top's own segment end in a lockup latch that launches on the falling edge, so the
+# link into the next lane, into the top's segment after u_lane5 or to a scan output has half a period and meets
+# the duty-cycle error of the trunk. With scan_en held low every scan flop takes its functional input, which the
+# equivalence proofs of the lane and the top at scan_en = 0 cover, so the links carry nothing in this mode and
+# only their setup is dropped. The shift mode times them. The link from scan_in into u_lane0 keeps a whole period
+# and is timed.
+set_false_path -setup -through [get_pins u_lane*/scan_out*]
 set_false_path -setup -to [get_ports scan_out*]
 
 # Asynchronous resets

@@ -117,7 +117,8 @@ foreach element $elements {
   incr count [llength [lindex $element 2]]
 }
 
-# Find the blocks whose chains follow this level's segment, in name order
+# Find the blocks whose chains come ahead of this level's segment, in name order
+# The netlist already links them from the scan input through to the last block, so the segment follows that one.
 set blocks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [$inst findITerm scan_in\[0\]] ne "NULL"} {
@@ -129,7 +130,16 @@ set blocks [lsort -command {apply {{a b} {string compare [$a getName] [$b getNam
 set passes $::env(SCAN_PASSES)
 set lockup_master DLLx1_ASAP7_75t
 for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set scan_in [$block findBTerm scan_in\[$chain\]]
+  set scan_out [$block findBTerm scan_out\[$chain\]]
+  if {[llength $blocks]} {
+    set start [[lindex $blocks end] findITerm scan_out\[$chain\]]
+  } else {
+    set start $scan_in
+  }
+
   # Order the stripe in passes of equal height along x, alternating direction
+  # The first pass runs away from the segment's start, so that the segment begins next to it.
   set stripe [lindex $stripes $chain]
   set heights [lsort -real [lmap element $stripe {lindex $element 1}]]
   set bottom [lindex $heights 0]
@@ -139,9 +149,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set pass [expr {min($passes - 1, int(([lindex $element 1] - $bottom) / $pass_height))}]
     lset bands $pass [concat [lindex $bands $pass] [list $element]]
   }
+  set x_values [lsort -real [lmap element $stripe {lindex $element 0}]]
+  set start_box [$start getBBox]
+  set start_x [expr {([$start_box xMin] + [$start_box xMax]) / 2.0 / $dbu}]
+  set from_east [expr {$start_x > ([lindex $x_values 0] + [lindex $x_values end]) / 2.0}]
   set sequence {}
   for {set pass 0} {$pass < $passes} {incr pass} {
-    set direction [expr {$pass % 2 ? "-decreasing" : "-increasing"}]
+    set direction [expr {($pass + $from_east) % 2 ? "-decreasing" : "-increasing"}]
     lappend sequence {*}[lsort -real -index 0 $direction [lindex $bands $pass]]
   }
 
@@ -151,15 +165,16 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   set order [concat {*}[lmap element $sequence {lindex $element 2}]]
 
-  # Free the chain's ports and block pins from what synthesis tied them to
-  set scan_in [$block findBTerm scan_in\[$chain\]]
-  set scan_out [$block findBTerm scan_out\[$chain\]]
-  set chain_in [$scan_in getNet]
-  foreach inst $blocks {
-    foreach pin [list scan_in\[$chain\] scan_out\[$chain\]] {
-      [$inst findITerm $pin] disconnect
-    }
+  # Take the segment's input from the scan input, or from the last block on a net of its own
+  if {[llength $blocks]} {
+    $start disconnect
+    set chain_in [new_net scan_chain_${chain}_[[lindex $blocks end] getName]]
+    $start connect $chain_in
+  } else {
+    set chain_in [$scan_in getNet]
   }
+
+  # Free the scan output from what synthesis tied it to
   set old_out [$scan_out getNet]
   $scan_out disconnect
   if {$old_out ne "NULL" && [llength [$old_out getITerms]] + [llength [$old_out getBTerms]] <= 1} {
@@ -180,7 +195,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
 
   # End the segment in a lockup latch clocked like its last flop
-  # The latch sits at the segment's output pin, so that it drives the pin over a short wire.
+  # The latch sits at the scan output, so that it drives the port over a short wire.
   set last [lindex $order end]
   regexp {_(R|L|SL)$} [[$last getMaster] getName] -> vt
   set latch [odb::dbInst_create $block [[ord::get_db] findMaster ${lockup_master}_$vt] scan_lockup_$chain]
@@ -188,20 +203,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   [$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
   set net [new_net scan_chain_${chain}_out]
   [$latch findITerm Q] connect $net
-  if {[llength $blocks]} {
-    set target [[[lindex $blocks 0] findITerm scan_in\[$chain\]] getBBox]
-  } else {
-    set target [$scan_out getBBox]
-  }
+  set target [$scan_out getBBox]
   $latch setLocation {*}[nearest_row_point [$target xMin] [$target yMin]]
   $latch setPlacementStatus PLACED
-
-  # Pass through the blocks to the output port
-  foreach inst $blocks {
-    [$inst findITerm scan_in\[$chain\]] connect $net
-    set net [new_net scan_chain_${chain}_[$inst getName]]
-    [$inst findITerm scan_out\[$chain\]] connect $net
-  }
   $scan_out connect $net
   puts "scan stitch: chain $chain has [llength $order] flops and [llength $blocks] blocks"
 }

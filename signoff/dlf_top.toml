@@ -116,8 +116,8 @@ reason = "every register is a 32-bit word, so the two byte-select bits of each A
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+reason = "scan flops are swapped in after the floorplan, and after global placement the top's own chain segment is stitched in between the last lane and the scan outputs"
 
 # Power: the SRAMs sit inside the lanes, whose power at the top is each lane's own whole run's, SRAMs and all

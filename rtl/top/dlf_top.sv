@@ -249,7 +249,7 @@ module dlf_top
     .cfg_done      (cfg_done[0]),
     .cfg_error     (cfg_error[0]),
     .cfg_rdata     (cfg_rdata[0]),
-    .scan_in       (8'd0),
+    .scan_in       (scan_in),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
     .scan_out      (lane_scan_out[0])
@@ -275,7 +275,7 @@ module dlf_top
     .cfg_done      (cfg_done[1]),
     .cfg_error     (cfg_error[1]),
     .cfg_rdata     (cfg_rdata[1]),
-    .scan_in       (8'd0),
+    .scan_in       (lane_scan_out[0]),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
     .scan_out      (lane_scan_out[1])
@@ -301,7 +301,7 @@ module dlf_top
     .cfg_done      (cfg_done[2]),
     .cfg_error     (cfg_error[2]),
     .cfg_rdata     (cfg_rdata[2]),
-    .scan_in       (8'd0),
+    .scan_in       (lane_scan_out[1]),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
     .scan_out      (lane_scan_out[2])
@@ -327,7 +327,7 @@ module dlf_top
     .cfg_done      (cfg_done[3]),
     .cfg_error     (cfg_error[3]),
     .cfg_rdata     (cfg_rdata[3]),
-    .scan_in       (8'd0),
+    .scan_in       (lane_scan_out[2]),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
     .scan_out      (lane_scan_out[3])
@@ -353,7 +353,7 @@ module dlf_top
     .cfg_done      (cfg_done[4]),
     .cfg_error     (cfg_error[4]),
     .cfg_rdata     (cfg_rdata[4]),
-    .scan_in       (8'd0),
+    .scan_in       (lane_scan_out[3]),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
     .scan_out      (lane_scan_out[4])
@@ -379,7 +379,7 @@ module dlf_top
     .cfg_done      (cfg_done[5]),
     .cfg_error     (cfg_error[5]),
     .cfg_rdata     (cfg_rdata[5]),
-    .scan_in       (8'd0),
+    .scan_in       (lane_scan_out[4]),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
     .scan_out      (lane_scan_out[5])
@@ -586,7 +586,8 @@ module dlf_top
     .rdata      (east_rdata)
   );
 
-  // scan chains are stitched after placement
-  assign scan_out = 8'd0;
+  // scan chains through the lanes
+  // Layout stitches the top's own flops between the last lane and the scan outputs after placement.
+  assign scan_out = lane_scan_out[LANES-1];
 
 endmodule
