@@ -130,6 +130,7 @@ set blocks [lsort -command {apply {{a b} {string compare [$a getName] [$b getNam
 set passes $::env(SCAN_PASSES)
 set lockup_master DLLx1_ASAP7_75t
 for {set chain 0} {$chain < $chain_count} {incr chain} {
+  # Find where the segment starts
   set scan_in [$block findBTerm scan_in\[$chain\]]
   set scan_out [$block findBTerm scan_out\[$chain\]]
   if {[llength $blocks]} {
@@ -174,7 +175,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set chain_in [$scan_in getNet]
   }
 
-  # Free the scan output from what synthesis tied it to
+  # Free the scan output from the net that synthesis gave it
   set old_out [$scan_out getNet]
   $scan_out disconnect
   if {$old_out ne "NULL" && [llength [$old_out getITerms]] + [llength [$old_out getBTerms]] <= 1} {
