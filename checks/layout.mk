@@ -72,4 +72,5 @@ checks-selftest-layout:
 	$(call layout_case,floorplan_lane_unrouted,fail,^FAIL  signal wiring on no layer,$(FLOORPLAN_CASE) dlf_lane --routed --def $(LAYOUT_CASES)/floorplan_lane_bad.def)
 	$(call layout_case,floorplan_top_channels,fail,^FAIL  channels,$(FLOORPLAN_CASE) dlf_top --def $(LAYOUT_CASES)/floorplan_top_bad.def)
 	$(call layout_case,floorplan_top_aspect,fail,^FAIL  aspect ratio,$(FLOORPLAN_CASE) dlf_top --def $(LAYOUT_CASES)/floorplan_top_bad.def)
+	$(call layout_case,floorplan_top_scan_order,fail,^FAIL  chain 0: .*past lockup latch scan_lockup_0 to u_lane0,$(FLOORPLAN_CASE) dlf_top --def $(LAYOUT_CASES)/scan_order_top_bad.def)
 	@echo "selftest: layout checks passed"

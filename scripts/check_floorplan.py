@@ -805,17 +805,17 @@ def check_chains(report, targets, components, pins, nets, settings):
                 if pin != f"scan_out[{chain}]":
                     problem = f"reaches port {pin}"
                 break
+            if latch is not None:
+                problem = f"goes on past lockup latch {latch} to {owner}"
+                break
             if owner in targets["blocks_in_chain"]:
-                if latch is None:
-                    problem = f"enters {owner} without a lockup latch"
+                if flops:
+                    problem = f"enters {owner} after {flops} of the level's own flops"
                     break
                 blocks.append(owner)
                 net = pin_net.get((owner, f"scan_out[{chain}]"))
                 continue
             if master(owner).startswith("DLL"):
-                if latch is not None:
-                    problem = "has two lockup latches"
-                    break
                 latch = owner
                 if sync_pattern and previous and re.search(sync_pattern, previous):
                     problem = f"ends on synchronizer flop {previous}"

@@ -61,17 +61,27 @@ def trace_level(module, modules, segment, blocks, problems):
             problems.append(f"{module.name}: {error}")
             continue
         flops = [name for kind, name in elements if kind == "flop"]
-        others = [(kind, name) for kind, name in elements if kind != "flop"]
         covered.update(flops)
         inverters[chain] = inversions - len(flops)
-        print(f"scan: {module.name} chain {chain}: {len(flops)} flops, "
-              + ", ".join(f"{kind} {name}" for kind, name in others) + f", {inverters[chain]} inverters")
 
-        # Hold the segment to its plan: flops, one lockup latch, then the lanes in order
-        expected = ["latch"] + [f"u_lane{lane}" for lane in range(blocks)]
-        found = [kind if kind == "latch" else name for kind, name in elements[len(flops):]]
-        if found != expected or any(kind != "flop" for kind, _ in elements[:len(flops)]):
-            problems.append(f"{module.name}: chain {chain} ends its segment with {', '.join(found) or 'nothing'},"
+        # Group the chain's own flops between the lanes and the latch that it passes
+        steps = []
+        for kind, name in elements:
+            label = "flops" if kind == "flop" else "latch" if kind == "latch" else name
+            if label == "flops" and steps and steps[-1][0] == "flops":
+                steps[-1][1] += 1
+            else:
+                steps.append([label, 1 if label == "flops" else name])
+        found = [label for label, _ in steps]
+        print(f"scan: {module.name} chain {chain}: "
+              + ", ".join(f"{detail} flops" if label == "flops" else f"latch {detail}" if label == "latch" else label
+                          for label, detail in steps)
+              + f", {inverters[chain]} inverters")
+
+        # Hold the chain to its plan: the lanes in order, then the level's own flops and one lockup latch
+        expected = [f"u_lane{lane}" for lane in range(blocks)] + ["flops", "latch"]
+        if found != expected:
+            problems.append(f"{module.name}: chain {chain} runs through {', '.join(found) or 'nothing'},"
                             f" not {', '.join(expected)}")
         if len(flops) != segment[chain]:
             problems.append(f"{module.name}: chain {chain} links {len(flops)} flops, the stitch reported {segment[chain]}")
