@@ -412,12 +412,56 @@ pin.
 Test
 ----
 
-Full scan with eight chains at the top. A chain runs from ``scan_in[k]`` through
-the top's own segment, then through lanes 0 to 5 in order, to ``scan_out[k]``;
-each lane segment ends in a lockup latch. Flops are swapped to ``SDFHx1`` after
-the floorplan and stitched by location after global placement. Clock gates are
-the kit's ICG behind a ``clock_gate`` wrapper, with the test enable driven by
-``scan_en``.
+Full scan with eight chains at the top. Chain ``k`` runs from ``scan_in[k]``
+through lanes 0 to 5 in order and then through the top's own segment to
+``scan_out[k]``. The RTL links the lanes' chains to each other and to the ports,
+and the top's segment is stitched in by location after global placement, between
+the ``scan_out[k]`` pin of ``u_lane5`` and the ``scan_out[k]`` port. It starts
+at the east end of its stripe, on the side of that lane pin, and its lockup
+latch is placed next to the port on the east edge. Flops are swapped to
+``SDFHx1`` after the floorplan. Clock gates are the kit's ICG behind a
+``clock_gate`` wrapper, with the test enable driven by ``scan_en``.
+
+Every segment, a lane's or the top's, ends in a lockup latch (``DLLx1``) that is
+clocked like the segment's last flop and is transparent while the clock is low.
+A segment's output therefore changes after the falling edge of the shift clock,
+and the next segment takes it at the following rising edge. You drive
+``scan_in`` while the clock is high and sample ``scan_out`` late in the low
+phase. Each flop shifts from the ``QN`` output of the one before it, so a chain
+delivers its input inverted or as shifted in, as the table gives.
+
+.. list-table:: Chains of the top
+   :header-rows: 1
+
+   * - Chain
+     - Flops in each lane
+     - Flops of the top
+     - Length
+     - ``scan_out``
+   * - 0, 1, 3, 4, 6
+     - 1,308
+     - 2,301
+     - 10,149
+     - inverted
+   * - 2, 5
+     - 1,307
+     - 2,301
+     - 10,143
+     - inverted
+   * - 7
+     - 1,307
+     - 2,300
+     - 10,142
+     - as shifted in
+
+The lengths follow from the netlists, since the stitch cuts each level's flops
+into eight stripes of equal count. The scan shift check reads them from the
+stitch reports of both levels and shifts a pattern through every chain of the
+placed or routed top.
+
+In the functional modes the links out of a lockup latch have half a period and
+carry no data, because ``scan_en`` is low, so only the shift mode checks their
+setup time. The link from ``scan_in`` into ``u_lane0`` is timed in every mode.
 
 No state survives a scan shift. Every flop takes its chain's data, and the SRAM
 enables that those flops drive can write the lanes' memories until the next core
