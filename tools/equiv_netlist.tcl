@@ -1,4 +1,4 @@
-# Netlist for the equivalence proof
+# Netlist for the equivalence proof, with the lane chains as the RTL links them
 
 read_db $::env(EQUIV_DB)
 set block [ord::get_db_block]
@@ -8,30 +8,6 @@ foreach bterm [$block getBTerms] {
   if {[string match {scan_out*} [$bterm getName]]} {
     $bterm disconnect
     odb::dbBTerm_destroy $bterm
-  }
-}
-
-# Tie the blocks' scan inputs low and free their scan outputs
-# The RTL ties each block's scan inputs low, and the chains reach them only in layout. With scan_en held low a
-# block ignores its scan inputs, as the block's own proof shows, so this copy ties them low again.
-set tie_net ""
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set pin [[$iterm getMTerm] getName]
-    if {[string match {scan_out*} $pin]} {
-      $iterm disconnect
-    } elseif {[string match {scan_in*} $pin]} {
-      if {$tie_net eq ""} {
-        set tie_net [odb::dbNet_create $block equiv_scan_tie]
-        set tie [odb::dbInst_create $block [[ord::get_db] findMaster TIELOx1_ASAP7_75t_R] equiv_scan_tie]
-        [$tie findITerm L] connect $tie_net
-      }
-      $iterm disconnect
-      $iterm connect $tie_net
-    }
   }
 }
 
