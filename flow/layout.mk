@@ -90,7 +90,7 @@ $(LANE_STAMPS)/place: $(LANE_DIR)/2_floorplan.odb FORCE
 $(LANE_STAMPS)/cts: $(LANE_DIR)/3_place.odb FORCE
 	@$(STAMP) $@ $< flow/cts.tcl $(FLOW_COMMON) $(LANE_SETTING)
 $(LANE_STAMPS)/route: $(LANE_DIR)/4_cts.odb FORCE
-	@$(STAMP) $@ $< flow/route.tcl $(FLOW_COMMON) $(LANE_SETTING) --setting "slack $(call slack_pending,dlf_lane)"
+	@$(STAMP) $@ $< flow/route.tcl $(ROUTE_HOOKS) $(FLOW_COMMON) $(LANE_SETTING) --setting "slack $(call slack_pending,dlf_lane)"
 $(LANE_STAMPS)/views: $(LANE_DIR)/5_route.odb FORCE
 	@$(STAMP) $@ $< $(LANE_DIR)/5_route.spef flow/abstract.tcl $(FLOW_COMMON) $(LANE_SETTING)
 $(LANE_STAMPS)/gds: $(LANE_DIR)/final/dlf_lane.def FORCE
@@ -104,7 +104,7 @@ $(TOP_STAMPS)/place: $(TOP_DIR)/2_floorplan.odb FORCE
 $(TOP_STAMPS)/cts: $(TOP_DIR)/3_place.odb FORCE
 	@$(STAMP) $@ $< flow/cts.tcl $(FLOW_COMMON) $(TOP_SETTING)
 $(TOP_STAMPS)/route: $(TOP_DIR)/4_cts.odb FORCE
-	@$(STAMP) $@ $< flow/route.tcl $(FLOW_COMMON) $(TOP_SETTING) --setting "slack $(call slack_pending,dlf_top)"
+	@$(STAMP) $@ $< flow/route.tcl $(ROUTE_HOOKS) $(FLOW_COMMON) $(TOP_SETTING) --setting "slack $(call slack_pending,dlf_top)"
 $(TOP_STAMPS)/eco: $(TOP_DIR)/5_route.odb FORCE
 	@$(STAMP) $@ $< flow/eco.tcl flow/eco_shift.tcl flow/balance.tcl constraints/dlf_top_shift.sdc $(ECO_HOOKS) \
 	  $(FLOW_COMMON) $(TOP_SETTING) --setting "slack $(call slack_pending,dlf_top)"
@@ -182,13 +182,13 @@ $(LANE_DIR)/4_cts.odb: $(LANE_STAMPS)/cts
 	$(call layout_stage,$(LANE_ENV) LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)",flow/cts.tcl,$(LANE_DIR)/logs/4_cts.log)
 
 $(LANE_DIR)/5_route.odb $(LANE_DIR)/5_route.spef $(LANE_ROUTED) &: $(LANE_STAMPS)/route
-	$(call layout_stage,$(LANE_ENV) LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" ROUTED_DEF=$(LANE_ROUTED) SLACK_PENDING=$(call slack_pending,dlf_lane),flow/route.tcl,$(LANE_DIR)/logs/5_route.log)
+	$(call layout_stage,$(LANE_ENV) LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" ROUTED_DEF=$(LANE_ROUTED) SLACK_PENDING=$(call slack_pending,dlf_lane) ROUTE_HOOKS=$(ROUTE_HOOKS),flow/route.tcl,$(LANE_DIR)/logs/5_route.log)
 
 $(TOP_DIR)/4_cts.odb: $(TOP_STAMPS)/cts
 	$(call layout_stage,$(TOP_ENV) LIB_FILES="$(TOP_SLOW_LIBS)" FAST_LIB_FILES="$(TOP_FAST_LIBS)",flow/cts.tcl,$(TOP_DIR)/logs/4_cts.log)
 
 $(TOP_DIR)/5_route.odb $(TOP_DIR)/5_route.spef $(TOP_ROUTE_DEF) &: $(TOP_STAMPS)/route
-	$(call layout_stage,$(TOP_ENV) LIB_FILES="$(TOP_SLOW_LIBS)" FAST_LIB_FILES="$(TOP_FAST_LIBS)" ROUTED_DEF=$(TOP_ROUTE_DEF) SLACK_PENDING=$(call slack_pending,dlf_top),flow/route.tcl,$(TOP_DIR)/logs/5_route.log)
+	$(call layout_stage,$(TOP_ENV) LIB_FILES="$(TOP_SLOW_LIBS)" FAST_LIB_FILES="$(TOP_FAST_LIBS)" ROUTED_DEF=$(TOP_ROUTE_DEF) SLACK_PENDING=$(call slack_pending,dlf_top) ROUTE_HOOKS=$(ROUTE_HOOKS),flow/route.tcl,$(TOP_DIR)/logs/5_route.log)
 
 $(TOP_FINAL_DB) $(TOP_FINAL_SPEF) $(TOP_ROUTED) &: $(TOP_STAMPS)/eco
 	@mkdir -p $(dir $(TOP_ROUTED))

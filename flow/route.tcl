@@ -14,6 +14,25 @@ set_dont_use {BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL HB*_ASAP7_75t_SL}
 # Set the routing layers and their capacity
 set_routing_rules
 
+# Hold the clock trunk to the clock layers
+# The layer range of the clock covers only nets that end at no register or macro clock pin, so the drops into
+# the lanes and the clock port's net fell outside it, and the global router moved trunk nets in the crowded row
+# of tree buffers along the south spine down to M4 and M2. Every net of the trunk is held to the clock layers.
+source $::env(ROUTE_HOOKS)
+set trunk [clock_trunk_nets]
+foreach inst [instances_of dlf_lane] {
+  lappend trunk [[$inst findITerm core_clk] getNet]
+}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set bterm [$block findBTerm [get_full_name $source]]
+    if {$bterm ne "NULL"} {
+      lappend trunk [$bterm getNet]
+    }
+  }
+}
+route_hold_layers [lsort -unique [lmap net $trunk {$net getName}]] $::env(CLOCK_LAYERS)
+
 # Route globally
 global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
