@@ -75,27 +75,27 @@ source [file join [file dirname [info script]] balance.tcl]
 # Split trunk runs whose edge is too slow
 # A spine run through the crowded south band can zigzag between M6 and M7, and one such run of 100 um left
 # its repeater's input at 66 ps against the 55-ps limit. Each trunk net that ends at a repeater and whose
-# slowest load sees more than 50 ps at SS gets a repeater of its own size halfway along, before the branches
-# are balanced, which then takes pads out of the other branches to match.
+# slowest load sees more than 50 ps at SS gets a repeater of its own size halfway along for the loads beyond
+# it, before the branches are balanced, which then takes pads out of the other branches to match.
 set dbu [$block getDbUnitsPerMicron]
 foreach net [clock_trunk_nets] {
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || ![string match clock_trunk* [[$driver getInst] getName]]} {
     continue
   }
-  set loads {}
   set worst 0.0
   set far {}
   set far_length 0
   set origin [[$driver getInst] getLocation]
+  set lengths {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
     }
-    lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
     set worst [expr {max($worst, [slow_slew [iterm_pin $iterm]])}]
     set place [[$iterm getInst] getLocation]
     set length [expr {abs([lindex $place 0] - [lindex $origin 0]) + abs([lindex $place 1] - [lindex $origin 1])}]
+    dict set lengths [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $length
     if {$length > $far_length} {
       set far_length $length
       set far $place
@@ -104,16 +104,27 @@ foreach net [clock_trunk_nets] {
   if {$worst <= 50.0 || ![llength $far]} {
     continue
   }
+
+  # The repeater takes only the loads beyond the middle of the run
+  set loads {}
+  dict for {name length} $lengths {
+    if {$length > $far_length / 2} {
+      lappend loads $name
+    }
+  }
   set x [expr {([lindex $origin 0] + [lindex $far 0]) / 2.0 / $dbu}]
   set y [expr {([lindex $origin 1] + [lindex $far 1]) / 2.0 / $dbu}]
   set cell [[[$driver getInst] getMaster] getName]
   insert_buffer -net [$net getName] -load_pins $loads -buffer_cell $cell -buffer_name clock_trunk_split \
     -net_name clock_trunk_split -location [list $x $y]
-  set split [[lindex [$net getITerms] 0] getNet]
+  set split ""
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
+    if {[$iterm isInputSignal] && ![dict exists $lengths [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]} {
       set split [[[$iterm getInst] getFirstOutput] getNet]
     }
+  }
+  if {$split eq ""} {
+    error "eco: no repeater found on [$net getName] after the split"
   }
   $split setSigType CLOCK
   assign_ndr -ndr clock_trunk -net [$split getName]
