@@ -213,6 +213,6 @@ and T1 to T4 from the review of the closure changes.
        takes the new bit one shift early. The constraints allow a change only from
        the mean clock arrival (about 351 ps at FF and 542 ps at SS) until
        2,000 ps after it.
-     - Open. The Test section gives the window at the port, between 0.6 ns and
+     - Fixed. The Test section gives the window at the port, between 0.6 ns and
        2.3 ns after the rising edge of ``core_clk``, which holds at both corners.
      - Sign-off timing of the ``scan_in`` ports in ``shift`` at SS and FF

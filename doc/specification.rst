@@ -444,9 +444,11 @@ latch is placed next to the port on the east edge. Flops are swapped to
 Every segment, a lane's or the top's, ends in a lockup latch (``DLLx1``) that is
 clocked like the segment's last flop and is transparent while the clock is low.
 A segment's output therefore changes after the falling edge of the shift clock,
-and the next segment takes it at the following rising edge. You drive
-``scan_in`` while the clock is high and sample ``scan_out`` late in the low
-phase. Each flop shifts from the ``QN`` output of the one before it, so a chain
+and the next segment takes it at the following rising edge. At the ports you
+change ``scan_in`` between 0.6 ns and 2.3 ns after a rising edge of ``core_clk``
+and sample ``scan_out`` late in the low phase. The window allows for the clock's
+insertion: ``u_lane0`` takes the rising edge about 215 to 350 ps after the port
+and holds ``scan_in`` for up to 100 ps after that at FF. Each flop shifts from the ``QN`` output of the one before it, so a chain
 delivers its input inverted or as shifted in, as the table gives.
 
 .. list-table:: Chains of the top
