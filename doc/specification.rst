@@ -627,3 +627,10 @@ misses lie in the layout, the testbench and the clock trunk. Coverage stands at
 From now on an RTL change needs a reason from a report, a review finding or a
 failing test, and its commit gives that reason. The lane outline and the strip
 above are fixed with the RTL.
+
+Two changes to the top's RTL followed, each with its reason. The lanes' scan
+chains are linked in the RTL, since sign-off's equivalence and RTL checks found
+the 48 lane ``scan_in`` pins that layout had stitched differing from the RTL
+(run r12). The collectors' output stage gained its skid register, since
+sign-off's setup miss of run r12 ran from ``meas_ready`` and ``nco_ready``
+through the arbiter. The lane's RTL is unchanged.
