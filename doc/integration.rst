@@ -188,9 +188,10 @@ arrivals equal ``func_aged``.
      - 345.9 to 372.4
      - 314.5
 
-The lanes' registers come later than the top's, between 591 and 644 ps at SS in
-``func_aged``, because the trunk reaches each lane's clock pin first (run r12,
-``make clock-tree-top``). They have no ports of the block, so they do not move
+The lanes' registers come later than the top's, up to 601 ps at SS in
+``func_aged`` in run r15 (591 to 644 ps in run r12, the layout of the table
+above), because the trunk reaches each lane's clock pin first
+(``make clock-tree-top``). They have no ports of the block, so they do not move
 the budgets.
 
 ``reg_clk`` is ``core_clk`` divided by two in a clock gate on the north spine,
@@ -281,20 +282,20 @@ from the bumps to the lanes' pins. The drops add:
      - at most 0.43%
      - 0.43%
      - 1%
-     - sign-off, runs r06 and r10
+     - sign-off, runs r10 and r15
    * - Top, from the bumps to the lanes' pins
-     - 3.26%
-     - 3.09%
+     - 2.31%
+     - 2.08%
      - 2%
-     - sign-off, run r12 (open)
+     - sign-off, run r15 (open)
    * - Sum
-     - at most 3.69%
-     - 3.52%
+     - at most 2.74%
+     - 2.51%
      - 3%
      -
 
-The top's figure is open and listed in ``signoff/pending``, and it will change
-when the top's grid gains metal or feed points over the lanes. Both are
+The top's figure misses its share and is listed in ``signoff/pending``; the sum
+of the two levels meets the specification's 3% on each rail. Both are
 sign-off's static drops at the workload's power, with 3.0 mW for each 256x128
 SRAM and 2.5 mW for each 64x256 SRAM.
 
@@ -322,17 +323,18 @@ under the bumps. The clock wire by layer of each routed level is in
      - Leaf nets
    * - Lane
      - 2,666.1 um on M5 and M6
-     - 2.6 um on M2 to M4 (open)
+     - 0 um (run r15)
      - 36.4 um
      - 10,552.1 um on M2 to M6
    * - Top
      - 10,687.5 um on M6 and M7
-     - 379.8 um on M2 to M5 (open)
+     - 0.99 um on M3 to M5 (run r15, open)
      - 263.9 um
      - 22,642.9 um on M2 to M7
 
-The trunk wire below the trunk layers misses the specification at both levels
-and is listed in ``signoff/pending``.
+The other figures of this table come from run r12. The top's trunk wire below
+M6 misses the specification by 0.99 um in run r15, at repeater pins beside the
+south spine, and is listed in ``signoff/pending``; the lane's is 0.
 
 Timing
 ------

@@ -213,3 +213,33 @@ and corner.
      - 
      - 0
      - 
+   * - r14
+     - ``fe64f46``
+     - top
+     - closure trials a to d through the ECO stage (best: d, SLVT trunk and pads)
+     - -18.1
+     - 
+     - +5.5
+     - 
+     - 0
+     - 
+   * - r15
+     - ``b6f9906``
+     - lane
+     - whole sign-off, SIGNOFF PASS
+     - +21.3
+     - 0
+     - +2.8
+     - 
+     - 0
+     - 10,744 um2 of cells
+   * - r15
+     - ``d93eace``
+     - top
+     - whole sign-off, stopped for memory after 21 checks (19 pass; open: slack, IR, rtl)
+     - -70.5
+     - 
+     - +7.3
+     - 
+     - 0
+     - 
