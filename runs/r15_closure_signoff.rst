@@ -129,5 +129,7 @@ Not run
 
 Sign-off's RTL check of the top did not complete in any run of this session;
 run alone, its own process grew to 28.5 GB beside the whole run's and was
-stopped for memory at 07:34. ``make timing-reports`` and ``make views`` were not
+stopped for memory at 07:34. The checks that the whole run left unfinished were
+started again with ``--only`` at 08:21 and stopped at 08:50, to leave the
+machine's memory to a CI run. ``make timing-reports`` and ``make views`` were not
 run on these databases.
