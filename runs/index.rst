@@ -243,3 +243,13 @@ and corner.
      - 
      - 0
      - 
+   * - r16
+     - ``9b6d300``
+     - both
+     - CI, clean clone: 32 passed, 0 failed, 2 listed misses, 31 minutes
+     - -7.3 (top, flow)
+     - 
+     - +7.4
+     - 
+     - 0
+     - 
