@@ -15,7 +15,7 @@ The listed misses are ``clock-layers-top`` (0.99 um) and ``timing-flat``
 (-71.5 ps), as ``signoff/pending`` gives them. The routed DEFs of both levels
 were byte for byte those of the main build. The lane's checks now run beside
 the top's layout, and the top's checks in two groups, which took the run from
-45 to 31 minutes; memory peaked at about 40 GB while both levels' mutants ran.
+45 to 31 minutes; memory peaked at 45.6 GB while both levels' mutants ran side by side, so the two function checks now run one after the other in the background (commit after this run; not run through CI again).
 
 An earlier attempt at ``ac8d9b4`` was stopped. Its install step passed although
 ``pytest`` was missing, so the model's tests failed, and its checks ran with
