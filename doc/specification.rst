@@ -614,8 +614,11 @@ the workload run: the lane's from its M6 supply pins, and the top's from the bum
 to every top cell and lane, with each lane drawing the power of its own run. The
 top's analysis feeds a lane's current into each of its M6 supply pins at the lane's
 centre line, so a pair of M7 straps (VSS west, VDD east of the line) runs over the
-centre of every lane and joins its M6 pins to the M8 straps right there. The drop
-of a rail is the sum of the two levels' figures.
+centre of each lane whose centre lies more than 0.6 um from a regular pair (lanes
+1 to 5), and joins its M6 pins to the M8 straps right there. The strip's regular
+M7 straps stay over the lanes as well. The drop of a rail is the sum of the two
+levels' figures: 0.43% in the lane and 2.31% (VDD) and 2.08% (VSS) at the top in
+run r15, so 2.74% and 2.51% in all, against the top's 2% share.
 
 Design status
 -------------
