@@ -25,8 +25,9 @@ top (`signoff/pending`):
   down from 3.26% and 3.09%; with the lane's 0.43% each rail stays under the
   specification's 3%;
 - sign-off's RTL check needs more memory than this machine has beside the rest
-  of a whole run, and alone it was stopped too (a fault of the command, listed
-  as `tool:`);
+  of a whole run (a fault of the command, listed as `tool:`); started on its own
+  beside the tail of that run, it was stopped for memory as well, so it has not
+  run to the end on this layout;
 - among the project's own checks, flat setup (-71.5 ps, the same `meas_ready`
   paths), 0.99 um of clock trunk wire below M6, and the routed top's slack
   before its ECO stage (-32.5 ps).
