@@ -244,9 +244,9 @@ and corner.
      - 0
      - 
    * - r16
-     - ``9b6d300``
+     - ``c2185ad``
      - both
-     - CI, clean clone: 32 passed, 0 failed, 2 listed misses, 31 minutes
+     - CI, clean clone: 32 passed, 0 failed, 2 listed misses, 32 minutes
      - -7.3 (top, flow)
      - 
      - +7.4
