@@ -172,16 +172,125 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 report_stage_timing "balanced"
 
-# Repair what balancing moved
-# Moving the branches' clocks changes setup and hold on the paths between them, and the port budgets.
-eco_repair_timing $rules $route_args 2 5
+# Take out hold buffers that the balanced trunk no longer needs
+# Hold repair in the tree and routing stages padded port paths against the clock arrivals of those stages,
+# and setup repair here keeps every buffer so that the port buffers stay. On the balanced trunk the tap_data
+# inputs then carried seven hold buffers, 320 ps at SS, with 63 ps of hold slack left at FF, and missed
+# setup by 7 ps (run r17). A hold buffer on a path with under 20 ps of setup slack at SS goes if the path
+# through it keeps 10 ps of hold slack at every corner without its delay, one buffer at a time, worst
+# setup first, so that each choice sees the ones before it.
+proc min_path_through {pin scene} {
+  with_output_to_variable text {report_checks -through [get_pins $pin] -path_delay min -scene $scene -format full -digits 3}
+  set name [string map {[ \\[ ] \\] $ \\$ . \\.} $pin]
+  if {![regexp -line "^\\s*(\\S+)\\s+\\S+\\s+\[v^\]\\s+$name " $text -> delay]
+      || ![regexp {(\S+)\s+slack \((MET|VIOLATED)\)} $text -> slack]} {
+    return {}
+  }
+  list $slack $delay
+}
+set candidates {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match hold* $name] || [$inst isDoNotTouch] || ![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set slack [get_property [get_pins $name/Y] slack_max]
+  if {[string is double -strict $slack] && $slack < 20.0} {
+    lappend candidates [list $slack $name]
+  }
+}
+set unpadded 0
+foreach candidate [lsort -index 0 -real [lsort -index 1 $candidates]] {
+  set name [lindex $candidate 1]
+  if {[get_property [get_pins $name/Y] slack_max] >= 20.0} {
+    continue
+  }
+  set keep 0
+  foreach scene [sta::scenes] {
+    set found [min_path_through $name/Y [$scene name]]
+    if {![llength $found] || [lindex $found 0] - [lindex $found 1] < 10.0} {
+      set keep 1
+      break
+    }
+  }
+  if {!$keep} {
+    remove_buffers $name
+    incr unpadded
+  }
+}
+puts "eco: $unpadded of [llength $candidates] hold buffers on paths short of setup taken out"
 
-# Save
-write_db $::env(RESULTS_DIR)/6_eco.odb
-write_def $::env(ROUTED_DEF)
+# Repair what balancing moved
+# Moving the branches' clocks changes setup and hold on the paths between them, and the port budgets. The
+# repair aims 20 ps past zero, since its last round ended at +7.9 ps in its own timing and the routed,
+# extracted result read -1.6 ps on the tap_tag decode into u_ingress.port_lane (run r17).
+eco_repair_timing $rules $route_args 2 5 20
+
+# Delay the clocks of input registers that repair could not close
+# The tap_tag decode into u_ingress.port_lane and tap_ready has ten levels of logic behind a 290-ps input
+# budget, and the derates put the capture register's early clock about 85 ps before the reference
+# register's late one at SS. Sizing left these ends 2 to 3 ps short, with 40 ps of hold slack at FF, and
+# their registers' clocks stand about 20 ps before the mean (run r17). So each input path with under 5 ps of
+# setup slack gets a buffer in front of its capture register's clock pin, which moves the register towards
+# the mean, if the register keeps 20 ps of hold slack at every corner; one more repair round then mends the
+# paths that start at these registers.
 extract_parasitics -ext_model_file $rules
-write_spef $::env(RESULTS_DIR)/6_eco.spef
-read_spef $::env(RESULTS_DIR)/6_eco.spef
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+set skew_loads {}
+foreach path [find_timing_paths -path_delay max -scene slow -group_path_count 200 -endpoint_path_count 1 -slack_max 5.0] {
+  if {![[get_property $path startpoint] is_top_level_port]} {
+    continue
+  }
+  set end [get_property $path endpoint]
+  if {[$end is_top_level_port]} {
+    continue
+  }
+  set register [get_full_name [$end instance]]
+  set clock_pin [get_pins $register/CLK]
+  set hold [get_property [get_pins [get_full_name $end]] slack_min]
+  if {![string is double -strict $hold] || $hold < 20.0 || [llength $clock_pin] != 1} {
+    continue
+  }
+  dict lappend skew_loads [get_full_name [get_nets -of_objects $clock_pin]] $register/CLK
+}
+set dbu [$block getDbUnitsPerMicron]
+set skew_count 0
+dict for {net pins} $skew_loads {
+  set pins [lsort -unique $pins]
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    set box [[$block findInst [file dirname $pin]] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu / [llength $pins]}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu / [llength $pins]}]
+  }
+  insert_buffer -net $net -load_pins $pins -buffer_cell BUFx2_ASAP7_75t_SL -buffer_name clock_skew \
+    -net_name clock_skew -location [list $x $y]
+  incr skew_count
+  puts [format "eco: clock of %d input registers on %s delayed by a buffer at (%.1f, %.1f): %s" \
+    [llength $pins] $net $x $y [join $pins " "]]
+}
+foreach net [$block getNets] {
+  if {[string match clock_skew* [$net getName]] && [$net getSigType] ne "CLOCK"} {
+    $net setSigType CLOCK
+  }
+}
+if {$skew_count} {
+  remove_fillers
+  detailed_placement
+  filler_placement {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
+  global_connect
+  set clock_tree [keep_clock_tree]
+  eco_repair_timing $rules $route_args 1 5 10
+  free_clock_tree $clock_tree
+}
+
+# Save for the shift-mode session
+write_db $::env(RESULTS_DIR)/6_eco_func.odb
+extract_parasitics -ext_model_file $rules
+write_spef $::env(RESULTS_DIR)/6_eco_func.spef
+read_spef $::env(RESULTS_DIR)/6_eco_func.spef
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
@@ -197,6 +306,35 @@ report_design_area
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
 
+# Record the nets on which functional setup is short, for the shift-mode session
+# That session times shift alone, in which every path has hundreds of picoseconds of setup slack, so its hold
+# repair cannot see what a buffer costs in func_aged: in run r15 it put 255 hold buffers in, some on the
+# meas_ready paths, and took their setup at SS from -7.3 to -71.5 ps. It leaves the nets listed here as
+# they are. The shift misses are under 20 ps at FF, about 50 ps of buffer delay at SS, so a net whose driver
+# has 100 ps of setup slack at every corner takes them without a new miss.
+set protected_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+  } elseif {[llength [$net getBTerms]]} {
+    set pin [get_ports [[lindex [$net getBTerms] 0] getName]]
+  } else {
+    continue
+  }
+  set slack [get_property $pin slack_max]
+  if {[string is double -strict $slack] && $slack < 100.0} {
+    lappend protected_nets [$net getName]
+  }
+}
+set file [open $::env(RESULTS_DIR)/6_eco_func.protected w]
+puts $file [join [lsort $protected_nets] \n]
+close $file
+puts "eco: [llength $protected_nets] nets with under 100 ps of setup slack kept out of the shift-mode repair"
+
 # Check the final wiring against the rules, as the router does, and for opens
 # Repair rounds that lost are undone, so the router's last report need not be the layout's.
 drt::check_drc -output_file $reports/6_eco_drc.rpt
@@ -206,12 +344,13 @@ close $file
 set opens [eco_wiring_faults]
 
 # Stop on rule violations or opens, or on slack that the pending list does not hold
+# Slack is judged at the report's 0.1 ps, since a scan lockup latch that borrows time ends at -0.0 ps.
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 set listed [expr {[info exists ::env(SLACK_PENDING)] && $::env(SLACK_PENDING) eq "1"}]
 set summary [format "eco: %d rule violations, %d wiring faults, worst setup slack %.1f ps, worst hold slack %.1f ps" \
   $violations $opens $setup $hold]
-if {$violations > 0 || $opens > 0 || (min($setup, $hold) < 0.0 && !$listed)} {
+if {$violations > 0 || $opens > 0 || ([format %.1f [expr {min($setup, $hold)}]] < 0.0 && !$listed)} {
   error $summary
 }
 puts "$summary[expr {$listed ? {, a slack miss being listed as pending} : {}}]"

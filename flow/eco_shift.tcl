@@ -1,13 +1,14 @@
 # Shift-mode hold ECO on the routed top
 # In shift the AXI4-Lite ports count from the core clock's mean arrival, which the gated register clock
-# reaches about 60 ps earlier at FF, so the slave's ready outputs missed hold by up to 10 ps there. The
+# reaches about 60 ps earlier at FF, so the slave's ready outputs missed hold by up to 20 ps there. The
 # functional session cannot time shift, because an input delay with a reference pin cannot be set again,
-# so this session reads the shift constraints alone and repairs hold in that mode.
+# so this session reads the shift constraints alone and repairs hold in that mode, on the nets that the
+# functional session left free.
 
 source [file join [file dirname [info script]] load.tcl]
 source $::env(ECO_HOOKS)
 set ::clock_tree_built 1
-load_design $::env(RESULTS_DIR)/6_eco.odb
+load_design $::env(RESULTS_DIR)/6_eco_func.odb
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set reports $::env(RESULTS_DIR)/reports
@@ -19,17 +20,48 @@ set_routing_rules
 # Time shift on the extracted wires
 # The constraints are read again once the wires are extracted, so that the port budgets' reference register
 # is chosen on them.
-read_spef $::env(RESULTS_DIR)/6_eco.spef
+read_spef $::env(RESULTS_DIR)/6_eco_func.spef
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 report_stage_timing "shift"
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end -digits 1
 
-# Repair hold with the clock tree kept as it is
+# Repair hold with the clock tree and the functionally short nets kept as they are
+# Each kept net's pins are noted before the repair and compared after it, so that a buffer put on one of
+# them stops the stage.
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+}
+set file [open $::env(RESULTS_DIR)/6_eco_func.protected]
+set kept {}
+foreach name [split [string trim [read $file]] \n] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco shift: the functionally short net $name is not in the database"
+  }
+  if {![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    dict set kept $name [net_pins $net]
+  }
+}
+close $file
+puts "eco shift: [dict size $kept] functionally short nets kept as they are"
 set route_args "-bottom_routing_layer M2 -top_routing_layer $top_layer"
 set clock_tree [keep_clock_tree]
 eco_repair_hold $rules $route_args 5
 free_clock_tree $clock_tree
+set changed {}
+dict for {name pins} $kept {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [net_pins $net] ne $pins} {
+    lappend changed $name
+  } else {
+    $net setDoNotTouch 0
+  }
+}
+if {[llength $changed]} {
+  error "eco shift: hold repair changed [llength $changed] functionally short nets, [lrange $changed 0 9] among them"
+}
 
 # Save
 write_db $::env(RESULTS_DIR)/6_eco.odb

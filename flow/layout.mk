@@ -104,10 +104,13 @@ $(TOP_STAMPS)/place: $(TOP_DIR)/2_floorplan.odb FORCE
 $(TOP_STAMPS)/cts: $(TOP_DIR)/3_place.odb FORCE
 	@$(STAMP) $@ $< flow/cts.tcl $(FLOW_COMMON) $(TOP_SETTING)
 $(TOP_STAMPS)/route: $(TOP_DIR)/4_cts.odb FORCE
-	@$(STAMP) $@ $< flow/route.tcl $(ROUTE_HOOKS) $(FLOW_COMMON) $(TOP_SETTING) --setting "slack $(call slack_pending,dlf_top)"
+	@$(STAMP) $@ $< flow/route.tcl $(ROUTE_HOOKS) $(FLOW_COMMON) $(TOP_SETTING) --setting "slack 1"
 $(TOP_STAMPS)/eco: $(TOP_DIR)/5_route.odb FORCE
-	@$(STAMP) $@ $< flow/eco.tcl flow/eco_shift.tcl flow/balance.tcl constraints/dlf_top_shift.sdc $(ECO_HOOKS) \
+	@$(STAMP) $@ $< flow/eco.tcl flow/balance.tcl $(ECO_HOOKS) \
 	  $(FLOW_COMMON) $(TOP_SETTING) --setting "slack $(call slack_pending,dlf_top)"
+$(TOP_STAMPS)/eco_shift: $(TOP_DIR)/6_eco_func.odb FORCE
+	@$(STAMP) $@ $< $(TOP_DIR)/6_eco_func.spef $(TOP_DIR)/6_eco_func.protected flow/eco_shift.tcl \
+	  constraints/dlf_top_shift.sdc $(ECO_HOOKS) $(FLOW_COMMON) $(TOP_SETTING)
 $(TOP_STAMPS)/gds: $(TOP_DIR)/final/dlf_top.def $(LANE_DIR)/final/dlf_lane.gds FORCE
 	@$(STAMP) $@ $(TOP_ROUTED) $(LANE_DIR)/final/dlf_lane.gds flow/gds.py --setting "$(GDS_SETTING)"
 
@@ -168,7 +171,8 @@ layout-pictures: $(LANE_DIR)/layout.png $(TOP_DIR)/layout.png
 
 # Clock tree and routing, timed at the slow and the fast corner
 # A level whose flow slack is listed in signoff/pending (a row of the project's own, route-slack-LEVEL) routes to
-# the end despite a miss.
+# the end despite a miss. The top's slack is judged after its ECO stage, its last, so its routing stage always
+# routes to the end.
 slack_pending = $(if $(shell grep -E '^route-slack-$(1)\s' signoff/pending),1,0)
 LANE_ROUTED ?= $(LANE_DIR)/final/dlf_lane.def
 TOP_ROUTED ?= $(TOP_DIR)/final/dlf_top.def
@@ -188,11 +192,13 @@ $(TOP_DIR)/4_cts.odb: $(TOP_STAMPS)/cts
 	$(call layout_stage,$(TOP_ENV) LIB_FILES="$(TOP_SLOW_LIBS)" FAST_LIB_FILES="$(TOP_FAST_LIBS)",flow/cts.tcl,$(TOP_DIR)/logs/4_cts.log)
 
 $(TOP_DIR)/5_route.odb $(TOP_DIR)/5_route.spef $(TOP_ROUTE_DEF) &: $(TOP_STAMPS)/route
-	$(call layout_stage,$(TOP_ENV) LIB_FILES="$(TOP_SLOW_LIBS)" FAST_LIB_FILES="$(TOP_FAST_LIBS)" ROUTED_DEF=$(TOP_ROUTE_DEF) SLACK_PENDING=$(call slack_pending,dlf_top) ROUTE_HOOKS=$(ROUTE_HOOKS),flow/route.tcl,$(TOP_DIR)/logs/5_route.log)
+	$(call layout_stage,$(TOP_ENV) LIB_FILES="$(TOP_SLOW_LIBS)" FAST_LIB_FILES="$(TOP_FAST_LIBS)" ROUTED_DEF=$(TOP_ROUTE_DEF) SLACK_PENDING=1 ROUTE_HOOKS=$(ROUTE_HOOKS),flow/route.tcl,$(TOP_DIR)/logs/5_route.log)
 
-$(TOP_FINAL_DB) $(TOP_FINAL_SPEF) $(TOP_ROUTED) &: $(TOP_STAMPS)/eco
+$(TOP_DIR)/6_eco_func.odb $(TOP_DIR)/6_eco_func.spef $(TOP_DIR)/6_eco_func.protected &: $(TOP_STAMPS)/eco
+	$(call layout_stage,$(TOP_ENV) LIB_FILES="$(TOP_SLOW_LIBS)" FAST_LIB_FILES="$(TOP_FAST_LIBS)" SLACK_PENDING=$(call slack_pending,dlf_top) ECO_HOOKS=$(ECO_HOOKS),flow/eco.tcl,$(TOP_DIR)/logs/6_eco.log)
+
+$(TOP_FINAL_DB) $(TOP_FINAL_SPEF) $(TOP_ROUTED) &: $(TOP_STAMPS)/eco_shift
 	@mkdir -p $(dir $(TOP_ROUTED))
-	$(call layout_stage,$(TOP_ENV) LIB_FILES="$(TOP_SLOW_LIBS)" FAST_LIB_FILES="$(TOP_FAST_LIBS)" ROUTED_DEF=$(TOP_ROUTED) SLACK_PENDING=$(call slack_pending,dlf_top) ECO_HOOKS=$(ECO_HOOKS),flow/eco.tcl,$(TOP_DIR)/logs/6_eco.log)
 	$(call layout_stage,$(TOP_ENV) SDC_FILE=constraints/dlf_top_shift.sdc LIB_FILES="$(TOP_SLOW_LIBS)" FAST_LIB_FILES="$(TOP_FAST_LIBS)" ROUTED_DEF=$(TOP_ROUTED) ECO_HOOKS=$(ECO_HOOKS),flow/eco_shift.tcl,$(TOP_DIR)/logs/6_eco_shift.log)
 
 # GDS of each level, cells and lanes merged from their own layouts
