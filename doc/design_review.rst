@@ -4,7 +4,7 @@ Milanor-DLF design review
 The plan was reviewed before design work against the requirements alone. Each
 finding below was worked through a concrete case, and each names the fix in the
 specification and the test or run that must show it. R1 to R11 come from the first review of the plan, S1 to S6 from a second one,
-and T1 to T4 from the review of the closure changes.
+and T1 to T7 from the reviews of the closure changes.
 
 .. list-table::
    :header-rows: 1
@@ -216,3 +216,61 @@ and T1 to T4 from the review of the closure changes.
      - Fixed. The Test section gives the window at the port, between 0.6 ns and
        2.3 ns after the rising edge of ``core_clk``, which holds at both corners.
      - Sign-off timing of the ``scan_in`` ports in ``shift`` at SS and FF
+   * - T5
+     - medium
+     - The shift-mode session leaves free every net whose driver has 100 ps
+       or more of setup slack in ``func_aged``, on the premise that its hold
+       repair adds about 50 ps at SS. In run r17 it mended a 19.7-ps miss at FF
+       on ``s_axil_wready`` with seven RVT hold buffers (three BUFx4, four
+       BUFx2) and a 19.2-ps miss on ``s_axil_awready`` with four (three BUFx4,
+       one BUFx2). By the kit's Liberty these add about 137 and 84 ps at FF,
+       and about 268 and 164 ps at SS with the 10% late derate. Sign-off shows
+       the difference in ``func_aged`` at SS: 361.9 ps of output setup slack on
+       ``s_axil_wready`` against 487.8 ps on ``s_axil_awready``. A free net with
+       100 to 268 ps of slack that took the same repair would end up to 168 ps
+       short, and the session's closing check times shift alone (478.4 ps of
+       setup slack), so the stage would write that database, as it did with the
+       ``meas_ready`` paths before this change.
+     - Open. The shift stage must bound what it costs in ``func_aged``, either
+       with a closing session on the final database under the ``func_aged``
+       constraints that stops on negative setup slack, or with a threshold
+       taken from the SS delay that its repair can add (about 270 ps here)
+       rather than 50 ps.
+     - Sign-off timing of ``func_aged`` at SS on the final top (+0.6 ps on
+       run r17's layout), and the flow's own ``func_aged`` check of the shift
+       stage once it exists
+   * - T6
+     - low
+     - The clock buffer put in front of a late input register is meant to
+       move it towards the mean arrival. The other registers on the leaves that
+       feed ``u_ingress.port_lane`` and ``u_ingress.tap_ready`` sit 3.7 to
+       6.5 ps before sign-off's mean at SS in ``func_aged``, and 13 to 16 ps
+       before it at FF. Behind the BUFx2 (25.3 ps at SS) the six delayed
+       registers sit 21.5 to 23.3 ps after the mean at SS and 0.7 to 2.0 ps
+       after it at FF. At SS the buffer moved them 28 ps, 23 ps past the mean,
+       which leaves 6.7 ps of the 30 ps that a port register may stand from
+       it. The script checks neither the mean nor that window, and it takes
+       the 20-ps hold test before the buffer, which costs about 16 ps of hold
+       at FF. A register that already stood 7 ps late (the top's registers
+       span -15.6 to +43.9 ps at SS) would be placed outside the window.
+     - Open. The script must estimate each register's arrival behind the
+       buffer at every corner and insert the buffer only where the register
+       stays within 30 ps of the mean and keeps its hold slack with the
+       buffer's delay counted. Its comment must give where the registers
+       really stood.
+     - Sign-off's check of port register arrivals against the mean at every
+       corner, and its hold timing at FF
+   * - T7
+     - low
+     - The wider M9 moved every bump column 2 um east, so the bump map that
+       sign-off reads starts at (31.18, 19.53) um for VDD and (31.18, 59.13) um
+       for VSS. The specification's bump table and the integration notes'
+       Power table still give (29.18, 19.53) and (29.18, 59.13) um, so a
+       package drawn from either document puts every pad centre 2 um from
+       the feed points that sign-off analysed. Both documents also still give
+       run r15's drop at the top (2.31% and 2.08%, over the 2% share) rather
+       than the 1.17% and 1.43% of the new grid.
+     - Open. Both tables must be generated again from the bump map script's
+       table output, and both documents must give the new grid's drop.
+     - The bump map script's table output compared with the specification
+       and the integration notes
