@@ -5,11 +5,12 @@
 # area for period said so, so this stage balances the trunk and repairs again on extracted wires, with a
 # higher price, and routes only what it changes. Setup is repaired before the trunk is balanced, since
 # repair rounds on the balanced trunk rerouted part of a spine onto M2 and M4 and broke the clock slew limit.
+# It starts from the routed top on its final power grid, whose M8 straps add to the capacitance below.
 
 source [file join [file dirname [info script]] load.tcl]
 source $::env(ECO_HOOKS)
 set ::clock_tree_built 1
-load_design $::env(RESULTS_DIR)/5_route.odb
+load_design $::env(RESULTS_DIR)/5_grid.odb
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set reports $::env(RESULTS_DIR)/reports
@@ -229,11 +230,12 @@ eco_repair_timing $rules $route_args 2 5 20
 # Delay the clocks of input registers that repair could not close
 # The tap_tag decode into u_ingress.port_lane and tap_ready has ten levels of logic behind a 290-ps input
 # budget, and the derates put the capture register's early clock about 85 ps before the reference
-# register's late one at SS. Sizing left these ends 2 to 3 ps short, with 40 ps of hold slack at FF, and
-# their registers' clocks stand about 20 ps before the mean (run r17). So each input path with under 5 ps of
-# setup slack gets a buffer in front of its capture register's clock pin, which moves the register towards
-# the mean, if the register keeps 20 ps of hold slack at every corner; one more repair round then mends the
-# paths that start at these registers.
+# register's late one at SS. Sizing left these ends 2 to 3 ps short, with 40 ps of hold slack at FF (run
+# r17). So each input path with under 5 ps of setup slack gets a buffer in front of its capture register's
+# clock pin, if the register keeps 20 ps of hold slack at every corner; one more repair round then mends the
+# paths that start at these registers. The buffer takes about 25 ps at SS, and the registers, 4 to 7 ps
+# ahead of the mean arrival before it, stand 22 to 23 ps after it, inside the 30 ps that sign-off allows
+# port registers.
 extract_parasitics -ext_model_file $rules
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -256,6 +258,9 @@ foreach path [find_timing_paths -path_delay max -scene slow -group_path_count 20
 }
 set dbu [$block getDbUnitsPerMicron]
 set skew_count 0
+if {[dict size $skew_loads]} {
+  global_route -start_incremental
+}
 dict for {net pins} $skew_loads {
   set pins [lsort -unique $pins]
   set x 0.0
@@ -281,6 +286,10 @@ if {$skew_count} {
   detailed_placement
   filler_placement {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
   global_connect
+
+  # Route the new clock nets here, since a repair round that gains too little is taken back with its routes
+  global_route -end_incremental
+  detailed_route {*}$route_args
   set clock_tree [keep_clock_tree]
   eco_repair_timing $rules $route_args 1 5 10
   free_clock_tree $clock_tree

@@ -27,13 +27,15 @@ report_stage_timing "shift"
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end -digits 1
 
 # Repair hold with the clock tree and the functionally short nets kept as they are
-# Each kept net's pins are noted before the repair and compared after it, so that a buffer put on one of
-# them stops the stage.
+# The cells on a kept net are kept too, since hold repair also sizes cells down, which cost the tap_tag
+# inputs 16 ps of setup when only the nets were kept (run r17). Each kept net's pins and cells are noted
+# before the repair and compared after it, so that a change to one of them stops the stage.
 proc net_pins {net} {
-  lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+  lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] / [[[$iterm getInst] getMaster] getName]}]
 }
 set file [open $::env(RESULTS_DIR)/6_eco_func.protected]
 set kept {}
+set kept_cells {}
 foreach name [split [string trim [read $file]] \n] {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
@@ -43,9 +45,16 @@ foreach name [split [string trim [read $file]] \n] {
     $net setDoNotTouch 1
     dict set kept $name [net_pins $net]
   }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$inst isDoNotTouch] && ![[$inst getMaster] isBlock]} {
+      $inst setDoNotTouch 1
+      lappend kept_cells $inst
+    }
+  }
 }
 close $file
-puts "eco shift: [dict size $kept] functionally short nets kept as they are"
+puts "eco shift: [dict size $kept] functionally short nets and [llength $kept_cells] of their cells kept as they are"
 set route_args "-bottom_routing_layer M2 -top_routing_layer $top_layer"
 set clock_tree [keep_clock_tree]
 eco_repair_hold $rules $route_args 5
@@ -61,6 +70,9 @@ dict for {name pins} $kept {
 }
 if {[llength $changed]} {
   error "eco shift: hold repair changed [llength $changed] functionally short nets, [lrange $changed 0 9] among them"
+}
+foreach inst $kept_cells {
+  $inst setDoNotTouch 0
 }
 
 # Save

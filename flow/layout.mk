@@ -105,12 +105,14 @@ $(TOP_STAMPS)/cts: $(TOP_DIR)/3_place.odb FORCE
 	@$(STAMP) $@ $< flow/cts.tcl $(FLOW_COMMON) $(TOP_SETTING)
 $(TOP_STAMPS)/route: $(TOP_DIR)/4_cts.odb FORCE
 	@$(STAMP) $@ $< flow/route.tcl $(ROUTE_HOOKS) $(FLOW_COMMON) $(TOP_SETTING) --setting "slack 1"
-$(TOP_STAMPS)/eco: $(TOP_DIR)/5_route.odb FORCE
+$(TOP_STAMPS)/grid: $(TOP_DIR)/5_route.odb FORCE
+	@$(STAMP) $@ $< flow/grid_top.tcl flow/pdn_top.tcl $(FLOW_COMMON) $(TOP_SETTING)
+$(TOP_STAMPS)/eco: $(TOP_DIR)/5_grid.odb FORCE
 	@$(STAMP) $@ $< flow/eco.tcl flow/balance.tcl $(ECO_HOOKS) \
 	  $(FLOW_COMMON) $(TOP_SETTING) --setting "slack $(call slack_pending,dlf_top)"
 $(TOP_STAMPS)/eco_shift: $(TOP_DIR)/6_eco_func.odb FORCE
 	@$(STAMP) $@ $< $(TOP_DIR)/6_eco_func.spef $(TOP_DIR)/6_eco_func.protected flow/eco_shift.tcl \
-	  constraints/dlf_top_shift.sdc $(ECO_HOOKS) $(FLOW_COMMON) $(TOP_SETTING)
+	  flow/eco_check.tcl constraints/dlf_top_shift.sdc $(ECO_HOOKS) $(FLOW_COMMON) $(TOP_SETTING)
 $(TOP_STAMPS)/gds: $(TOP_DIR)/final/dlf_top.def $(LANE_DIR)/final/dlf_lane.gds FORCE
 	@$(STAMP) $@ $(TOP_ROUTED) $(LANE_DIR)/final/dlf_lane.gds flow/gds.py --setting "$(GDS_SETTING)"
 
@@ -177,7 +179,7 @@ slack_pending = $(if $(shell grep -E '^route-slack-$(1)\s' signoff/pending),1,0)
 LANE_ROUTED ?= $(LANE_DIR)/final/dlf_lane.def
 TOP_ROUTED ?= $(TOP_DIR)/final/dlf_top.def
 
-# The top's routed database goes through a timing ECO, whose results are the top's final ones
+# The top's routed database gets its final power grid and goes through a timing ECO
 TOP_ROUTE_DEF := $(TOP_DIR)/route/dlf_top.def
 TOP_FINAL_DB := $(TOP_DIR)/6_eco.odb
 TOP_FINAL_SPEF := $(TOP_DIR)/6_eco.spef
@@ -194,12 +196,16 @@ $(TOP_DIR)/4_cts.odb: $(TOP_STAMPS)/cts
 $(TOP_DIR)/5_route.odb $(TOP_DIR)/5_route.spef $(TOP_ROUTE_DEF) &: $(TOP_STAMPS)/route
 	$(call layout_stage,$(TOP_ENV) LIB_FILES="$(TOP_SLOW_LIBS)" FAST_LIB_FILES="$(TOP_FAST_LIBS)" ROUTED_DEF=$(TOP_ROUTE_DEF) SLACK_PENDING=1 ROUTE_HOOKS=$(ROUTE_HOOKS),flow/route.tcl,$(TOP_DIR)/logs/5_route.log)
 
+$(TOP_DIR)/5_grid.odb: $(TOP_STAMPS)/grid
+	$(call layout_stage,$(TOP_ENV) LIB_FILES="$(TOP_SLOW_LIBS)" FAST_LIB_FILES="$(TOP_FAST_LIBS)",flow/grid_top.tcl,$(TOP_DIR)/logs/5_grid.log)
+
 $(TOP_DIR)/6_eco_func.odb $(TOP_DIR)/6_eco_func.spef $(TOP_DIR)/6_eco_func.protected &: $(TOP_STAMPS)/eco
 	$(call layout_stage,$(TOP_ENV) LIB_FILES="$(TOP_SLOW_LIBS)" FAST_LIB_FILES="$(TOP_FAST_LIBS)" SLACK_PENDING=$(call slack_pending,dlf_top) ECO_HOOKS=$(ECO_HOOKS),flow/eco.tcl,$(TOP_DIR)/logs/6_eco.log)
 
 $(TOP_FINAL_DB) $(TOP_FINAL_SPEF) $(TOP_ROUTED) &: $(TOP_STAMPS)/eco_shift
 	@mkdir -p $(dir $(TOP_ROUTED))
 	$(call layout_stage,$(TOP_ENV) SDC_FILE=constraints/dlf_top_shift.sdc LIB_FILES="$(TOP_SLOW_LIBS)" FAST_LIB_FILES="$(TOP_FAST_LIBS)" ROUTED_DEF=$(TOP_ROUTED) ECO_HOOKS=$(ECO_HOOKS),flow/eco_shift.tcl,$(TOP_DIR)/logs/6_eco_shift.log)
+	$(call layout_stage,$(TOP_ENV) LIB_FILES="$(TOP_SLOW_LIBS)" FAST_LIB_FILES="$(TOP_FAST_LIBS)",flow/eco_check.tcl,$(TOP_DIR)/logs/6_eco_check.log)
 
 # GDS of each level, cells and lanes merged from their own layouts
 # The SRAM models have no layout, so their cells stay empty in the GDS.

@@ -27,7 +27,10 @@ FEED_OFFSETS = (-8.0, -4.0, 0.0, 4.0, 8.0)
 
 
 def read_grid():
-    """Core margin and the top grid's straps by layer, from the floorplan and grid scripts"""
+    """Core margin and the top grid's straps by layer, from the floorplan and grid scripts
+
+    Where the grid script lays a layer in two ways, the first, the final grid's, counts.
+    """
     floorplan = (ROOT / "flow/floorplan_top.tcl").read_text()
     margin = float(re.search(r"^set margin ([\d.]+)", floorplan, re.MULTILINE).group(1))
     straps = {}
@@ -35,7 +38,7 @@ def read_grid():
         match = re.match(r"add_pdn_stripe -grid top -layer (M\d+) (.*)", line.strip())
         if match:
             options = dict(re.findall(r"-(width|spacing|pitch|offset) ([\d.]+)", match.group(2)))
-            straps[match.group(1)] = {name: float(value) for name, value in options.items()}
+            straps.setdefault(match.group(1), {name: float(value) for name, value in options.items()})
     return margin, straps
 
 
