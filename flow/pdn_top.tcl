@@ -22,8 +22,9 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offs
 # M7 strap of 0.544 um (the layer's widest) to the next M8 strap, up to 5.4 um away, and along M8 and M9,
 # all at 0.4 ohm a square. So the final grid runs M8 at the M6 straps' own pitch of 5.4 um, each VDD strap
 # right over a row of the lanes' M6 VDD pins, at 1.7 um (2 um is the layer's widest, and two 1.7-um
-# straps with their 1-um spacings fill the pitch), and M9 at 8 um. Laid on the routed top of run r17 it
-# read 1.17% (VDD) and 1.43% (VSS) against 2.31% and 2.08%. Laid in the floorplan it changed the placement,
+# straps with their 1-um spacings fill the pitch), and M9 at twice the density, 4 um wide at a pitch of
+# 10.8 um (the rule deck flags M9 over 4 um, M9.W.5). With M9 at 8 um and 21.6 um, the same metal, the
+# routed top of run r17 read 1.17% (VDD) and 1.43% (VSS) against 2.31% and 2.08%. Laid in the floorplan it changed the placement,
 # and the routed top then overflowed in the channel between u_lane3 and u_lane4, so the floorplan keeps
 # the grid of run r15 (M8 at 10.8 um and 2 um, M9 at 4 um), and the stage after routing lays the grid
 # again with the final M8 and M9 (GRID_FINAL), ahead of the timing ECO. No signal routes above M7.
@@ -65,7 +66,7 @@ if {[info exists ::env(GRID_FINAL)] && $::env(GRID_FINAL)} {
   }
   set grid_m8_offset [expr {$grid_m8_offset + 5.4 * $grid_first}]
   set grid_count [expr {$grid_count - $grid_first}]
-  add_pdn_stripe -grid top -layer M9 -width 8.0 -spacing 1.0 -pitch 21.6 -offset 4.0
+  add_pdn_stripe -grid top -layer M9 -width 4.0 -spacing 1.0 -pitch 10.8 -offset 4.0
   add_pdn_stripe -grid top -layer M8 -width 1.7 -spacing 1.0 -pitch 5.4 -offset [format %.3f $grid_m8_offset] \
     -number_of_straps $grid_count
 } else {

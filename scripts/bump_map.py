@@ -16,10 +16,11 @@ DIE_WIDTH = 1211.76
 DIE_HEIGHT = 237.06
 
 # Bump array
-# Columns stand on every second M9 strap pair, and the rows are centred on the die, 39.6 um apart, so that
+# Columns stand 43.2 um apart over M9 strap pairs, and the rows are centred on the die, 39.6 um apart, so that
 # the outer rows lie over the bands and their dense logic. The rails alternate like a checkerboard, so
 # that each bump has its nearest neighbours on the other rail.
 ROW_PITCH = 39.6
+COLUMN_PITCH = 43.2
 PAD_SIZE = 20.0
 COLUMNS = 28
 ROWS = 6
@@ -51,10 +52,10 @@ def strap_centres(margin, strap):
 def bumps(margin, m9):
     """Bumps as (rail, column, row, x, y), column by column from the south-west corner"""
     centres = strap_centres(margin, m9)
-    first_pair = (centres["VSS"] + centres["VDD"]) / 2.0 + m9["pitch"]
+    first_pair = (centres["VSS"] + centres["VDD"]) / 2.0 + COLUMN_PITCH / 2.0
     placed = []
     for column in range(COLUMNS):
-        x = first_pair + 2 * column * m9["pitch"]
+        x = first_pair + column * COLUMN_PITCH
         for row in range(ROWS):
             y = (DIE_HEIGHT - (ROWS - 1) * ROW_PITCH) / 2.0 + row * ROW_PITCH
             rail = RAILS[(column + row) % 2]
@@ -87,7 +88,7 @@ def print_table(margin, m9, placed):
     first = {rail: next(bump for bump in placed if bump[0] == rail) for rail in RAILS}
     spacing = FEED_OFFSETS[1] - FEED_OFFSETS[0]
     rows = [
-        ("Pitch", f"{2 * m9['pitch']:.1f} um in x, {ROW_PITCH:.1f} um in y"),
+        ("Pitch", f"{COLUMN_PITCH:.1f} um in x, {ROW_PITCH:.1f} um in y"),
         ("Pad", f"{PAD_SIZE:.0f} x {PAD_SIZE:.0f} um, over M9"),
         ("Array", f"{COLUMNS} columns x {ROWS} rows"),
     ]
