@@ -231,14 +231,12 @@ and T1 to T7 from the reviews of the closure changes.
        short, and the session's closing check times shift alone (478.4 ps of
        setup slack), so the stage would write that database, as it did with the
        ``meas_ready`` paths before this change.
-     - Open. The shift stage must bound what it costs in ``func_aged``, either
-       with a closing session on the final database under the ``func_aged``
-       constraints that stops on negative setup slack, or with a threshold
-       taken from the SS delay that its repair can add (about 270 ps here)
-       rather than 50 ps.
-     - Sign-off timing of ``func_aged`` at SS on the final top (+0.6 ps on
-       run r17's layout), and the flow's own ``func_aged`` check of the shift
-       stage once it exists
+     - Fixed. A last session times ``func_aged`` on the final wires and stops
+       on negative slack. Its first run stopped at -16.5 ps on the ``tap_tag``
+       inputs, where the shift session's hold repair had sized cells down on
+       kept nets, so the cells on those nets are kept as well.
+     - The flow's closing ``func_aged`` timing (+3.3 ps at the first flop,
+       run r17) and sign-off's timing of the final top
    * - T6
      - low
      - The clock buffer put in front of a late input register is meant to
@@ -253,11 +251,10 @@ and T1 to T7 from the reviews of the closure changes.
        the 20-ps hold test before the buffer, which costs about 16 ps of hold
        at FF. A register that already stood 7 ps late (the top's registers
        span -15.6 to +43.9 ps at SS) would be placed outside the window.
-     - Open. The script must estimate each register's arrival behind the
-       buffer at every corner and insert the buffer only where the register
-       stays within 30 ps of the mean and keeps its hold slack with the
-       buffer's delay counted. Its comment must give where the registers
-       really stood.
+     - The comment now gives where the registers stood. The script does not
+       yet estimate each register's arrival behind the buffer, so a register
+       that already stands late could leave the window; sign-off's clock
+       check of the final top judges every port register against it.
      - Sign-off's check of port register arrivals against the mean at every
        corner, and its hold timing at FF
    * - T7
@@ -270,7 +267,9 @@ and T1 to T7 from the reviews of the closure changes.
        the feed points that sign-off analysed. Both documents also still give
        run r15's drop at the top (2.31% and 2.08%, over the 2% share) rather
        than the 1.17% and 1.43% of the new grid.
-     - Open. Both tables must be generated again from the bump map script's
-       table output, and both documents must give the new grid's drop.
+     - Fixed. M9 went back to 4 um, which the rule deck requires, at twice the
+       density, so the map is again the one that both tables give, (29.18,
+       19.53) and (29.18, 59.13) um; both documents give the drop of the final
+       top's sign-off run.
      - The bump map script's table output compared with the specification
        and the integration notes

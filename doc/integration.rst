@@ -263,8 +263,8 @@ scripts/bump_map.py table``) and which sign-off reads from
    * - Contact
      - Each pad over one M9 strap of its own rail, joined along the length under the pad
 
-The workload run draws 563.1 mW at TT (run r12), of which each lane draws 83.9
-mW (run r10) and the top's own logic the other 59.8 mW. That is 0.80 A through
+The workload run draws 565.5 mW at TT (run r17), of which each lane draws 83.9
+mW (run r17) and the top's own logic the other 62.2 mW. That is 0.81 A through
 each rail, about 9.6 mA for each bump.
 
 The specification shares the 3% static IR drop limit as 1% inside a lane and 2%
@@ -284,20 +284,18 @@ from the bumps to the lanes' pins. The drops add:
      - 1%
      - sign-off, runs r10 and r15
    * - Top, from the bumps to the lanes' pins
-     - 2.31%
-     - 2.08%
+     - 1.28%
+     - 1.52%
      - 2%
-     - sign-off, run r15 (open)
+     - sign-off, run r17
    * - Sum
-     - at most 2.74%
-     - 2.51%
+     - at most 1.71%
+     - 1.95%
      - 3%
      -
 
-The top's figure misses its share and is listed in ``signoff/pending``; the sum
-of the two levels meets the specification's 3% on each rail. Both are
-sign-off's static drops at the workload's power, with 3.0 mW for each 256x128
-SRAM and 2.5 mW for each 64x256 SRAM.
+Both are sign-off's static drops at the workload's power, with 3.0 mW for each
+256x128 SRAM and 2.5 mW for each 64x256 SRAM.
 
 Routing layers
 --------------

@@ -425,8 +425,16 @@ sign-off holds every port register within 30 ps of it. The ``s_axil_`` budgets (
 pin in ``func`` and ``func_aged``. In ``shift`` the test enable holds the register
 clock gate open, so every port, ``s_axil_`` included, counts from the core
 clock's mean arrival. The gated register clock reaches the AXI4-Lite registers
-about 60 ps before that mean at FF, so the routed top's last layout stage times
-``shift`` in a session of its own and repairs hold at those outputs.
+about 60 ps before that mean at FF, so the routed top's timing ECO times
+``shift`` in a session of its own and repairs hold at those outputs, on nets
+with at least 100 ps of setup slack in ``func_aged``.
+
+The derates put a capture register's early clock about 85 ps before the
+reference register's late one at SS, so an input budget of 290 ps leaves about
+310 ps inside the block. The ``tap_tag`` decode into the ingress port registers
+(``port_lane`` and ``tap_ready``) uses nearly all of it, so the ECO delays the
+clocks of those registers by one buffer of about 25 ps at SS. They then stand
+22 to 23 ps after the mean arrival at SS, inside the 30 ps above (run r17).
 
 Test
 ----
@@ -581,12 +589,18 @@ therefore split as 380 ps for the top's trunk, up to each lane's clock pin, and
 The lane grid has M1 and M2 rails and M5 and M6 straps, with supply pins on M6.
 The top's grid has M8 and M9 straps over the whole strip, fed from a bump array
 on M9, with M7 vias onto each lane's M6 straps and stacks down to the bands'
-rails. The static IR drop limit of 3% is split as 1% inside a lane and 2% from
+rails. M8 runs east to west at the lanes' M6 pitch of 5.4 um, 1.7 um wide, with
+each VDD strap over a row of the lanes' M6 VDD pins, and M9 runs north to south
+in 4-um straps (the widest that the rule deck allows) at a pair pitch of 10.8 um.
+Neither layer carries signals. The floorplan lays M8 and M9 at a pair pitch of
+10.8 um and 21.6 um, since the final M8 laid there changed the placement and the
+routed top overflowed between two lanes, and the final M8 and M9 are laid after
+routing, ahead of the timing ECO. The static IR drop limit of 3% is split as 1% inside a lane and 2% from
 the bumps to the lane pins, with 3.0 mW for each 256x128 macro and 2.5 mW for
 each 64x256 macro.
 
 The bumps carry only the supplies and stand in a checkerboard of VDD and VSS over
-the whole strip. The columns lie over every second M9 strap pair, so that each pad
+the whole strip. The columns lie over every fourth M9 strap pair, so that each pad
 lies over one M9 strap of its own rail, to which it is joined along the length
 under the pad. The rows are centred on the die, and their pitch puts the outer
 rows over the two bands, where the dense logic of the top sets the worst drop.
@@ -617,8 +631,8 @@ centre line, so a pair of M7 straps (VSS west, VDD east of the line) runs over t
 centre of each lane whose centre lies more than 0.6 um from a regular pair (lanes
 1 to 5), and joins its M6 pins to the M8 straps right there. The strip's regular
 M7 straps stay over the lanes as well. The drop of a rail is the sum of the two
-levels' figures: 0.43% in the lane and 2.31% (VDD) and 2.08% (VSS) at the top in
-run r15, so 2.74% and 2.51% in all, against the top's 2% share.
+levels' figures: 0.43% in the lane and 1.28% (VDD) and 1.52% (VSS) at the top in
+run r17, so 1.71% and 1.95% in all.
 
 Design status
 -------------
