@@ -253,3 +253,33 @@ and corner.
      - 
      - 0
      - 
+   * - r17
+     - ``b6f9906``
+     - lane
+     - whole sign-off, SIGNOFF PASS (28 checks)
+     - +21.3
+     - 0
+     - +2.8
+     - 
+     - 0
+     - 10,744 um2 of cells
+   * - r17
+     - ``3e4a107``
+     - top
+     - whole sign-off, SIGNOFF FAIL: 26 pass; DRC (8-um M9) and a stale IR row fail; RTL open (time-out)
+     - +4.1
+     - 0
+     - +6.2
+     - 
+     - 0
+     - 17,286 um2 of cells
+   * - r17
+     - ``aa85290``
+     - top
+     - final layout (M9 at 4 um): sign-off's DRC, power and IR, and slack run alone
+     - +3.7
+     - 
+     - +6.3
+     - 
+     - 0
+     - 

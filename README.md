@@ -8,34 +8,39 @@ the correlator array and measurements to the navigation processor. It is built o
 ASAP7 for 1,381.05 MHz (724 ps) with a 15-year aging derate, as six hardened lane
 partitions (`dlf_lane`) in a row under a top level (`dlf_top`) with 48 SRAMs.
 
-![The top's GDS: six lanes (outlined) with their SRAMs (dark), between the south and north bands of the top's cells](runs/layout_top.png)
+![The top's GDS of run r15: six lanes (outlined) with their SRAMs (dark), between the south and north bands of the top's cells](runs/layout_top.png)
 
 **The design is not signed off.** The lane is: its whole `signoff run` gives
-SIGNOFF PASS with 29 checks passed (run r15, commit `b6f9906`). The top is
-routed at full size with GDS and has had a whole run in every mode and corner
-(run r15, commit `d93eace`), but that run gave no verdict: it was stopped for
-the machine's memory after 21 of its checks had finished. Of those, 19 pass,
-DRC, LVS, equivalence, electrical, power and mutants among them. Open at the
-top (`signoff/pending`):
+SIGNOFF PASS with 28 checks passed (run r17, lane layout of commit `b6f9906`).
+The top's last whole run (run r17, layout of commit `3e4a107`) passed 26
+checks, setup and hold in every mode and corner, clocks, power, LVS and mutants
+among them, and missed three: DRC found its 8-um M9 straps over the deck's 4-um
+limit, the IR check's two drops passed (1.17% and 1.43% against 2%) but a stale
+pending row failed its third item, and the RTL check ran past its time-out while
+the machine swapped. The final layout (commit `aa85290`) lays M9 at 4 um and
+twice the density; on it, sign-off's DRC, power and IR, and slack checks were run
+alone and pass (DRC 3 of 3, IR 1.28% and 1.52%, slack 54 of 54), but no
+whole run of it has been made. Open
+(`signoff/pending`):
 
-- setup misses by 70.5 ps at SS in `func_aged` on paths from `meas_ready`,
-  which carry about 200 ps of hold buffers for FF (run r15); hold is met in
-  every mode and corner;
-- static IR drop reads 2.31% (VDD) and 2.08% (VSS) against the top's 2% share,
-  down from 3.26% and 3.09%; with the lane's 0.43% each rail stays under the
-  specification's 3%;
-- sign-off's RTL check needs more memory than this machine has beside the rest
-  of a whole run (a fault of the command, listed as `tool:`); started on its own
-  beside the tail of that run, it was stopped for memory as well, so it has not
-  run to the end on this layout;
-- among the project's own checks, flat setup (-71.5 ps, the same `meas_ready`
-  paths), 0.99 um of clock trunk wire below M6, and the routed top's slack
-  before its ECO stage (-32.5 ps).
+- sign-off's RTL check of the top in a whole run (a limit of the command on this
+  machine, listed as `tool:`). Run alone on the same layout it passes 6 of 6
+  items (run r17), and the configuration now doubles the time-outs;
+- among the project's own checks, flat setup misses by 15.7 ps at SS in
+  `func_aged` on seven band-bus paths into `u_lane3`, which the top's timing by
+  the lane's Liberty view passes, two register-tree buffer inputs see 55.7 ps of
+  clock slew at SS against 55 ps, and 0.45 um of clock trunk wire lies on M5 at
+  repeater pins.
 
-The RTL is frozen (the specification, section Design status, which also gives
-the reasons of the two later top changes), and the outlines are derived there.
-Release 1.0 has not been cut: it waits for one `make signoff` from a clean
-checkout.
+The top met setup in sign-off once the shift-mode hold session was kept off the
+nets short of functional setup, stale hold buffers were taken out, and the
+ingress port registers' clocks were delayed by one buffer (from -70.5 ps to
++4.1 ps at SS in `func_aged`). Its static drop fell from 2.31% to 1.17% with
+M8 at the lanes' M6 pitch over their supply pins and more M9, laid after routing
+(run r17). The RTL is frozen (the specification, section Design status, which
+also gives the reasons of the two later top changes), and the outlines are
+derived there. Release 1.0 has not been cut: it waits for one `make signoff`
+from a clean checkout that gives SIGNOFF PASS at both levels.
 
 ## Targets and results
 
@@ -46,26 +51,26 @@ or the SRAMs' typical-only Liberty are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Epoch, 3,072 vectors in tag order | at most 5,760 cycles | 5,670 | r15, `b6f9906`; bench run `workload` |
-| Beat-to-update latency | at most 48 + P = 59 cycles | 49 in tag order, 57 in random order | r15, `b6f9906`; r05 for random order |
-| Coverage, lines and branches | 90% | lane 99.6%, 99.0%; top 99.8%, 99.4% | r15 |
-| Mutants caught, lane | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | r15, `b6f9906` |
-| Mutants caught, top | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 | r15, `d93eace` |
-| Lane setup and hold, every mode and corner | 0 ps | +21.3 ps, +2.8 ps | r15, `b6f9906`, sign-off |
-| Top setup and hold, every mode and corner | 0 ps | setup -70.5 ps at SS in `func_aged` (`meas_ready`), met elsewhere; hold +7.3 ps (sign-off's timing reports); -7.3 ps, +7.4 ps (flow) | r15, `d93eace` |
-| Flat timing across the hierarchy | 0 ps | setup -71.5 ps at SS in `func_aged`; hold met in every mode, +5.9 ps in `shift` at FF | r15, `d93eace`, `make timing-flat` |
-| Clock insertion, port to any register, SS `func_aged` | at most 646 ps | 526.5 to 601.1 ps | r15, `d93eace`, `make clock-tree-top` |
-| Clock skew across the hierarchy | at most 120 ps | 74.6 ps | r15, `d93eace`, `make clock-tree-top` |
-| Trunk and lane shares of insertion | 380 ps, 250 ps (derived in the specification) | 321 to 341 ps to the lanes' pins; 214 to 238 ps inside a lane | r15, `make clock-tree-top clock-tree-lane` |
-| Clock slew at every clock pin | at most 55 ps | lane 32.4 ps (sign-off, TT); top 55.4 ps at SS in the flow, electrical check passed in sign-off | r15 |
-| Static IR drop, lane and top shares | 1%, 2% | lane 0.43%; top 2.31% VDD, 2.08% VSS; sum 2.74% and 2.51% against 3% | r15, sign-off |
-| Router violations, DRC, LVS | 0 | 0 at both levels; DRC and LVS pass at both levels | r15 |
+| Epoch, 3,072 vectors in tag order | at most 5,760 cycles | 5,670 | r17 (both levels' whole runs); bench run `workload` |
+| Beat-to-update latency | at most 48 + P = 59 cycles | 49 in tag order, 57 in random order | r17; r05 for random order |
+| Coverage, lines and branches | 90% | lane 99.6%, 99.0%; top 99.8%, 99.4% | r17 |
+| Mutants caught, lane | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | r17, lane layout `b6f9906` |
+| Mutants caught, top | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 | r17, `3e4a107` |
+| Lane setup and hold, every mode and corner | 0 ps | +21.3 ps, +2.8 ps | r17, lane layout `b6f9906`, sign-off |
+| Top setup and hold, every mode and corner | 0 ps | setup +3.7 ps at SS in `func_aged` (a lockup latch that borrows time reads 0.0), +36.7 ps in `func`; hold +6.3 ps at FF (sign-off's slack check, 54 of 54 items) | r17, `aa85290`; +4.1 ps and +6.2 ps in the whole run on `3e4a107` |
+| Flat timing across the hierarchy | 0 ps | setup -15.7 ps at SS in `func_aged` on 7 band-bus ends into `u_lane3`; hold met in every mode, +5.9 ps in `shift` at FF | r17, `aa85290`, `make timing-flat` |
+| Clock insertion, port to any register, SS `func_aged` | at most 646 ps | 531.2 to 596.7 ps | r17, `aa85290`, `make clock-tree-top` |
+| Clock skew across the hierarchy | at most 120 ps | 65.5 ps | r17, `aa85290`, `make clock-tree-top` |
+| Trunk and lane shares of insertion | 380 ps, 250 ps (derived in the specification) | 331.9 to 372.1 ps to the lanes' pins; 200.2 to 224.7 ps inside a lane | r17, `aa85290`, `make clock-tree-top` |
+| Clock slew at every clock pin | at most 55 ps | lane 32.4 ps (sign-off, TT); top 55.7 ps at SS at two register-tree buffer inputs (listed), sign-off's clock check passes | r17, `aa85290`, `make clock-slew-top` |
+| Static IR drop, lane and top shares | 1%, 2% | lane 0.43%; top 1.28% VDD, 1.52% VSS on the final layout (1.17% and 1.43% with M9 at 8 um); sum 1.71% and 1.95% against 3% | r17, `aa85290`, sign-off |
+| Router violations, DRC, LVS | 0 | 0 router violations at both levels; DRC and LVS pass at the lane; the top's DRC passes on the final layout and its LVS in the whole run on `3e4a107` | r17, `aa85290`, `3e4a107` |
 | SLVT share | at most 32% of cells | lane 9.9%, top about 2% | r06, r14, `make vt-share-lane vt-share-top` |
 | Lane utilization | 63% | 63.2% placed, 64.4% routed | r06 |
 | Channels between lanes | at most 12 um | 9.7 to 10.2 um | r12, `make floorplan-routed-top` |
 | Outline | 5:1 strip | 1,211.76 x 237.06 um (5.11:1), lane 192 x 185 um | specification, Floorplan |
-| Power, workload at TT | | lane 83.9 mW; top with the six lanes passes sign-off's power check | r15 |
-| Clock wiring above the leaf buffers | M5-M6 in a lane, M6-M7 at the top | lane 0 um below M5; top 0.99 um below M6 | r15, `make clock-layers-lane clock-layers-top` |
+| Power, workload at TT | | lane 83.9 mW; top 565.5 mW with the six lanes | r17, sign-off |
+| Clock wiring above the leaf buffers | M5-M6 in a lane, M6-M7 at the top | lane 0 um below M5; top 0.45 um on M5 | r15 (lane), r17 (top, `aa85290`), `make clock-layers-lane clock-layers-top` |
 | Scan chains | full scan, 8 chains through the lanes | 10,142 to 10,149 flops each, shifted on the placed top | scan-order change, `make scan-top` |
 
 ## Documents
@@ -94,7 +99,7 @@ settings, so another count builds the layout again.
 | `make rtl-lint` | Lints and elaborates the RTL of both levels |
 | `make synth-lane synth-top` | Synthesizes the lane and the top |
 | `make place-lane place-top` | Floorplan, power grid, scan and placement of both levels |
-| `make route-lane route-top` | Clock tree and routing, and at the top a timing ECO and a shift-mode hold session on the routed wires; stops on a router violation, or on negative slack unless `signoff/pending` lists the level's flow slack (`route-slack-LEVEL`) |
+| `make route-lane route-top` | Clock tree and routing; at the top also the final M8 and M9 of the grid, a timing ECO, a shift-mode hold session and a closing `func_aged` timing on the final wires; stops on a router violation, or on negative slack at the level's last stage unless `signoff/pending` lists the level's flow slack (`route-slack-LEVEL`) |
 | `make lane-views` | The routed lane's abstract and Liberty views for the top, one corner a session |
 | `make gds-lane gds-top` | GDS of each level, the top with the lane's layout |
 | `make check-floorplan` | Holds the placed levels to the floorplan and scan targets |
