@@ -8,7 +8,7 @@ the correlator array and measurements to the navigation processor. It is built o
 ASAP7 for 1,381.05 MHz (724 ps) with a 15-year aging derate, as six hardened lane
 partitions (`dlf_lane`) in a row under a top level (`dlf_top`) with 48 SRAMs.
 
-![The top's GDS of run r15: six lanes (outlined) with their SRAMs (dark), between the south and north bands of the top's cells](runs/layout_top.png)
+![The top's final GDS (run r17): six lanes (outlined) with their SRAMs (dark), between the south and north bands of the top's cells](runs/layout_top.png)
 
 **The design is not signed off.** The lane is: its whole `signoff run` gives
 SIGNOFF PASS with 28 checks passed (run r17, lane layout of commit `b6f9906`).
