@@ -233,3 +233,20 @@ Figures before and after
    * - Flow setup after the top's last stage
      - -7.3 ps (-71.5 ps on the final database)
      - +7.3 ps at the first flop
+
+CI
+--
+
+``.ci/run`` on a fresh clone of commit ``c12eefb`` with an empty ``HOME`` and only
+the system's own paths, 15:19 to 15:48:
+
+.. code-block:: text
+
+   ci: failed steps: none
+   32 passed, 0 failed, 2 listed misses
+
+The listed misses are ``clock-layers-top`` (0.45 um) and ``timing-flat``
+(-15.7 ps). The routed DEFs of both levels were byte for byte those of the main
+build. The run took 1,765 s; memory peaked at 48.2 GB with 8.5 GB of swap in use,
+with sign-off's DRC of the final layout running beside it until 15:29. The
+commits after ``c12eefb`` change only ``README.md`` and ``runs/``.
