@@ -2,10 +2,11 @@
 include = ["signoff/dlf_top.limits.toml", "signoff/dlf_top.bumps.toml"]
 design = "designs/dlf_top.json"
 
-# Twice the time-outs of a default run
+# Twelve times the time-outs of a default run
 # The RTL check reads the top's RTL in about 20 GB, and in a whole run beside the mutants' proofs the
-# machine swapped and the read passed its 15-minute time-out (run r17).
-patience = 6
+# machine swapped and the read passed its 15-minute time-out (run r17). Run alone it took 26 minutes,
+# so its time-out is now 60 minutes.
+patience = 12
 
 # Lane views, and the layout stage whose DEF is judged: final, or place in CI
 [vars]
