@@ -17,13 +17,16 @@ SCAN_LANE_NETLIST ?= $(if $(wildcard $(SCAN_LANE_DB)),$(SIM_DIR)/dlf_lane_routed
 SCAN_TOP_NETLIST ?= $(if $(wildcard $(SCAN_TOP_DB)),$(SIM_DIR)/dlf_top_routed.v,$(TOP_DIR)/3_place.v)
 
 # Write a routed netlist from its database, unless it is newer than the database
+# Several checks read the same netlist, and under make -j two of them wrote it at once, so that one moved the
+# other's file away and failed (run r18): the writer holds a lock on the netlist.
 # $(1) database, $(2) netlist
 scan_netlist = $(if $(filter $(SIM_DIR)/%_routed.v,$(2)),mkdir -p $(SIM_DIR); \
+	( flock 9; \
 	if [ ! $(2) -nt $(1) ]; then \
 	  env DB=$(1) NETLIST=$(2).part $(PNR) -no_init -exit tests/scan/write_netlist.tcl > $(2).log 2>&1 \
 	    && mv $(2).part $(2) && echo "scan: wrote $(2) from $(1)" \
 	    || { tail -n 5 $(2).log; echo "scan: writing $(2) failed"; exit 1; }; \
-	fi,true)
+	fi ) 9> $(2).lock,true)
 
 .PHONY: scan-lane scan-top scan-cases
 
