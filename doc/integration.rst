@@ -7,8 +7,9 @@ its north edge, and runs on ``core_clk`` at 724 ps. It holds six lanes
 (``u_lane0`` to ``u_lane5``, west to east) between a south band and a north
 band. This guide tells you what the chip around it must provide and which views
 you integrate it with. Figures name the run or the report they come from. The
-timing reports are those of ``make timing-reports`` on the routed lane of runs
-r06 and r10 and the top of runs r11 and r12.
+timing reports, pins and clock figures are those of the release 1.0 build (run
+r18, commit ``2df231e``), made from a clean checkout with ``make signoff``,
+``make views`` and ``make timing-reports``.
 
 Pins
 ----
@@ -30,27 +31,27 @@ South edge, correlator array and clock entry:
    * - ``tap_data[511:0]``
      - 512
      - M5
-     - 545.9 to 595.0
+     - 545.9 to 596.3
      - Tap input
    * - ``tap_tag[11:0]``, ``tap_valid``, ``tap_ready``
      - 14
      - M5
-     - 595.1 to 602.8
+     - 578.7 to 582.5, among the ``tap_data`` pins
      - Tap input
    * - ``core_clk``, ``core_rst_n``
      - 2
      - M5
      - 605.9, 606.3
      - Core clock and reset
-   * - ``nco_tag[11:0]``, ``nco_valid``, ``nco_ready``
+   * - ``nco_valid``, ``nco_ready``, ``nco_tag[11:0]``
      - 14
      - M5
-     - 658.4 to 659.9
+     - 641.7, 641.9 and 654.3 to 659.9
      - NCO updates
    * - ``nco_code_rate[31:0]``, ``nco_carr_rate[31:0]``
      - 64
      - M5
-     - 658.7 to 665.8
+     - 643.7 to 665.8
      - NCO updates
 
 North edge, navigation processor:
@@ -66,22 +67,22 @@ North edge, navigation processor:
    * - ``meas_data[127:0]``, ``meas_valid``, ``meas_ready``
      - 130
      - M5
-     - 565.9 to 593.8
+     - 565.9 to 578.3
      - Measurements
    * - ``reg_rst_n``
      - 1
      - M5
-     - 575.2
+     - 580.2
      - Register-domain reset
    * - ``reg_clk_out``
      - 1
      - M5
-     - 583.3
+     - 585.9
      - Clock of the AXI4-Lite manager
    * - ``s_axil_`` read and write channels
-     - 117
+     - 118
      - M5
-     - 575.3 to 645.9
+     - 578.5 to 645.9
      - AXI4-Lite configuration
 
 West and east edges, test:
@@ -127,8 +128,11 @@ registers with the same insertion delay. You must therefore clock those
 registers at the arrival in the table below. Any difference between their clock
 and the mean comes out of the port budget, and the whole ``core_clk`` tree of the
 chip must stay within the core skew of 120 ps that the specification allows.
-The engine's own port registers lie within 16 ps of the mean at every corner,
-and sign-off reads their skew as 35.8 ps (run r12).
+The engine's own port registers lie within 28 ps of the mean at every corner:
+the latest are ingress registers whose clock one buffer delays, which gives
+their input paths more setup time. Sign-off puts the farthest of them
+24.4 ps from its own mean of their arrivals (SS, ``func_aged``), against its
+limit of 36.2 ps (run r18).
 
 The arrivals are taken midway between the early and the late arrival, from the
 rising edge at the ``core_clk`` pin, as the budgets take them (timing reports
@@ -147,51 +151,50 @@ arrivals equal ``func_aged``.
      - ``reg_clk_out`` pin (ps)
    * - ``func``
      - SS
-     - 554.6
-     - 560.4 to 567.3
-     - 548.0 to 567.3
-     - 542.4 to 567.1
-     - 502.1
+     - 492.8
+     - 483.7 to 519.5
+     - 496.6 to 502.0
+     - 492.6 to 496.4
+     - 436.2
    * - ``func``
      - TT
-     - 425.1
-     - 421.2 to 428.1
-     - 413.3 to 427.6
-     - 413.8 to 439.6
-     - 379.7
+     - 387.8
+     - 373.7 to 401.2
+     - 384.3 to 389.8
+     - 384.9 to 390.8
+     - 337.7
    * - ``func``
      - FF
-     - 349.4
-     - 339.9 to 347.4
-     - 334.4 to 353.5
-     - 338.8 to 365.1
-     - 308.1
+     - 330.8
+     - 313.1 to 336.1
+     - 322.9 to 328.3
+     - 326.2 to 333.7
+     - 283.9
    * - ``func_aged``, ``shift``
      - SS
-     - 566.8
-     - 573.5 to 580.4
-     - 560.5 to 580.3
-     - 554.5 to 579.4
-     - 513.2
+     - 503.2
+     - 494.5 to 531.1
+     - 507.7 to 513.1
+     - 503.4 to 507.1
+     - 445.6
    * - ``func_aged``, ``shift``
      - TT
-     - 434.2
-     - 430.8 to 437.6
-     - 422.5 to 437.2
-     - 422.8 to 448.8
-     - 387.9
+     - 395.7
+     - 381.9 to 409.9
+     - 392.6 to 398.1
+     - 393.1 to 398.9
+     - 344.8
    * - ``func_aged``, ``shift``
      - FF
-     - 356.5
-     - 347.5 to 354.9
-     - 341.6 to 360.4
-     - 345.9 to 372.4
-     - 314.5
+     - 337.3
+     - 319.7 to 343.2
+     - 329.8 to 335.1
+     - 332.9 to 340.4
+     - 289.6
 
-The lanes' registers come later than the top's, up to 601 ps at SS in
-``func_aged`` in run r15 (591 to 644 ps in run r12, the layout of the table
-above), because the trunk reaches each lane's clock pin first
-(``make clock-tree-top``). They have no ports of the block, so they do not move
+The lanes' registers come later than the top's, up to 596.7 ps at SS in
+``func_aged`` (run r18, ``make clock-tree-top``), because the trunk reaches
+each lane's clock pin first. They have no ports of the block, so they do not move
 the budgets.
 
 ``reg_clk`` is ``core_clk`` divided by two in a clock gate on the north spine,
@@ -200,8 +203,8 @@ AXI4-Lite manager must run on ``reg_clk_out``. The ``s_axil_`` budgets (580 ps
 each way) count from the ``reg_clk_out`` pin, so your manager sees its clock and
 its data with the same delay whatever the phase of the divider. The delay of
 your own clock tree behind the pin counts against the 580 ps. Inside the engine
-the 97 AXI4-Lite port registers sit at 567.9 to 569.0 ps at SS in
-``func_aged``, 55 ps after the ``reg_clk_out`` pin.
+the 97 AXI4-Lite port registers sit at 500.9 to 502.2 ps at SS in
+``func_aged``, 55 to 57 ps after the ``reg_clk_out`` pin.
 
 Resets and power-up
 -------------------
@@ -263,8 +266,8 @@ scripts/bump_map.py table``) and which sign-off reads from
    * - Contact
      - Each pad over one M9 strap of its own rail, joined along the length under the pad
 
-The workload run draws 565.5 mW at TT (run r17), of which each lane draws 83.9
-mW (run r17) and the top's own logic the other 62.2 mW. That is 0.81 A through
+The workload run draws 565.5 mW at TT (run r18), of which each lane draws 83.9
+mW (run r18) and the top's own logic the other 62.2 mW. That is 0.81 A through
 each rail, about 9.6 mA for each bump.
 
 The specification shares the 3% static IR drop limit as 1% inside a lane and 2%
@@ -279,17 +282,17 @@ from the bumps to the lanes' pins. The drops add:
      - Limit
      - Source
    * - Lane, from its M6 pins
-     - at most 0.43%
+     - 0.37%
      - 0.43%
      - 1%
-     - sign-off, runs r10 and r15
+     - sign-off, run r18
    * - Top, from the bumps to the lanes' pins
      - 1.28%
      - 1.52%
      - 2%
-     - sign-off, run r17
+     - sign-off, run r18
    * - Sum
-     - at most 1.71%
+     - 1.66%
      - 1.95%
      - 3%
      -
@@ -320,19 +323,19 @@ under the bumps. The clock wire by layer of each routed level is in
      - Pin access
      - Leaf nets
    * - Lane
-     - 2,666.1 um on M5 and M6
-     - 0 um (run r15)
-     - 36.4 um
-     - 10,552.1 um on M2 to M6
+     - 2,704.8 um on M5 and M6
+     - 0 um
+     - 14.6 um
+     - 10,545.5 um on M2 to M6
    * - Top
-     - 10,687.5 um on M6 and M7
-     - 0.99 um on M3 to M5 (run r15, open)
-     - 263.9 um
-     - 22,642.9 um on M2 to M7
+     - 12,351.6 um on M6 and M7
+     - 0.45 um on M5 (open)
+     - 131.8 um
+     - 23,533.8 um on M2 to M7
 
-The other figures of this table come from run r12. The top's trunk wire below
-M6 misses the specification by 0.99 um in run r15, at repeater pins beside the
-south spine, and is listed in ``signoff/pending``; the lane's is 0.
+The figures of this table come from run r18. The top's trunk wire below M6
+misses the specification by 0.45 um, in jogs at the pins of spine repeaters,
+and is listed in ``signoff/pending``; the lane's is 0.
 
 Timing
 ------
@@ -358,76 +361,75 @@ hold paths:
    * - Lane
      - ``func_aged``
      - SS, TT, FF
-     - +16.9, +109.6, +155.3
+     - +16.5, +109.5, +155.0
      - 0
      - 0
-     - +21.9, +13.8, +5.3
+     - +21.6, +13.7, +5.0
      - 0
      - 0
    * - Lane
      - ``func``
      - SS, TT, FF
-     - +39.6, +123.7, +166.0
+     - +39.6, +123.5, +165.7
      - 0
      - 0
-     - +23.7, +15.8, +8.5
+     - +23.7, +15.6, +8.6
      - 0
      - 0
    * - Lane
      - ``shift``
      - SS, FF
-     - +1,821.4, +1,898.3
+     - +1,815.8, +1,898.0
      - 0
      - 0
-     - +21.9, +5.3
-     - 0
-     - 0
-   * - Top
-     - ``func_aged``
-     - SS
-     - -10.4
-     - -82.1
-     - 16
-     - +21.8
+     - +21.6, +5.0
      - 0
      - 0
    * - Top
      - ``func_aged``
-     - TT, FF
-     - +90.1, +148.6
+     - SS, TT, FF
+     - +7.5, +117.1, +165.9
      - 0
      - 0
-     - +13.2, +5.8
+     - +20.5, +11.8, +6.4
      - 0
      - 0
    * - Top
      - ``func``
      - SS, TT, FF
-     - +24.8, +116.8, +169.1
+     - +39.6, +142.7, +186.9
      - 0
      - 0
-     - +21.8, +14.8, +9.8
+     - +22.5, +11.8, +6.4
      - 0
      - 0
    * - Top
      - ``shift``
      - SS, FF
-     - +559.2, +643.7
+     - +477.0, +605.1
      - 0
      - 0
-     - +21.8, -4.0
-     - 0, -8.4
-     - 0, 3
+     - +20.5, +6.4
+     - 0
+     - 0
 
-At the top the scan lockup latches borrow time and show a setup slack of 0.0 ps
-in ``func`` and at TT and FF in ``func_aged``, so the table gives the worst flop
-there. The setup misses at SS in ``func_aged`` start at ``meas_ready``,
-``tap_tag`` and ``tap_data``, whose capture registers read the clock earlier
-than the late reference. Sign-off reads -13.8 ps on 20 endpoints there and
-+4.2 ps of hold over all modes (run r12). The report's hold miss in ``shift`` at
-FF lies at the ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready``
-outputs, which sign-off passed. No AXI4-Lite transfer takes place during a scan
-shift.
+At the top a scan lockup latch borrows time and shows a setup slack of 0.0 ps
+at SS and TT (4.1 ps at FF in ``func_aged``, 22.9 ps in ``func``), so the table
+gives the worst flop. Every report of run r18 meets setup and hold, with no
+failing endpoint. The worst top flop at SS in ``func_aged`` is an ingress
+register behind ``tap_data`` (+7.5 ps), and the worst hold at FF is a scan
+link between two registers of the east band bus (+6.4 ps). Sign-off's own slack check reads
++3.7 ps of setup at the first flop (SS, ``func_aged``) and +6.3 ps of hold
+(FF) over every mode and corner (run r18).
+
+These reports time each lane by its Liberty view. Flat timing, with every
+lane's netlist and parasitics under the top (``make timing-flat``), misses setup
+by 15.7 ps at SS in ``func_aged`` on band-bus paths from ``u_vector_east`` into
+``u_lane3``'s input registers: the view's setup arcs hold the lane's own hold
+buffers on those inputs, and the derates of the chip's timing apply to delay
+arcs, not to these check arcs, so the view leaves out their late derate. These
+paths lie inside the block and change none of its port timing or views; the
+miss stands in ``signoff/pending``.
 
 The SRAMs have typical-only models (``fakeram``), so every figure on a path
 through an SRAM is an estimate at SS and FF, and the SRAM cells carry a 10%
@@ -453,15 +455,15 @@ stitch reports give the lengths:
    * - Lane, each of six
      - 1,307 or 1,308
    * - Top
-     - 2,300 or 2,301
-   * - Whole chain
-     - 10,142 to 10,149
+     - 2,328 or 2,329
+   * - Whole chain, as the shift run measures it
+     - 10,170 to 10,177
 
 The test sequence is:
 
 #. Hold ``test_mode`` high for the whole test.
 #. Set ``scan_en`` high and shift each pattern in at 125 MHz (8 ns) on
-   ``core_clk``, 10,149 cycles a load. ``scan_en`` also opens every clock gate,
+   ``core_clk``, 10,177 cycles a load. ``scan_en`` also opens every clock gate,
    the register-clock gate included, so ``reg_clk`` is the shift clock.
 #. Set ``scan_en`` low for the capture cycles, then high again to shift the
    response out while the next pattern shifts in.

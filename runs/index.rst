@@ -7,7 +7,7 @@ derate, the SRAM derate and 22 ps of uncertainty; before the clock tree it uses
 ideal clocks. Figures that rest on the SRAMs' typical-only Liberty are
 estimates. Overflow counts global-route gcell edges over their adjusted
 capacity; DRC counts the router's own violations. The rows of whole sign-off
-runs (r06, r10, r12) give sign-off's own setup, TNS and hold, over every mode
+runs (r06, r10, r12, r17, r18) give sign-off's own setup, TNS and hold, over every mode
 and corner.
 
 .. list-table::
@@ -283,3 +283,23 @@ and corner.
      - 
      - 0
      - 
+   * - r18
+     - ``2df231e``
+     - lane
+     - release 1.0: whole sign-off with ``--release`` from a clean checkout, SIGNOFF PASS (28 checks)
+     - +21.3
+     - 0
+     - +2.8
+     - 
+     - 0
+     - 10,744 um2 of cells
+   * - r18
+     - ``2df231e``
+     - top
+     - release 1.0: whole sign-off with ``--release`` from a clean checkout, SIGNOFF PASS (29 checks)
+     - +3.7
+     - 0
+     - +6.3
+     - 
+     - 0
+     - 17,286 um2 of cells

@@ -8,39 +8,33 @@ the correlator array and measurements to the navigation processor. It is built o
 ASAP7 for 1,381.05 MHz (724 ps) with a 15-year aging derate, as six hardened lane
 partitions (`dlf_lane`) in a row under a top level (`dlf_top`) with 48 SRAMs.
 
-![The top's final GDS (run r17): six lanes (outlined) with their SRAMs (dark), between the south and north bands of the top's cells](runs/layout_top.png)
+![The top's final GDS (drawn in run r17; release 1.0, run r18, has the same layout): six lanes (outlined) with their SRAMs (dark), between the south and north bands of the top's cells](runs/layout_top.png)
 
-**The design is not signed off.** The lane is: its whole `signoff run` gives
-SIGNOFF PASS with 28 checks passed (run r17, lane layout of commit `b6f9906`).
-The top's last whole run (run r17, layout of commit `3e4a107`) passed 26
-checks, setup and hold in every mode and corner, clocks, power, LVS and mutants
-among them, and missed three: DRC found its 8-um M9 straps over the deck's 4-um
-limit, the IR check's two drops passed (1.17% and 1.43% against 2%) but a stale
-pending row failed its third item, and the RTL check ran past its time-out while
-the machine swapped. The final layout (commit `aa85290`) lays M9 at 4 um and
-twice the density; on it, sign-off's DRC, power and IR, and slack checks were run
-alone and pass (DRC 3 of 3, IR 1.28% and 1.52%, slack 54 of 54), but no
-whole run of it has been made. Open
-(`signoff/pending`):
+**Release 1.0 passes sign-off at both levels, but the design is not signed
+off: three of the project's own checks still miss.** One `make signoff` from a
+clean checkout of commit `2df231e`, with the release bars (`signoff run
+--release`), gives `SIGNOFF PASS dlf_lane: 28 passed` and `SIGNOFF PASS dlf_top:
+29 passed` (run r18, 3 h 31 min). `make views` and `make timing-reports` then
+built every hand-off view and timing report of both levels from the same build.
+Both routed DEFs are byte for byte those of the final layout of commit
+`aa85290`.
 
-- sign-off's RTL check of the top in a whole run (a limit of the command on this
-  machine, listed as `tool:`). Run alone on the same layout it passes 6 of 6
-  items (run r17), and the configuration now doubles the time-outs;
-- among the project's own checks, flat setup misses by 15.7 ps at SS in
-  `func_aged` on seven band-bus paths into `u_lane3`, which the top's timing by
-  the lane's Liberty view passes, two register-tree buffer inputs see 55.7 ps of
-  clock slew at SS against 55 ps, and 0.45 um of clock trunk wire lies on M5 at
-  repeater pins.
+The three misses stand in `signoff/pending`, and CI reports them as listed
+misses:
 
-The top met setup in sign-off once the shift-mode hold session was kept off the
-nets short of functional setup, stale hold buffers were taken out, and the
-ingress port registers' clocks were delayed by one buffer (from -70.5 ps to
-+4.1 ps at SS in `func_aged`). Its static drop fell from 2.31% to 1.17% with
-M8 at the lanes' M6 pitch over their supply pins and more M9, laid after routing
-(run r17). The RTL is frozen (the specification, section Design status, which
-also gives the reasons of the two later top changes), and the outlines are
-derived there. Release 1.0 has not been cut: it waits for one `make signoff`
-from a clean checkout that gives SIGNOFF PASS at both levels.
+- `timing-flat`: flat setup misses by 15.7 ps at SS in `func_aged` on seven
+  band-bus paths into `u_lane3`, which sign-off passes by the lane's Liberty
+  view. The view holds five of the lane's hold buffers inside its setup arcs,
+  where the derates do not reach them (15.2 ps of their 163.6 ps is derate).
+- `clock-slew-top`: two register-tree buffer inputs see 55.7 and 55.2 ps of
+  clock slew at SS against 55 ps; the root net below one tap spans 157 um with
+  the largest buffer already driving it. Sign-off's clock check reads 33.1 ps at
+  TT and passes.
+- `clock-layers-top`: 0.45 um of clock trunk wire lies on M5, in jogs at the
+  pins of spine repeaters, against none below M6.
+
+The RTL is frozen (the specification, section Design status, which also gives
+the reasons of the two later top changes), and the outlines are derived there.
 
 ## Targets and results
 
@@ -51,27 +45,28 @@ or the SRAMs' typical-only Liberty are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Epoch, 3,072 vectors in tag order | at most 5,760 cycles | 5,670 | r17 (both levels' whole runs); bench run `workload` |
-| Beat-to-update latency | at most 48 + P = 59 cycles | 49 in tag order, 57 in random order | r17; r05 for random order |
-| Coverage, lines and branches | 90% | lane 99.6%, 99.0%; top 99.8%, 99.4% | r17 |
-| Mutants caught, lane | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | r17, lane layout `b6f9906` |
-| Mutants caught, top | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 | r17, `3e4a107` |
-| Lane setup and hold, every mode and corner | 0 ps | +21.3 ps, +2.8 ps | r17, lane layout `b6f9906`, sign-off |
-| Top setup and hold, every mode and corner | 0 ps | setup +3.7 ps at SS in `func_aged` (a lockup latch that borrows time reads 0.0), +36.7 ps in `func`; hold +6.3 ps at FF (sign-off's slack check, 54 of 54 items) | r17, `aa85290`; +4.1 ps and +6.2 ps in the whole run on `3e4a107` |
-| Flat timing across the hierarchy | 0 ps | setup -15.7 ps at SS in `func_aged` on 7 band-bus ends into `u_lane3`; hold met in every mode, +5.9 ps in `shift` at FF | r17, `aa85290`, `make timing-flat` |
-| Clock insertion, port to any register, SS `func_aged` | at most 646 ps | 531.2 to 596.7 ps | r17, `aa85290`, `make clock-tree-top` |
-| Clock skew across the hierarchy | at most 120 ps | 65.5 ps | r17, `aa85290`, `make clock-tree-top` |
-| Trunk and lane shares of insertion | 380 ps, 250 ps (derived in the specification) | 331.9 to 372.1 ps to the lanes' pins; 200.2 to 224.7 ps inside a lane | r17, `aa85290`, `make clock-tree-top` |
-| Clock slew at every clock pin | at most 55 ps | lane 32.4 ps (sign-off, TT); top 55.7 ps at SS at two register-tree buffer inputs (listed), sign-off's clock check passes | r17, `aa85290`, `make clock-slew-top` |
-| Static IR drop, lane and top shares | 1%, 2% | lane 0.43%; top 1.28% VDD, 1.52% VSS on the final layout (1.17% and 1.43% with M9 at 8 um); sum 1.71% and 1.95% against 3% | r17, `aa85290`, sign-off |
-| Router violations, DRC, LVS | 0 | 0 router violations at both levels; DRC and LVS pass at the lane; the top's DRC passes on the final layout and its LVS in the whole run on `3e4a107` | r17, `aa85290`, `3e4a107` |
-| SLVT share | at most 32% of cells | lane 9.9%, top about 2% | r06, r14, `make vt-share-lane vt-share-top` |
-| Lane utilization | 63% | 63.2% placed, 64.4% routed | r06 |
-| Channels between lanes | at most 12 um | 9.7 to 10.2 um | r12, `make floorplan-routed-top` |
-| Outline | 5:1 strip | 1,211.76 x 237.06 um (5.11:1), lane 192 x 185 um | specification, Floorplan |
-| Power, workload at TT | | lane 83.9 mW; top 565.5 mW with the six lanes | r17, sign-off |
-| Clock wiring above the leaf buffers | M5-M6 in a lane, M6-M7 at the top | lane 0 um below M5; top 0.45 um on M5 | r15 (lane), r17 (top, `aa85290`), `make clock-layers-lane clock-layers-top` |
-| Scan chains | full scan, 8 chains through the lanes | 10,142 to 10,149 flops each, shifted on the placed top | scan-order change, `make scan-top` |
+| Epoch, 3,072 vectors in tag order | at most 5,760 cycles | 5,670 | r18 (release), `2df231e`, both levels' whole runs; bench run `workload` |
+| Beat-to-update latency | at most 48 + P = 59 cycles | 49 in tag order, 57 in random order | r18, `2df231e`; r05 for random order |
+| Coverage, lines and branches | 90% | lane 99.6%, 99.0%; top 99.8%, 99.4% | r18, `2df231e` |
+| Mutants caught, lane | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | r18, `2df231e` |
+| Mutants caught, top | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 | r18, `2df231e` |
+| Lane setup and hold, every mode and corner | 0 ps | +21.3 ps, +2.8 ps | r18, `2df231e`, sign-off |
+| Top setup and hold, every mode and corner | 0 ps | setup +3.7 ps at SS in `func_aged` (a lockup latch that borrows time reads 0.0), +36.7 ps in `func`; hold +6.3 ps at FF (sign-off's slack check, 54 of 54 items) | r18, `2df231e`, sign-off |
+| Flat timing across the hierarchy | 0 ps | setup -15.7 ps at SS in `func_aged` on 7 band-bus ends into `u_lane3` (listed); hold met in every mode, +5.9 ps in `shift` at FF | r18, `34e54c8` (same build), `make timing-flat` |
+| Clock insertion, port to any register, SS `func_aged` | at most 646 ps | 531.2 to 596.7 ps | r18, `34e54c8` (same build), `make clock-tree-top` |
+| Clock skew across the hierarchy | at most 120 ps | 65.5 ps | r18, `34e54c8` (same build), `make clock-tree-top` |
+| Trunk and lane shares of insertion | 380 ps, 250 ps (derived in the specification) | 331.9 to 372.1 ps to the lanes' pins; 200.2 to 224.7 ps inside a lane | r18, `34e54c8` (same build), `make clock-tree-top` |
+| Port register skew | sign-off's bar: 36.2 ps from the registers' mean | lane 7.8 ps; top 24.4 ps (SS, `func_aged`) | r18, `2df231e`, sign-off |
+| Clock slew at every clock pin | at most 55 ps | sign-off at TT: lane 32.4 ps, top 33.1 ps; at SS: top 55.7 ps at two register-tree buffer inputs (listed) | r18, `2df231e`, sign-off; r18, `34e54c8` (same build), `make clock-slew-top` |
+| Static IR drop, lane and top shares | 1%, 2% | lane 0.37% VDD, 0.43% VSS; top 1.28% VDD, 1.52% VSS; sum 1.66% and 1.95% against 3% | r18, `2df231e`, sign-off |
+| Router violations, DRC, LVS | 0 | 0 router violations at both levels; DRC and LVS pass at both levels | r18, `2df231e`, sign-off |
+| SLVT share | at most 32% of cells | lane 9.9%, top 2.0% | r18, `34e54c8` (same build), `make vt-share-lane vt-share-top` |
+| Lane utilization | 63% | 63.2% placed (r06), 64.4% routed | r18, `34e54c8` (same build), `make floorplan-routed-lane` |
+| Channels between lanes | at most 12 um | 9.74 to 10.18 um | r18, `34e54c8` (same build), `make floorplan-routed-top` |
+| Outline | 5:1 strip | 1,211.76 x 237.06 um (5.11:1), lane 192 x 185 um | specification, Floorplan; sign-off's goals, r18 |
+| Power, workload at TT | | lane 83.9 mW; top 565.5 mW with the six lanes | r18, `2df231e`, sign-off |
+| Clock wiring above the leaf buffers | M5-M6 in a lane, M6-M7 at the top | lane 0 um below M5; top 0.45 um on M5 (listed) | r18, `2df231e`, `make timing-reports`, `make clock-layers-lane clock-layers-top` |
+| Scan chains | full scan, 8 chains through the lanes | 10,170 to 10,177 flops each, shifted through the routed netlists of both levels | r18, `34e54c8` (same build), `make scan-top` |
 
 ## Documents
 
@@ -106,7 +101,7 @@ settings, so another count builds the layout again.
 | `make function-lane function-top` | `signoff run --only lock,design,bench,coverage,mutants` at each level |
 | `make early` | `signoff run --early` on each placed level |
 | `make checks` | The project's own checks: flat timing, clock insertion, skew and slew across the hierarchy, clock wire layers, SLVT share, utilization and channels, scan shift and four-state runs, equivalence |
-| `make signoff` | Whole `signoff run` of the lane, then of the top, then `make checks` |
+| `make signoff` | Whole `signoff run` of the lane, then of the top, then `make checks`; release 1.0 ran `make -j2 signoff THREADS=4 SIGNOFF="signoff run -j 4 --release"` (run r18), and `make -k checks` runs every project check even after a listed miss |
 | `make timing-reports` | Setup and hold of both routed levels in `func_aged`, `func` and `shift` at SS, TT and FF, and the clock wire by layer, under `build/timing-reports/` |
 | `make views` | Hand-off views of both levels (GDS, LEF, Liberty, netlists, SPEF, SDC) under `build/views/` |
 | `make gds-picture` | The picture above, from the top's GDS |
