@@ -146,7 +146,9 @@ signoff/dlf_top.bumps.toml: scripts/bump_map.py flow/pdn_top.tcl flow/floorplan_
 	  echo "[power]"; $(PYTHON) scripts/bump_map.py sources; } > $@
 
 # Whole sign-off of each level from its GDS, the lane first, then the project's own checks
-# The top's run reads the lane's run from build/signoff/dlf_lane. Each run needs about 30 GB.
+# The top's run reads the lane's run from build/signoff/dlf_lane. Each run needs about 30 GB, and the top's
+# took 48 GB with up to 25 GB of swap at -j 4 (run r18). The checks run on past a miss, so that a listed miss
+# leaves none of the others unrun.
 signoff-lane: gds-lane lane-views
 	$(SIGNOFF) signoff/dlf_lane.toml
 
@@ -154,7 +156,7 @@ signoff-top: gds-top signoff-lane signoff/dlf_top.bumps.toml
 	$(SIGNOFF) signoff/dlf_top.toml
 
 signoff: signoff-lane signoff-top
-	$(MAKE) checks
+	$(MAKE) -k checks
 
 # Continuous integration: .ci/run calls these targets one by one
 ci: rtl-lint function-lane function-top synth-lane synth-top place-lane place-top check-floorplan early layout-lane layout-top routing-lane
