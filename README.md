@@ -101,7 +101,7 @@ settings, so another count builds the layout again.
 | `make function-lane function-top` | `signoff run --only lock,design,bench,coverage,mutants` at each level |
 | `make early` | `signoff run --early` on each placed level |
 | `make checks` | The project's own checks: flat timing, clock insertion, skew and slew across the hierarchy, clock wire layers, SLVT share, utilization and channels, scan shift and four-state runs, equivalence |
-| `make signoff` | Whole `signoff run` of the lane, then of the top, then `make checks`; release 1.0 ran `make -j2 signoff THREADS=4 SIGNOFF="signoff run -j 4 --release"` (run r18), and `make -k checks` runs every project check even after a listed miss |
+| `make signoff` | Whole `signoff run` of the lane, then of the top, then every project check (`make -k checks`, which runs on past a miss); release 1.0 ran `make -j2 signoff THREADS=4 SIGNOFF="signoff run -j 4 --release"` (run r18), whose checks were run again on the same build after a fix to the checks |
 | `make timing-reports` | Setup and hold of both routed levels in `func_aged`, `func` and `shift` at SS, TT and FF, and the clock wire by layer, under `build/timing-reports/` |
 | `make views` | Hand-off views of both levels (GDS, LEF, Liberty, netlists, SPEF, SDC) under `build/views/` |
 | `make gds-picture` | The picture above, from the top's GDS |
