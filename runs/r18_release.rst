@@ -280,3 +280,15 @@ these buffers inside its setup arc, and the derates act on delay arcs, so the
 top's timing by the view leaves that derate out, and the early derate on the
 lane's clock as well. Fixes for a later run: a view written with the lane's
 derates, or margin on these paths in the top's repair. The miss stays listed.
+
+Clock wire below M6 at the top
+------------------------------
+
+``clock-layers-top`` finds 0.45 um of trunk wire on M5 outside pin access, in
+eleven pieces on four nets (``clock_trunk70819``, ``clock_trunk70675``,
+``clock_trunk70883``, ``clknet_4_6__f_clock_trunk70659``). As a trial, these four
+nets were rerouted alone on the final database, held to M6 and M7: the router
+reported that it could not keep them to those layers, and the check read
+0.56 um (0.10 um on M4, 0.47 um on M5). The jogs belong to the router's access
+paths onto the repeaters' pins, just past the check's 0.5-um window around a
+pin. The miss stays listed, at 0.45 um.
