@@ -529,6 +529,19 @@ exceptions on the chains' links into the lanes and out to ``scan_out``, so their
 scan arcs are tighter than in the top's own timing. The arcs through the SRAMs are estimates at SS and FF, as is every
 top arc that passes a lane.
 
+A derate that you set acts only on the views' delay arcs. The setup and hold
+arcs at the inputs fold in the block's own clock insertion to its port registers
+(the table in section Clocks) and the short path from each pin to its register,
+and no derate of yours reaches them, so by themselves they read optimistic.
+Written once more with the ``func`` mode's 5% OCV kept, the SS view's arcs on the
+functional inputs grow by 31.0 to 43.0 ps for setup and by 31.6 to 38.8 ps for
+hold (``tap_``, ``nco_``, ``meas_ready`` and ``s_axil_`` pins; a probe on the
+release build, run r18). Until views with the derates in their check arcs are
+built, add 43 ps to every input's setup and 39 ps to every input's hold at SS,
+and 5% of the port registers' clock arrival at TT and FF. The same margin is
+missing from the lane's views inside the top, which is why flat timing misses
+where the top's own timing passes (section Timing).
+
 The kit has one extraction rule set, so the SPEF is the only parasitics corner:
 read it at every corner. The committed SDC files source the sign-off SDC procedures
 that place the port budgets at the mean clock arrival. The ``_routed.sdc``

@@ -275,11 +275,17 @@ Flat setup into ``u_lane3``
 ``timing-flat`` misses by 15.7 ps at SS in ``func_aged`` on band-bus paths from
 ``u_vector_east`` into ``u_lane3``'s input registers, which sign-off passes by
 the lane's Liberty view. On the worst path five of the lane's own hold buffers
-take 163.6 ps, of which 15.2 ps is the late OCV and aging derate. The view holds
+take 163.6 ps, of which 14.9 ps is the 10% late cell derate of ``func_aged``. The view holds
 these buffers inside its setup arc, and the derates act on delay arcs, so the
 top's timing by the view leaves that derate out, and the early derate on the
-lane's clock as well. Fixes for a later run: a view written with the lane's
-derates, or margin on these paths in the top's repair. The miss stays listed.
+lane's clock as well. A probe after the release run confirms it: the lane's
+slow view written with the ``func_aged`` derates kept (the driving cell still
+left out) tightens the setup arc of ``vec_data[423]`` by 21.5 ps (-32.5 to
+-11.0 ps at the smallest slew), and the top's ``func_aged`` report at SS on that
+view reads -15.7 ps over 7 ends (TNS -41.8 ps), the same ends as flat timing,
+with hold unchanged (+20.5 ps) and no other end failing. The fix for a later run
+is to write the lane's views with each mode's derates and let the top's repair
+see them. The miss stays listed.
 
 Clock wire below M6 at the top
 ------------------------------
@@ -292,3 +298,17 @@ reported that it could not keep them to those layers, and the check read
 0.56 um (0.10 um on M4, 0.47 um on M5). The jogs belong to the router's access
 paths onto the repeaters' pins, just past the check's 0.5-um window around a
 pin. The miss stays listed, at 0.45 um.
+
+Derates and the views' check arcs
+---------------------------------
+
+The same cause reaches the hand-off Liberty views, which are written without
+derates so that the chip's own variation can be set on them: such a derate acts
+on delay arcs only, while the setup and hold arcs at the inputs hold the block's
+clock insertion to its port registers. A probe wrote the top's SS ``func`` view
+once more with the mode's 5% OCV kept and compared it with the released view:
+on the functional inputs (``tap_``, ``nco_``, ``meas_ready``, ``s_axil_``) the
+setup arcs grow by 31.0 to 43.0 ps and the hold arcs by 31.6 to 38.8 ps
+(``scan_en`` setup by 167 ps, through its own tree). The integration notes give
+the margin to add until views with derated check arcs are built; it is listed
+as a weakness of the release's views.

@@ -25,13 +25,19 @@ misses:
 - `timing-flat`: flat setup misses by 15.7 ps at SS in `func_aged` on seven
   band-bus paths into `u_lane3`, which sign-off passes by the lane's Liberty
   view. The view holds five of the lane's hold buffers inside its setup arcs,
-  where the derates do not reach them (15.2 ps of their 163.6 ps is derate).
+  where the derates do not reach them (14.9 ps of their 163.6 ps is derate).
 - `clock-slew-top`: two register-tree buffer inputs see 55.7 and 55.2 ps of
   clock slew at SS against 55 ps; the root net below one tap spans 157 um with
   the largest buffer already driving it. Sign-off's clock check reads 33.1 ps at
   TT and passes.
 - `clock-layers-top`: 0.45 um of clock trunk wire lies on M5, in jogs at the
   pins of spine repeaters, against none below M6.
+
+A weakness of the hand-off views, found after the release run: their Liberty
+setup and hold arcs carry no OCV, and a derate set on them reaches only delay
+arcs, so at SS the functional inputs' arcs read 31 to 43 ps (setup) and 32 to
+39 ps (hold) optimistic against a view written with the 5% OCV. The
+integration notes give the margin to add.
 
 The RTL is frozen (the specification, section Design status, which also gives
 the reasons of the two later top changes), and the outlines are derived there.
