@@ -312,3 +312,19 @@ setup arcs grow by 31.0 to 43.0 ps and the hold arcs by 31.6 to 38.8 ps
 (``scan_en`` setup by 167 ps, through its own tree). The integration notes give
 the margin to add until views with derated check arcs are built; it is listed
 as a weakness of the release's views.
+
+CI
+--
+
+``.ci/run`` on a fresh clone of commit ``ec618dd`` with an empty ``HOME`` and only
+the system's own paths, 20:21 to 20:49:
+
+.. code-block:: text
+
+   32 passed, 0 failed, 2 listed misses
+
+The listed misses are ``clock-layers-top`` (0.45 um) and ``timing-flat``
+(-15.7 ps). The run took 1,683 s, and memory peaked at 47.3 GB. Both routed DEFs
+were byte for byte those of the release build. The commits after ``ec618dd``
+change only ``README.md``, ``doc/``, ``runs/`` and the reasons in
+``signoff/pending``.

@@ -127,4 +127,4 @@ macro and grid checks, the lane's routing check, the equivalence proofs of both
 routed netlists, and the project's fast checks with their bad inputs. The lane's
 checks run beside the top's layout, and the top's checks in two groups side by
 side. A project check whose miss `signoff/pending` lists is reported as a listed
-miss. It ends with a line `N passed, N failed, N listed misses` and takes about 30 minutes on 15 cores (run r17, commit `c12eefb`: 32 passed, 0 failed, 2 listed misses).
+miss. It ends with a line `N passed, N failed, N listed misses` and takes about 30 minutes on 15 cores (run r18, commit `ec618dd`: 32 passed, 0 failed, 2 listed misses in 28 minutes).
