@@ -19,8 +19,8 @@ built every hand-off view and timing report of both levels from the same build.
 Both routed DEFs are byte for byte those of the final layout of commit
 `aa85290`.
 
-The three misses stand in `signoff/pending`, and CI reports them as listed
-misses:
+The three misses stand in `signoff/pending`; CI runs two of them
+(`timing-flat`, `clock-layers-top`) and reports them as listed misses:
 
 - `timing-flat`: flat setup misses by 15.7 ps at SS in `func_aged` on seven
   band-bus paths into `u_lane3`, which sign-off passes by the lane's Liberty
