@@ -48,7 +48,9 @@ READY_ALTERNATE = 3
 UPDATES = 0
 MEASUREMENTS = 1
 LANE_SLOTS = 8
-FILL_ROUNDS = 9
+
+# A settle time after which the last beats of a fill are accepted but not yet past the latency bound
+SETTLE_TOO_EARLY = 100
 
 # race rules
 RULE_CHANNEL = 0
@@ -186,9 +188,13 @@ class Case:
     def streaming(self):
         self.emit(OP_STREAMING)
 
-    def peak(self, which, at_least, alone=None):
+    def peak(self, which, at_least, alone=None, ahead=0):
+        if ahead and alone is None:
+            raise ValueError(f'{self.name}: entries ahead of a full lane need that lane')
+        if ahead > 2:
+            raise ValueError(f'{self.name}: only the port and the skid register stand ahead of a full lane')
         blocker = 0 if alone is None else alone + 1
-        self.emit(OP_PEAK, which | blocker << 8, at_least)
+        self.emit(OP_PEAK, which | blocker << 8 | ahead << 12, at_least)
 
     # configuration accesses
 
@@ -478,37 +484,35 @@ def concentrated(case, lane, first_channel, count=48, wait=100):
         case.beat(6 * (first_channel + n) + target)
 
 
-def park(case, lane, channels):
-    """Hold both output ports and park an entry of one lane in their port registers."""
+def park(case, lanes, channels):
+    """Hold both output ports behind one entry of each given lane."""
     case.ready(nco=READY_LOW, meas=READY_LOW)
-    case.beat(6 * next(channels[lane]) + lane)
+    for lane in lanes:
+        case.beat(6 * next(channels[lane]) + lane)
     case.wait(70)
 
 
-def fill_lane(case, lane, channels):
-    """Fill all eight slots of a lane behind an entry of its neighbour.
+def fill_lane(case, lane, channels, neighbours=2, settle=160):
+    """Fill all eight slots of a lane behind two entries of its neighbours.
 
-    The oldest waiting entry falls and the newest rises, so that the two differ in the
-    signs of their slopes and discriminators."""
-    park(case, (lane + 1) % 6, channels)
+    One neighbour's entry stands in the port and the other's in the skid register, so the
+    arbiter stops and all eight entries of the lane wait in its FIFO. The oldest of them
+    falls and the newest rises, so that the two differ in the signs of their slopes and
+    discriminators."""
+    park(case, [(lane + n) % 6 for n in range(1, neighbours + 1)], channels)
     for n in range(LANE_SLOTS):
-        rising = n == LANE_SLOTS - 1 or (n != 1 and case.rng.random() < 0.5)
+        rising = n == LANE_SLOTS - 1 or (n != 0 and case.rng.random() < 0.5)
         case.beat(6 * next(channels[lane]) + lane, taps=case.ramp(rising))
-    case.wait(160)
-    case.peak(UPDATES, LANE_SLOTS, alone=lane)
-    case.peak(MEASUREMENTS, LANE_SLOTS)
+    case.wait(settle)
+    case.peak(UPDATES, LANE_SLOTS, alone=lane, ahead=2)
+    case.peak(MEASUREMENTS, LANE_SLOTS, alone=lane, ahead=2)
     case.ready()
     case.drain()
 
 
-def shift_lanes(case, parked, channels):
-    """Let two entries of every other lane wait, so that the next fills meet each FIFO at another position."""
-    park(case, parked, channels)
-    for n in range(2):
-        for lane in range(6):
-            if lane != parked:
-                case.beat(6 * next(channels[lane]) + lane)
-    case.wait(80)
+def shift_lanes(case, channels):
+    """Move every lane FIFO on by one entry, so that the next fills meet each FIFO at another position."""
+    park(case, range(6), channels)
     case.ready()
     case.drain()
 
@@ -571,18 +575,33 @@ def backpressure(multipliers):
         case.beat((2300 + n) % 3072 if n % 4 else 2300 + n % 7)
     case.drain()
 
-    # fill every lane FIFO of both collectors, in each round at another position of its storage
+    # Fill every lane FIFO of both collectors with its head once at each storage position.
+    # A round moves each FIFO on by three entries, two as a neighbour and one in the shift.
     channels = [itertools.cycle(range(300, 512)) for _ in range(6)]
-    for round_number in range(FILL_ROUNDS):
+    for _ in range(LANE_SLOTS):
         for lane in range(6):
             fill_lane(case, lane, channels)
-        shift_lanes(case, round_number % 6, channels)
+        shift_lanes(case, channels)
 
     # both ready again, with repeated tags after the stall
     case.ready()
     case.latency(True)
     for n in range(200):
         case.beat(2700 + n % 40)
+    case.drain()
+    return case
+
+
+def fill_check(name, multipliers, neighbours=2, settle=160):
+    """One lane fill on its own, as the backpressure run makes it or altered so that its check must fail."""
+    case = Case(name, 112, multipliers)
+    setup(case, channels=0, presets=0)
+    case.latency(False)
+    channels = [itertools.cycle(range(300, 512)) for _ in range(6)]
+    fill_lane(case, 3, channels, neighbours, settle)
+    case.latency(True)
+    for n in range(60):
+        case.beat(6 * next(channels[n % 6]) + n % 6)
     case.drain()
     return case
 
@@ -988,6 +1007,7 @@ def reset_both(multipliers, offsets):
 def main():
     parser = argparse.ArgumentParser(description='Write the testbench stimulus and expected results.')
     parser.add_argument('--out', type=Path, default=ROOT / 'tests' / 'cases' / 'bench')
+    parser.add_argument('--fill-out', type=Path, default=ROOT / 'tests' / 'cases' / 'bench-fill')
     parser.add_argument('--reset-offsets', type=int, default=30)
     args = parser.parse_args()
     multipliers = multipliers_from_package()
@@ -998,6 +1018,12 @@ def main():
              reset_core(multipliers, offsets), reset_reg(multipliers, offsets), reset_both(multipliers, offsets)]
     for case in cases:
         case.save(args.out)
+
+    # the fill check on its own: reached, then one entry short in the FIFO, then judged too early
+    fill_cases = [fill_check('fill_reached', multipliers), fill_check('fill_one_neighbour', multipliers, neighbours=1),
+                  fill_check('fill_judged_early', multipliers, settle=SETTLE_TOO_EARLY)]
+    for case in fill_cases:
+        case.save(args.fill_out)
 
 
 if __name__ == '__main__':

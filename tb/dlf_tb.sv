@@ -187,6 +187,10 @@ module dlf_tb;
   bit latency_on = 1'b1;
   int reported_beats = 0;
 
+  // outputs of each kind that must come from other lanes than a full one, once its port is released
+  int others_first [2];
+  int others_lane [2];
+
   // workload figures
   bit epoch_on = 1'b0;
   int epoch_first = -1;
@@ -412,6 +416,12 @@ module dlf_tb;
                              tag, sampled_nco_code, sampled_nco_carr));
       return;
     end
+    if (others_first[0] > 0) begin
+      others_first[0]--;
+      if (tag % LANES == others_lane[0])
+        report_error($sformatf("update of tag %0d left ahead of the entries of other lanes that held the port and the skid register in front of the full lane %0d",
+                               tag, others_lane[0]));
+    end
     beat = head_update[tag];
     head_update[tag] = beat_link[beat];
     pending_updates--;
@@ -446,6 +456,12 @@ module dlf_tb;
     if (tag >= VALID_TAGS || head_measure[tag] < 0) begin
       report_error($sformatf("measurement for tag %0d with no vector of that tag outstanding (%032x)", tag, sampled_meas_data));
       return;
+    end
+    if (others_first[1] > 0) begin
+      others_first[1]--;
+      if (tag % LANES == others_lane[1])
+        report_error($sformatf("measurement of tag %0d left ahead of the entries of other lanes that held the port and the skid register in front of the full lane %0d",
+                               tag, others_lane[1]));
     end
     beat = head_measure[tag];
     head_measure[tag] = beat_link[beat];
@@ -530,6 +546,8 @@ module dlf_tb;
     end
     pending_updates = 0;
     pending_measurements = 0;
+    others_first[0] = 0;
+    others_first[1] = 0;
     for (int lane = 0; lane < LANES; lane++) begin
       lane_updates[lane] = 0;
       lane_measurements[lane] = 0;
@@ -1407,6 +1425,10 @@ module dlf_tb;
     int peak;
     int peak_lane;
     int blocker;
+    int held;
+    int ahead;
+    bit port_valid;
+    int port_tag;
     bit is_clear;
     string lane_peaks;
     string outputs;
@@ -1546,14 +1568,41 @@ module dlf_tb;
               report_error($sformatf("tap_ready was never held low by the %s slots of lane %0d alone", outputs, blocker));
           end
 
-          // start the next stretch from the current counts
+          // entries of other lanes held in the port and the skid register, ahead of a full lane
+          if (a[15:12] != 0) begin
+            blocker = int'(a[11:8]) - 1;
+
+            // Judge the fill only when every entry must have reached its collector, since the
+            // outputs of a vector are formed at most the latency bound after its beat.
+            if (cycle - last_accept < LATENCY_BOUND)
+              report_error($sformatf("fill of lane %0d judged %0d edges after the last beat, before the %0d edges in which its entries reach the collector",
+                                     blocker, cycle - last_accept, LATENCY_BOUND));
+            held = a[0] ? lane_measurements[blocker] : lane_updates[blocker];
+            ahead = (a[0] ? pending_measurements : pending_updates) - held;
+            port_valid = a[0] ? sampled_meas_valid : sampled_nco_valid;
+            port_tag = a[0] ? int'(sampled_meas_data[11:0]) : int'(sampled_nco_tag);
+            $display("lane %0d holds %0d %s behind %0d of other lanes, %0d edges after the last beat, with tag %0d (valid %0b) in the port",
+                     blocker, held, outputs, ahead, cycle - last_accept, port_tag, port_valid);
+            if (held < int'(b) || ahead != int'(a[15:12]))
+              report_error($sformatf("lane %0d holds %0d %s behind %0d of other lanes, where %0d behind %0d were required",
+                                     blocker, held, outputs, ahead, int'(b), int'(a[15:12])));
+            if (!port_valid || port_tag % LANES == blocker)
+              report_error($sformatf("the %s port holds tag %0d (valid %0b) ahead of the full lane %0d, where an entry of another lane was required",
+                                     outputs, port_tag, port_valid, blocker));
+
+            // The skid register's entry follows the port's, so both leave before the full lane's.
+            others_first[a[0]] = int'(a[15:12]);
+            others_lane[a[0]] = blocker;
+          end
+
+          // Start the next stretch from the current counts. The blocked cycles restart for this
+          // kind of output alone, so that the update and measurement checks of one stall both count them.
           peak_updates = pending_updates;
           peak_measurements = pending_measurements;
           for (int lane = 0; lane < LANES; lane++) begin
             lane_peak_updates[lane] = lane_updates[lane];
             lane_peak_measurements[lane] = lane_measurements[lane];
-            blocked_alone[0][lane] = 0;
-            blocked_alone[1][lane] = 0;
+            blocked_alone[a[0]][lane] = 0;
           end
         end
         OP_STREAMING: begin
@@ -1578,7 +1627,7 @@ module dlf_tb;
   // Hold the design's own assertions off until the power-up reset has cleared
   // its state, because a random start state can break them before that.
   initial begin
-    string folder;
+    string folder = "tests/cases/bench/";
     $assertoff(0, dut);
     if (!$value$plusargs("test=%s", test_name))
       fail_now("no +test= given");
@@ -1609,7 +1658,7 @@ module dlf_tb;
     end
     for (int index = 0; index < MAX_PROGRAM; index++)
       program_mem[index] = '0;
-    folder = "tests/cases/bench/";
+    void'($value$plusargs("cases=%s", folder));
     $readmemh({folder, test_name, ".prog"}, program_mem);
     $readmemh({folder, test_name, ".beats"}, beat_mem);
     $readmemh({folder, test_name, ".expect"}, expect_mem);
