@@ -49,20 +49,33 @@ switch $view {
   liberty {
     # Time the level on its extracted wires and built tree, from constraints without drivers or derates
     # A driving cell on the clock port would be counted into every arc, and whoever reads the view derates
-    # its arcs with their own variation.
+    # its delay arcs with their own variation.
     read_spef $::env(SPEF_FILE)
     set ::clock_tree_built 1
     read_sdc $::env(SDC_FILE)
     set_propagated_clock [all_clocks]
 
-    # Age every cell delay in the aged views
-    if {$::env(AGING) ne ""} {
-      set_timing_derate -late -cell_delay $::env(AGING)
-    }
-
     # Free the scan enable and test mode, so that the view serves the shift mode too
     unset_case_analysis [get_ports {scan_en test_mode}]
-    write_timing_model -library_name $::env(LIBRARY_NAME) -cell_name $design $output
+    write_timing_model -library_name $::env(LIBRARY_NAME) -cell_name $design $output.plain
+
+    # Write the check arcs with the mode's derates
+    # A reader's derates reach only delay arcs, so the setup and hold arcs, which hold the level's own data
+    # and clock delays, take the mode's variation and aging from a second view written with them. The delay
+    # arcs stay plain, as the timing model leaves derates out of them, for the reader to derate.
+    set source [open $::env(DERATE_SDC)]
+    set derates [lsearch -all -inline -regexp [split [read $source] \n] {^\s*set_timing_derate}]
+    close $source
+    if {![llength $derates]} {
+      error "views: $::env(DERATE_SDC) sets no derates"
+    }
+    foreach line $derates {
+      eval $line
+    }
+    write_timing_model -library_name $::env(LIBRARY_NAME) -cell_name $design $output.derated
+    puts [exec python3 [file join [file dirname [info script]] .. scripts view_checks.py] \
+      --plain $output.plain --derated $output.derated --out $output]
+    file delete $output.plain $output.derated
   }
   default {
     error "views: no view named $view"
