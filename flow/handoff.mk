@@ -90,14 +90,12 @@ timing-reports: $(TIMING_REPORT_FILES) $(CLOCK_WIRE_FILES)
 	  --reports $(TIMING_REPORT_FILES)
 
 # Hand-off views
-# Liberty is written for the fresh and the aged functional mode at every corner. The views leave the scan
-# enable and test mode free, so they serve the shift mode too, whose arcs differ from the aged ones only in
-# rounding.
+# Liberty is written for the fresh and the aged functional mode at every corner. Its check arcs carry the
+# mode's variation and aging, and its delay arcs none. The views leave the scan enable and test mode free,
+# so the aged ones serve the shift mode too, which has the same derates.
 VIEW_MODES := func func_aged
 VIEW_CORNERS := SS TT FF
 SDC_MODES := func func_aged shift
-AGING_func :=
-AGING_func_aged := 1.05
 
 # $(1) level
 define view_rules
@@ -146,10 +144,10 @@ endef
 # $(1) level, $(2) mode, $(3) corner
 define view_liberty_rule
 $(HANDOFF_VIEWS)/$(1)/$(1)_$(2)_$(3).lib: $(HANDOFF_DB_$(1)) $(HANDOFF_SPEF_$(1)) $(call handoff_libs,$(1),$(3)) \
-  $(HANDOFF_VIEWS)/$(1)/logs/$(1)_$(2)_view.sdc flow/views.tcl
+  $(HANDOFF_VIEWS)/$(1)/logs/$(1)_$(2)_view.sdc constraints/$(1)_$(2).sdc flow/views.tcl scripts/view_checks.py
 	$$(call handoff_session,DESIGN=$(1) VIEW=liberty VIEW_FILE=$$@ LIB_FILES="$(call handoff_libs,$(1),$(3))" \
 	  LAYOUT_DB=$(HANDOFF_DB_$(1)) SPEF_FILE=$(HANDOFF_SPEF_$(1)) SDC_FILE=$(HANDOFF_VIEWS)/$(1)/logs/$(1)_$(2)_view.sdc \
-	  AGING=$(AGING_$(2)) LIBRARY_NAME=$(1)_$(2)_$(3),flow/views.tcl,$(HANDOFF_VIEWS)/$(1)/logs/$(1)_$(2)_$(3).lib.log)
+	  DERATE_SDC=constraints/$(1)_$(2).sdc LIBRARY_NAME=$(1)_$(2)_$(3),flow/views.tcl,$(HANDOFF_VIEWS)/$(1)/logs/$(1)_$(2)_$(3).lib.log)
 endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call view_rules,$(level))))
@@ -166,6 +164,57 @@ VIEW_FILES := $(foreach level,$(HANDOFF_LEVELS),$(call view_files,$(level)))
 .PHONY: views
 views: $(VIEW_FILES)
 	@$(HANDOFF_SUMMARY) views --out $(HANDOFF_VIEWS)/README.txt $(VIEW_FILES)
+
+# Agreement of the Liberty views with each level's own timing at its ports
+# The view stands alone in a wrapper with the level's port budgets. Its inputs must give the slack of the
+# level's own timing, and no port may read more optimistic than there.
+AGREEMENT_DIR := $(HANDOFF_VIEWS)/agreement
+AGREEMENT_MODES := func func_aged
+AGREEMENT_CORNERS := SS FF
+
+# $(1) level, $(2) mode, $(3) corner
+define agreement_own_rule
+$(AGREEMENT_DIR)/$(1)_$(2)_$(3).own: $(HANDOFF_DB_$(1)) $(HANDOFF_SPEF_$(1)) $(call handoff_libs,$(1),$(3)) \
+  constraints/$(1)_$(2).sdc scripts/view_agreement.tcl
+	$$(call handoff_session,DESIGN=$(1) SIDE=own MODE=$(2) CORNER=$(3) LIB_FILES="$(call handoff_libs,$(1),$(3))" \
+	  LAYOUT_DB=$(HANDOFF_DB_$(1)) SPEF_FILE=$(HANDOFF_SPEF_$(1)) SDC_FILE=constraints/$(1)_$(2).sdc OUT_FILE=$$@,\
+	  scripts/view_agreement.tcl,$(AGREEMENT_DIR)/logs/$(1)_$(2)_$(3).own.log)
+endef
+
+# $(1) level, $(2) mode, $(3) corner, $(4) view's mode
+define agreement_rules
+$(AGREEMENT_DIR)/$(1)_$(2)_$(3)_$(4)_view.slacks: $(AGREEMENT_DIR)/$(1)_$(2)_$(3).own \
+  $(HANDOFF_VIEWS)/$(1)/$(1)_$(4)_$(3).lib scripts/view_agreement.tcl
+	$$(call handoff_session,DESIGN=$(1) SIDE=view MODE=$(2) CORNER=$(3) LIB_FILES="$(call handoff_libs,$(1),$(3))" \
+	  VIEW_FILE=$(HANDOFF_VIEWS)/$(1)/$(1)_$(4)_$(3).lib OWN_FILE=$$< SDC_FILE=constraints/$(1)_$(2).sdc OUT_FILE=$$@,\
+	  scripts/view_agreement.tcl,$(AGREEMENT_DIR)/logs/$(1)_$(2)_$(3)_$(4)_view.log)
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(AGREEMENT_MODES),$(foreach corner,$(AGREEMENT_CORNERS),\
+  $(eval $(call agreement_own_rule,$(level),$(mode),$(corner))) \
+  $(eval $(call agreement_rules,$(level),$(mode),$(corner),$(mode))))))
+$(eval $(call agreement_rules,dlf_lane,func_aged,SS,func))
+
+agreement_judge = $(PYTHON) scripts/view_agreement.py --own $(AGREEMENT_DIR)/$(1)_$(2)_$(3).own \
+	--view $(AGREEMENT_DIR)/$(1)_$(2)_$(3)_$(4)_view.slacks --label "$(1) $(2) $(3), $(4) view"
+AGREEMENT_RUNS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(AGREEMENT_MODES),\
+  $(foreach corner,$(AGREEMENT_CORNERS),$(level).$(mode).$(corner))))
+
+.PHONY: view-agreement view-agreement-bad
+view-agreement: $(foreach run,$(AGREEMENT_RUNS),$(AGREEMENT_DIR)/$(subst .,_,$(run))_$(word 2,$(subst ., ,$(run)))_view.slacks)
+	@status=0; \
+	$(foreach run,$(AGREEMENT_RUNS),$(call agreement_judge,$(word 1,$(subst ., ,$(run))),$(word 2,$(subst ., ,$(run))),\
+	  $(word 3,$(subst ., ,$(run))),$(word 2,$(subst ., ,$(run)))) || status=1;) \
+	exit $$status
+
+# The fresh view timed against the aged level must fail: its check arcs leave out the aging
+view-agreement-bad: $(AGREEMENT_DIR)/dlf_lane_func_aged_SS_func_view.slacks
+	@if $(call agreement_judge,dlf_lane,func_aged,SS,func) > $(AGREEMENT_DIR)/bad.log 2>&1; then \
+	  cat $(AGREEMENT_DIR)/bad.log; echo "view-agreement-bad: the fresh view passed against aged timing"; exit 1; \
+	fi; \
+	if ! grep -q 'ps against own' $(AGREEMENT_DIR)/bad.log; then \
+	  cat $(AGREEMENT_DIR)/bad.log; echo "view-agreement-bad: failed, but not on an input's slack"; exit 1; \
+	fi; \
+	grep -m3 FAIL $(AGREEMENT_DIR)/bad.log; echo "view-agreement-bad: failed as it must"
 
 # Bad inputs, on which the summaries and a session must fail
 HANDOFF_CASES := tests/cases/handoff
@@ -192,4 +241,12 @@ checks-selftest-handoff:
 	  $(HANDOFF_CASES)/empty.lib $(HANDOFF_CASES)/no_such_view.lib,2 views missing or empty)
 	$(call handoff_case,broken-database,$(MAKE) --no-print-directory HANDOFF_REPORTS=$(HANDOFF_CASE_DIR)/reports \
 	  HANDOFF_DB_dlf_lane=$(HANDOFF_CASES)/broken.odb $(HANDOFF_CASE_DIR)/reports/dlf_lane/func_SS.rpt,func_SS.rpt failed)
+	$(call handoff_case,underated-view,$(PYTHON) scripts/view_checks.py --plain $(HANDOFF_CASES)/view_plain.lib \
+	  --derated $(HANDOFF_CASES)/view_plain.lib --out $(HANDOFF_CASE_DIR)/view.lib,the derates were not applied)
+	$(call handoff_case,unlike-views,$(PYTHON) scripts/view_checks.py --plain $(HANDOFF_CASES)/view_plain.lib \
+	  --derated $(HANDOFF_CASES)/view_other_shape.lib --out $(HANDOFF_CASE_DIR)/view.lib,views differ in length)
+	@$(PYTHON) scripts/view_checks.py --plain $(HANDOFF_CASES)/view_plain.lib --derated $(HANDOFF_CASES)/view_derated.lib \
+	  --out $(HANDOFF_CASE_DIR)/view.lib
+	@grep -q '11.5,13.5' $(HANDOFF_CASE_DIR)/view.lib && grep -q '40.0,44.0' $(HANDOFF_CASE_DIR)/view.lib \
+	  || { echo "handoff-cases: the merged view lacks the derated check arcs or the plain delay arcs"; exit 1; }
 	@echo "handoff-cases: passed"
