@@ -35,9 +35,15 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
+# Input hold budget
+# Every input is launched by a register of the top behind its own wire. At FF the earliest of them reaches a
+# lane input 34.8 ps after the lane's reference register is clocked, so the lane pads its inputs for 20 ps
+# and the top's timing holds the rest.
+set input_hold 20
+
 # Scan ports
 set_input_delay {*}$outside -max 2000 [get_ports {scan_in* scan_en test_mode}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in* scan_en test_mode}]
+set_input_delay {*}$outside -min $input_hold [get_ports {scan_in* scan_en test_mode}]
 set_output_delay {*}$outside -max 2000 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
@@ -45,7 +51,7 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 set south_inputs [get_ports {rst_n vec_valid vec_tag* vec_data*}]
 set south_outputs [get_ports {upd_valid upd_tag* upd_code_rate* upd_carr_rate*}]
 set_input_delay {*}$outside -max 362 $south_inputs
-set_input_delay {*}$outside -min 0 $south_inputs
+set_input_delay {*}$outside -min $input_hold $south_inputs
 set_output_delay {*}$outside -max 362 $south_outputs
 set_output_delay {*}$outside -min 0 $south_outputs
 
@@ -53,6 +59,6 @@ set_output_delay {*}$outside -min 0 $south_outputs
 set north_inputs [get_ports {cfg_valid cfg_write cfg_addr* cfg_wdata* cfg_wstrb*}]
 set north_outputs [get_ports {msr_valid msr_data* cfg_done cfg_error cfg_rdata*}]
 set_input_delay {*}$outside -max 362 $north_inputs
-set_input_delay {*}$outside -min 0 $north_inputs
+set_input_delay {*}$outside -min $input_hold $north_inputs
 set_output_delay {*}$outside -max 362 $north_outputs
 set_output_delay {*}$outside -min 0 $north_outputs

@@ -436,6 +436,18 @@ reference register's late one at SS, so an input budget of 290 ps leaves about
 clocks of those registers by one buffer of about 25 ps at SS. They then stand
 22 to 23 ps after the mean arrival at SS, inside the 30 ps above (run r17).
 
+Each lane's ports have half the period (362 ps) outside the lane for setup, and
+the scan ports a tenth of it in the functional modes. Every lane input also has
+a hold budget of 20 ps: data launched by the top may reach a lane pin no sooner
+than 20 ps after the clock reaches the lane's reference register, at every
+corner and in every mode. The budget follows from the top's fastest launch, a
+top register's clock, its clock-to-output delay and the wire to the lane, at FF
+with the early derate, which reaches the earliest lane input (``cfg_write`` of
+``u_lane5``) 34.8 ps after that reference (run r19, on the layout of run r18).
+With no hold budget the lane padded its inputs for a launch at the reference
+itself, up to five hold buffers (163.6 ps at SS) on a band-bus input, which
+took that delay from setup. Flat hold at the top holds the budget.
+
 Test
 ----
 

@@ -24,19 +24,19 @@ sdc = ["constraints/dlf_lane_func_aged.sdc"]
 name = "shift"
 sdc = ["constraints/dlf_lane_shift.sdc"]
 
-# Lane port budgets: half the period outside the lane, in every mode
+# Lane port budgets: half the period outside the lane in every mode, and 20 ps of input hold outside it
 [[timing.port]]
 name = "core_clk"
 driver = "BUFx2_ASAP7_75t_R"
 [[timing.port]]
 name = "vec_*"
-input_ns = [0.0, 0.362]
+input_ns = [0.020, 0.362]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.0, 0.362]
+input_ns = [0.020, 0.362]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -54,7 +54,7 @@ load_ff = 4.0
 
 [[timing.port]]
 name = "cfg_*"
-input_ns = [0.0, 0.362]
+input_ns = [0.020, 0.362]
 output_ns = [0.0, 0.362]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
@@ -63,7 +63,7 @@ load_ff = 4.0
 [[timing.port]]
 name = "scan_*"
 modes = ["func", "func_aged"]
-input_ns = [0.0, 0.072]
+input_ns = [0.020, 0.072]
 output_ns = [0.0, 0.072]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
@@ -71,7 +71,7 @@ load_ff = 4.0
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
-input_ns = [0.0, 2.0]
+input_ns = [0.020, 2.0]
 output_ns = [0.0, 2.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
