@@ -4,7 +4,8 @@ Milanor-DLF design review
 The plan was reviewed before design work against the requirements alone. Each
 finding below was worked through a concrete case, and each names the fix in the
 specification and the test or run that must show it. R1 to R11 come from the first review of the plan, S1 to S6 from a second one,
-and T1 to T7 from the reviews of the closure changes.
+T1 to T7 from the reviews of the closure changes, and U1 to U4 from the review
+of the release 1.1 changes.
 
 .. list-table::
    :header-rows: 1
@@ -273,3 +274,86 @@ and T1 to T7 from the reviews of the closure changes.
        top's sign-off run.
      - The bump map script's table output compared with the specification
        and the integration notes
+   * - U1
+     - low
+     - The Clocks section lets data from the top reach a lane pin no sooner
+       than 20 ps after the clock reaches the lane's reference register, but it
+       does not say which arrival at that register it means. Only the early
+       arrival, with the early derate, holds, and it is the one that the lane's
+       constraints take for a minimum input delay. At FF in ``func_aged`` the
+       reference of ``u_lane5`` takes the edge at 342.8 ps early and 405.7 ps
+       late, and ``cfg_write`` of ``u_lane5`` arrives at 377.7 ps. That is 34.8
+       ps after the early arrival, 3.4 ps after the midway arrival, which is
+       how the section takes its mean arrivals, and 28.0 ps before the late
+       one. Read from the midway arrival, 266 lane inputs break the budget. The
+       section cites run r19 for the 34.8 ps, which has no run record, and it
+       gives no SS figure.
+     - The section must count the budget from the early arrival of the register
+       that the lane's constraints take as reference at each corner, and give
+       both corners. Measured flat on the release top with the lane laid out
+       again under the budget, the earliest launch from the top comes 34.8 ps
+       after that arrival at FF (``cfg_write`` of ``u_lane5``) and 75.1 ps
+       after it at SS (``vec_data[122]`` of ``u_lane2``), the same in
+       ``func_aged`` and ``shift``. The lanes' other ``scan_in`` pins are fed
+       by the lockup latches after the falling edge, and no lane input is
+       launched by the register clock. The probe needs a run record.
+     - Flat hold at SS and FF in every mode, which times the real paths
+       whatever the budget; the run record of the probe
+   * - U2
+     - medium
+     - ``make view-agreement`` cannot fail on an output arc that is too fast by
+       less than the clock reconvergence credit inside the lane. The lane's own
+       timing credits the clock path that an output's register shares with the
+       reference register, which a view cannot carry, so every output of the
+       lane's views reads 3.8 to 18.2 ps more pessimistic than the level (15.5
+       to 17.5 ps for setup on the functional outputs at SS in ``func_aged``).
+       The check fails an output only where the view is more than 2 ps more
+       optimistic. A copy of the ``func_aged`` SS view with every
+       clock-to-output arc 10 ps faster passes, with its outputs still 4.5 to
+       6.5 ps more pessimistic than the level for setup.
+     - Time the level's outputs without that credit, as a register outside the
+       level sees them, and hold outputs to the same 2-ps tolerance both ways
+       as inputs. The copy with fast output arcs then joins the fresh view as a
+       bad input that must fail.
+     - ``make view-agreement-bad`` with the copy with fast output arcs, which
+       passes now
+   * - U3
+     - medium
+     - Lining up each head's pads cures only the links between pads. Of the
+       four release nets with M5 wire outside pin access, two join pads on
+       adjacent rows (``clock_trunk70819`` and ``clock_trunk70883``), one joins
+       a spine repeater to the next repeater and to the first pads of two
+       chains on three other rows (``clock_trunk70675``), and one is a
+       register-tree net (``clknet_4_6__f_clock_trunk70659``). Routed with this
+       change (``TREE_DISTANCE`` at 70, before its ECO), the top still has 0.12
+       um below M6 outside pin access, 0.10 um of it on M5, on two spine nets
+       whose BUFx24 repeaters stand about 100 um apart on different rows
+       (``clock_trunk60213`` from the row at 26.73 um to the one at 23.22 um,
+       ``clock_trunk60219`` from 27.00 um to 23.22 um). The ECO's split
+       repeaters are placed halfway along a run and legalized with the other
+       cells, so they can add more.
+     - Place every repeater of a spine run in one row and fix it before the
+       pads are lined up, and give the ECO's split repeater the row of its
+       driver. The clock layer row stays in the pending list until a routed top
+       reads 0 um.
+     - ``clock-layers-top`` on the final top
+   * - U4
+     - medium
+     - The 55-ps clock slew limit now rests on ``TREE_DISTANCE`` alone, and the
+       tree builder does not keep to it everywhere. With the default of 50 um,
+       the root buffer below one tap (a BUFx24 on
+       ``clknet_0_clock_trunk60201``) drives its one load 95.4 um away. The ECO
+       splits only nets driven by trunk cells, and no stage stops on a clock
+       pin over the limit, so a register-tree net that routing makes slow
+       reaches sign-off. Built with ``TREE_DISTANCE`` at 70, the tree stage
+       already read 55.8 ps at ``clkbuf_2_0_0_clock_trunk60199/A``, the same
+       kind of pin as the release's 55.7 ps (a level-2 input of a band register
+       tree), and the ECO ended without an error with 63.8 ps there at SS and
+       58.6 ps at FF. With 50 the routed top reads 49.0 ps at worst at SS, 1 ps
+       inside the trees' 50-ps aim, before the ECO's repair and reroutes.
+     - Let the ECO's split step take every clock net above the leaf buffers,
+       register trees included, and let the clock tree and ECO stages stop on a
+       clock pin over 55 ps at SS. The tree stage should report the longest
+       reach of each register-tree net, and the layout settings must hold
+       ``TREE_DISTANCE`` at 50 um or less and say why.
+     - ``clock-slew-top`` on the final top, every mode at SS, TT and FF
