@@ -137,7 +137,7 @@ routing-lane: route-lane
 	$(SIGNOFF) signoff/dlf_lane.toml --only routing --out build/signoff/routing-lane
 
 # Project checks of both levels
-.PHONY: checks signoff signoff-lane signoff-top
+.PHONY: checks signoff signoff-lane signoff-top check-machine check-machine-cases
 checks: $(SIGNOFF_CHECKS)
 
 # Supply bumps of the top for sign-off, from the power grid's straps
@@ -146,17 +146,51 @@ signoff/dlf_top.bumps.toml: scripts/bump_map.py flow/pdn_top.tcl flow/floorplan_
 	  echo "[power]"; $(PYTHON) scripts/bump_map.py sources; } > $@
 
 # Whole sign-off of each level from its GDS, the lane first, then the project's own checks
-# The top's run reads the lane's run from build/signoff/dlf_lane. Each run needs about 30 GB, and the top's
-# took 48 GB with up to 25 GB of swap at -j 4 (run r18). The checks run on past a miss, so that a listed miss
-# leaves none of the others unrun.
+# The top's run reads the lane's run from build/signoff/dlf_lane. The checks run on past a miss, so that a
+# listed miss leaves none of the others unrun.
+# Each level's job count follows SIGNOFF, so that it also holds when SIGNOFF is given on the command line.
+# The top keeps four jobs. Its RTL read and two mutant proofs take about 20 GB each, and the command's own
+# RTL compare and GDS trace 44 GB together; at two or three jobs these still overlap, and the run is longer
+# (run r19).
+SIGNOFF_LANE_JOBS ?= 4
+SIGNOFF_TOP_JOBS ?= 4
+
+# Memory and swap together that make signoff needs, from the 73 GB in use at the top's peak (run r19)
+SIGNOFF_MEMORY_GB ?= 80
+
 signoff-lane: gds-lane lane-views
-	$(SIGNOFF) signoff/dlf_lane.toml
+	$(SIGNOFF) -j $(SIGNOFF_LANE_JOBS) signoff/dlf_lane.toml
 
 signoff-top: gds-top signoff-lane signoff/dlf_top.bumps.toml
-	$(SIGNOFF) signoff/dlf_top.toml
+	$(SIGNOFF) -j $(SIGNOFF_TOP_JOBS) signoff/dlf_top.toml
 
-signoff: signoff-lane signoff-top
+# Check the machine before anything is built, then build and judge both levels
+signoff:
+	$(MACHINE_CHECK)
+	$(MAKE) signoff-top
 	$(MAKE) -k checks
+
+# Machine check on its own, and on bad inputs, on which it must stop
+MACHINE_CASES := tests/cases/memory
+MACHINE_CHECK = $(PYTHON) scripts/check_machine.py --need-gb $(SIGNOFF_MEMORY_GB)
+
+check-machine:
+	$(MACHINE_CHECK)
+
+check-machine-cases:
+	@mkdir -p build/checks/machine
+	@for case in small_machine no_swap_line no_such_file; do \
+	  echo "check-machine-cases: $$case.."; \
+	  if $(MACHINE_CHECK) --meminfo $(MACHINE_CASES)/$$case.meminfo > build/checks/machine/$$case.log 2>&1; then \
+	    cat build/checks/machine/$$case.log; echo "check-machine-cases: $$case passed, but must fail"; exit 1; \
+	  fi; \
+	  grep -q '^check-machine: FAIL' build/checks/machine/$$case.log \
+	    || { cat build/checks/machine/$$case.log; echo "check-machine-cases: $$case failed without its message"; exit 1; }; \
+	  echo "check-machine-cases: $$case failed as it must: $$(grep -m1 '^check-machine: FAIL' build/checks/machine/$$case.log)"; \
+	done
+	@$(MACHINE_CHECK) --meminfo $(MACHINE_CASES)/large_machine.meminfo > build/checks/machine/large_machine.log 2>&1 \
+	  || { cat build/checks/machine/large_machine.log; echo "check-machine-cases: large_machine failed, but must pass"; exit 1; }
+	@echo "check-machine-cases: large_machine passed as it must: $$(grep -m1 '^check-machine: PASS' build/checks/machine/large_machine.log)"
 
 # Continuous integration: .ci/run calls these targets one by one
 ci: rtl-lint function-lane function-top synth-lane synth-top place-lane place-top check-floorplan early layout-lane layout-top routing-lane

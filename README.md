@@ -116,6 +116,16 @@ settings, so another count builds the layout again.
 A stage is rebuilt when the content of its inputs changes, so a second `make`
 does nothing.
 
+`make signoff` needs 80 GB of memory and swap together, and it checks the
+machine before it builds anything (`make check-machine` runs that check alone).
+At its peak the top's sign-off run had 73.2 GB in use (run r18, measured in
+run r19): the RTL read and the two mutant proofs take about 20 GB each, and the
+sign-off command itself takes 46 GB while it compares the RTL and traces the
+GDS. On a machine with 47 GB of memory you must therefore add at least 33 GB of
+swap. Both levels run at `-j 4` (`SIGNOFF_LANE_JOBS`, `SIGNOFF_TOP_JOBS`),
+because fewer jobs make the top's run longer without keeping these apart. The
+lane's run goes beside the top's layout in 29 GB.
+
 ## Test
 
 `bash .ci/run` is the project's test command. It runs the model's unit tests,
