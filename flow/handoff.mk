@@ -169,6 +169,7 @@ views: $(VIEW_FILES)
 # The view stands alone in a wrapper with the level's port budgets. Its inputs must give the slack of the
 # level's own timing, and no port may read more optimistic than there.
 AGREEMENT_DIR := $(HANDOFF_VIEWS)/agreement
+AGREEMENT_LEVELS ?= $(HANDOFF_LEVELS)
 AGREEMENT_MODES := func func_aged
 AGREEMENT_CORNERS := SS FF
 
@@ -181,40 +182,52 @@ $(AGREEMENT_DIR)/$(1)_$(2)_$(3).own: $(HANDOFF_DB_$(1)) $(HANDOFF_SPEF_$(1)) $(c
 	  scripts/view_agreement.tcl,$(AGREEMENT_DIR)/logs/$(1)_$(2)_$(3).own.log)
 endef
 
-# $(1) level, $(2) mode, $(3) corner, $(4) view's mode
+# $(1) level, $(2) mode, $(3) corner, $(4) name of the view, $(5) view file
 define agreement_rules
-$(AGREEMENT_DIR)/$(1)_$(2)_$(3)_$(4)_view.slacks: $(AGREEMENT_DIR)/$(1)_$(2)_$(3).own \
-  $(HANDOFF_VIEWS)/$(1)/$(1)_$(4)_$(3).lib scripts/view_agreement.tcl
+$(AGREEMENT_DIR)/$(1)_$(2)_$(3)_$(4)_view.slacks: $(AGREEMENT_DIR)/$(1)_$(2)_$(3).own $(5) scripts/view_agreement.tcl
 	$$(call handoff_session,DESIGN=$(1) SIDE=view MODE=$(2) CORNER=$(3) LIB_FILES="$(call handoff_libs,$(1),$(3))" \
-	  VIEW_FILE=$(HANDOFF_VIEWS)/$(1)/$(1)_$(4)_$(3).lib OWN_FILE=$$< SDC_FILE=constraints/$(1)_$(2).sdc OUT_FILE=$$@,\
+	  VIEW_FILE=$(5) OWN_FILE=$$< SDC_FILE=constraints/$(1)_$(2).sdc OUT_FILE=$$@,\
 	  scripts/view_agreement.tcl,$(AGREEMENT_DIR)/logs/$(1)_$(2)_$(3)_$(4)_view.log)
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(AGREEMENT_MODES),$(foreach corner,$(AGREEMENT_CORNERS),\
   $(eval $(call agreement_own_rule,$(level),$(mode),$(corner))) \
-  $(eval $(call agreement_rules,$(level),$(mode),$(corner),$(mode))))))
-$(eval $(call agreement_rules,dlf_lane,func_aged,SS,func))
+  $(eval $(call agreement_rules,$(level),$(mode),$(corner),$(mode),$(HANDOFF_VIEWS)/$(level)/$(level)_$(mode)_$(corner).lib)))))
+
+# Bad views: the fresh view against the aged lane, and the aged view with clock-to-output arcs 10 ps too fast
+$(eval $(call agreement_rules,dlf_lane,func_aged,SS,func,$(HANDOFF_VIEWS)/dlf_lane/dlf_lane_func_SS.lib))
+$(eval $(call agreement_rules,dlf_lane,func_aged,SS,fast,$(AGREEMENT_DIR)/dlf_lane_fast_SS.lib))
+$(AGREEMENT_DIR)/dlf_lane_fast_SS.lib: $(HANDOFF_VIEWS)/dlf_lane/dlf_lane_func_aged_SS.lib scripts/fast_view.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/fast_view.py --view $< --out $@ --ps 10
 
 agreement_judge = $(PYTHON) scripts/view_agreement.py --own $(AGREEMENT_DIR)/$(1)_$(2)_$(3).own \
 	--view $(AGREEMENT_DIR)/$(1)_$(2)_$(3)_$(4)_view.slacks --label "$(1) $(2) $(3), $(4) view"
-AGREEMENT_RUNS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(AGREEMENT_MODES),\
+AGREEMENT_RUNS := $(foreach level,$(AGREEMENT_LEVELS),$(foreach mode,$(AGREEMENT_MODES),\
   $(foreach corner,$(AGREEMENT_CORNERS),$(level).$(mode).$(corner))))
 
 .PHONY: view-agreement view-agreement-bad
-view-agreement: $(foreach run,$(AGREEMENT_RUNS),$(AGREEMENT_DIR)/$(subst .,_,$(run))_$(word 2,$(subst ., ,$(run)))_view.slacks)
+SIGNOFF_CHECKS += view-agreement
+run_part = $(word $(2),$(subst ., ,$(1)))
+AGREEMENT_SLACKS := $(foreach run,$(AGREEMENT_RUNS),\
+  $(AGREEMENT_DIR)/$(subst .,_,$(run))_$(call run_part,$(run),2)_view.slacks)
+view-agreement: $(AGREEMENT_SLACKS)
 	@status=0; \
-	$(foreach run,$(AGREEMENT_RUNS),$(call agreement_judge,$(word 1,$(subst ., ,$(run))),$(word 2,$(subst ., ,$(run))),\
-	  $(word 3,$(subst ., ,$(run))),$(word 2,$(subst ., ,$(run)))) || status=1;) \
+	$(foreach run,$(AGREEMENT_RUNS),$(call agreement_judge,$(call run_part,$(run),1),$(call run_part,$(run),2),$(call \
+	  run_part,$(run),3),$(call run_part,$(run),2)) || status=1;) \
 	exit $$status
 
-# The fresh view timed against the aged level must fail: its check arcs leave out the aging
-view-agreement-bad: $(AGREEMENT_DIR)/dlf_lane_func_aged_SS_func_view.slacks
-	@if $(call agreement_judge,dlf_lane,func_aged,SS,func) > $(AGREEMENT_DIR)/bad.log 2>&1; then \
-	  cat $(AGREEMENT_DIR)/bad.log; echo "view-agreement-bad: the fresh view passed against aged timing"; exit 1; \
-	fi; \
-	if ! grep -q 'ps against own' $(AGREEMENT_DIR)/bad.log; then \
-	  cat $(AGREEMENT_DIR)/bad.log; echo "view-agreement-bad: failed, but not on an input's slack"; exit 1; \
-	fi; \
-	grep -m3 FAIL $(AGREEMENT_DIR)/bad.log; echo "view-agreement-bad: failed as it must"
+# Each bad view must fail on a port's slack
+# The fresh view's check arcs leave out the aging, and the fast copy's outputs come 10 ps early.
+view-agreement-bad: $(AGREEMENT_DIR)/dlf_lane_func_aged_SS_func_view.slacks $(AGREEMENT_DIR)/dlf_lane_func_aged_SS_fast_view.slacks
+	@for view in func fast; do \
+	  if $(call agreement_judge,dlf_lane,func_aged,SS,$${view}) > $(AGREEMENT_DIR)/bad_$$view.log 2>&1; then \
+	    cat $(AGREEMENT_DIR)/bad_$$view.log; echo "view-agreement-bad: the $$view view passed against aged timing"; exit 1; \
+	  fi; \
+	  if ! grep -q 'ps against own' $(AGREEMENT_DIR)/bad_$$view.log; then \
+	    cat $(AGREEMENT_DIR)/bad_$$view.log; echo "view-agreement-bad: the $$view view failed, but not on a slack"; exit 1; \
+	  fi; \
+	  grep -m2 FAIL $(AGREEMENT_DIR)/bad_$$view.log; echo "view-agreement-bad: the $$view view failed as it must"; \
+	done
 
 # Bad inputs, on which the summaries and a session must fail
 HANDOFF_CASES := tests/cases/handoff

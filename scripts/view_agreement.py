@@ -33,7 +33,9 @@ def main():
     parser = argparse.ArgumentParser(description="Compare the port slacks of a view in a wrapper with the level's own")
     parser.add_argument("--own", required=True)
     parser.add_argument("--view", required=True)
-    parser.add_argument("--tolerance", type=float, default=2.0, help="ps")
+    parser.add_argument("--tolerance", type=float, default=2.0, help="ps either way")
+    parser.add_argument("--output-pessimism", type=float, default=5.0,
+                        help="ps that an output may read more pessimistic in the view")
     parser.add_argument("--label", default="")
     args = parser.parse_args()
 
@@ -60,11 +62,10 @@ def main():
         difference = other - slack
         groups[(re.sub(r"\[\d+\]$", "", port), kind, delay)].append((difference, port))
 
-        # An input's check arcs must give its own slack, and no view may be more optimistic than the level
-        if kind == "input" and abs(difference) > args.tolerance:
+        # An output's arc may read a little pessimistic, as its wires take the cell derate in a view
+        lowest = -args.output_pessimism if kind == "output" else -args.tolerance
+        if difference > args.tolerance or difference < lowest:
             faults.append(f"{port} {delay}: view {other:.2f} ps against own {slack:.2f} ps")
-        elif kind == "output" and difference > args.tolerance:
-            faults.append(f"{port} {delay}: view {other:.2f} ps, more optimistic than own {slack:.2f} ps")
 
     print(f"view agreement {args.label}: {len(own)} port slacks, view minus own, ps")
     for (group, kind, delay), values in sorted(groups.items()):
@@ -78,7 +79,8 @@ def main():
     if faults:
         print(f"view agreement {args.label}: FAIL, {len(faults)} faults")
         return 1
-    print(f"view agreement {args.label}: PASS, inputs within {args.tolerance} ps and no view more optimistic")
+    print(f"view agreement {args.label}: PASS, inputs within {args.tolerance} ps, outputs from "
+          f"{args.output_pessimism} ps more pessimistic to {args.tolerance} ps more optimistic")
     return 0
 
 

@@ -31,7 +31,7 @@ proc wrapper_constraints {sdc_file reference_early reference_late} {
 }
 
 if {$side eq "own"} {
-  # Time the routed level with its extracted wires and built tree
+  # Time the routed level with its extracted wires and built tree, and find its reference arrivals
   read_db $::env(LAYOUT_DB)
   read_spef $::env(SPEF_FILE)
   set ::clock_tree_built 1
@@ -43,6 +43,16 @@ if {$side eq "own"} {
   if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
     error "view agreement: no arrival at the reference $reference"
   }
+
+  # Give the budgets from the reference's arrivals as numbers
+  # Counted from the reference pin, an output's own timing credits the clock path that its register shares
+  # with the reference register, which a register outside the level does not share and a view cannot carry.
+  set sdc_file [file rootname $::env(OUT_FILE)].sdc
+  set target [open $sdc_file w]
+  puts $target [wrapper_constraints $::env(SDC_FILE) $early $late]
+  close $target
+  read_sdc $sdc_file
+  set_propagated_clock [all_clocks]
 } else {
   # Put the view alone into a wrapper with one port for each of its pins
   read_liberty $::env(VIEW_FILE)
