@@ -36,6 +36,51 @@ proc buffer_clock_loads {net loads cell x y} {
   return $output
 }
 
+# Spans of the fixed cells in each row, keyed by the row's bottom, leaving out the given instances
+proc fixed_spans {block skip} {
+  set fixed {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {FIRM LOCKED COVER} && $inst ni $skip} {
+      set box [$inst getBBox]
+      dict lappend fixed [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+  }
+  return $fixed
+}
+
+# First position from x, stepping in the given direction, where a cell of the width overlaps no fixed span
+proc free_spot {fixed row x width side} {
+  set moved 1
+  while {$moved} {
+    set moved 0
+    foreach span [expr {[dict exists $fixed $row] ? [dict get $fixed $row] : {}}] {
+      lassign $span low high
+      if {$low < $x + $width && $high > $x} {
+        set x [expr {$side < 0 ? $low - $width : $high}]
+        set moved 1
+      }
+    }
+  }
+  return $x
+}
+
+# Row that holds a y coordinate
+proc row_at {block y} {
+  set nearest ""
+  set distance Inf
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$y >= [$box yMin] && $y < [$box yMax]} {
+      return $row
+    }
+    if {abs($y - [$box yMin]) < $distance} {
+      set distance [expr {abs($y - [$box yMin])}]
+      set nearest $row
+    }
+  }
+  return $nearest
+}
+
 # Build the top's trunk along the bands
 # The strip is 1,212 um long and a lane carries a tree of its own of about 210 ps at SS. Built as one tree
 # with the lanes as sinks, the lanes' pins arrived at 360 to 430 ps and the top's registers at 550 to 650 ps,
@@ -174,6 +219,28 @@ if {[llength $lane_pins]} {
       }
     }
   }
+
+  # Fix the trunk's cells in the rows they were put in
+  # Legalized with the band's cells, two repeaters of one spine run landed 3.5 um apart in y, and the router
+  # joined them with an M5 jog beyond pin access. Every repeater of a spine now stands in the spine's row, at
+  # the nearest free site, and the band is legalized around the trunk.
+  set fixed [fixed_spans $block {}]
+  foreach inst [$block getInsts] {
+    if {![string match clock_trunk* [$inst getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set row [row_at $block $y]
+    set row_box [$row getBBox]
+    set site [[$row getSite] getWidth]
+    set width [[$inst getMaster] getWidth]
+    set x [expr {[$row_box xMin] + round(double($x - [$row_box xMin]) / $site) * $site}]
+    set x [free_spot $fixed [$row_box yMin] $x $width 1]
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x [$row_box yMin]
+    $inst setPlacementStatus FIRM
+    dict lappend fixed [$row_box yMin] [list $x [expr {$x + $width}]]
+  }
   detailed_placement
 
   # Build the register trees below the taps and the clock gates
@@ -182,7 +249,12 @@ if {[llength $lane_pins]} {
       lappend taps [[$inst findITerm GCLK] getNet]
     }
   }
+  # Build the register trees below the taps, with a limit on their reach if one is set
+  # The taps are balanced only on their mean, so the trees are held to 30 ps of skew.
   set tree_options [list -clk_nets [lmap net $taps {$net getName}] -max_skew 30]
+  if {$::env(TREE_DISTANCE) ne ""} {
+    lappend tree_options -distance_between_buffers $::env(TREE_DISTANCE)
+  }
 
   # Aim the register trees at 50 ps
   # Built to the 55-ps limit, a tree below a tap came out at 56 ps on the extracted wires, so the trees keep
@@ -375,6 +447,50 @@ if {[llength $lane_pins]} {
     detailed_placement
     estimate_parasitics -placement
   }
+}
+
+# Line up each head's pads in the head's row
+# Legalized one at a time, pads landed in the rows on either side of their head, and the router joined two
+# such pads with an M5 jog beyond pin access (run r18). Abutting the head in its row, on the side of their
+# feed, the pads' pins line up under one M6 track. The trunk's cells are then fixed, and the rest of the
+# band is legalized around them.
+if {[llength $lane_pins]} {
+  source [file join [file dirname [info script]] balance.tcl]
+
+  # Collect the fixed cells of each row, which the pads step over
+  set heads [trunk_heads]
+  set all_pads [concat {*}[dict values $heads]]
+  set fixed [fixed_spans $block $all_pads]
+
+  # Place the pads from the head outwards
+  set lined 0
+  dict for {head pads} $heads {
+    if {![llength $pads]} {
+      continue
+    }
+    set box [$head getBBox]
+    set row [$box yMin]
+    set feed [[[[lindex $pads end] findITerm A] getNet] getFirstOutput]
+    set side [expr {[[[$feed getInst] getBBox] xCenter] < [$box xCenter] ? -1 : 1}]
+    set edge [expr {$side < 0 ? [$box xMin] : [$box xMax]}]
+    foreach pad $pads {
+      set width [[$pad getMaster] getWidth]
+      set x [free_spot $fixed $row [expr {$side < 0 ? $edge - $width : $edge}] $width $side]
+      $pad setOrient [$head getOrient]
+      $pad setLocation $x $row
+      dict lappend fixed $row [list $x [expr {$x + $width}]]
+      set edge [expr {$side < 0 ? $x : $x + $width}]
+      incr lined
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[string match clock_trunk* [$inst getName]]} {
+      $inst setPlacementStatus FIRM
+    }
+  }
+  detailed_placement
+  check_placement -verbose
+  puts "cts: $lined pads lined up in their heads' rows"
 }
 
 # Space the trunk from its neighbours

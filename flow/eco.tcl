@@ -73,15 +73,16 @@ free_clock_tree $clock_tree
 # branch at most 10 ps early.
 source [file join [file dirname [info script]] balance.tcl]
 
-# Split trunk runs whose edge is too slow
+# Split clock runs whose edge is too slow
 # A spine run through the crowded south band can zigzag between M6 and M7, and one such run of 100 um left
-# its repeater's input at 66 ps against the 55-ps limit. Each trunk net that ends at a repeater and whose
-# slowest load sees more than 50 ps at SS gets a repeater of its own size halfway along for the loads beyond
-# it, before the branches are balanced, which then takes pads out of the other branches to match.
+# its repeater's input at 66 ps against the 55-ps limit. Each net above the leaf buffers, of the trunk or of
+# a register tree, whose slowest load sees more than 50 ps at SS gets a repeater of its driver's size
+# halfway along, in the driver's row, for the loads beyond it. This is done before the branches are
+# balanced, which then takes pads out of the other branches to match.
 set dbu [$block getDbUnitsPerMicron]
 foreach net [clock_trunk_nets] {
   set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![string match clock_trunk* [[$driver getInst] getName]]} {
+  if {$driver eq "NULL" || ![regexp {^(clock_trunk|clkbuf_)} [[$driver getInst] getName]]} {
     continue
   }
   set worst 0.0
@@ -114,10 +115,11 @@ foreach net [clock_trunk_nets] {
     }
   }
   set x [expr {([lindex $origin 0] + [lindex $far 0]) / 2.0 / $dbu}]
-  set y [expr {([lindex $origin 1] + [lindex $far 1]) / 2.0 / $dbu}]
+  set y [expr {[lindex $origin 1] / double($dbu)}]
   set cell [[[$driver getInst] getMaster] getName]
-  insert_buffer -net [$net getName] -load_pins $loads -buffer_cell $cell -buffer_name clock_trunk_split \
-    -net_name clock_trunk_split -location [list $x $y]
+  set kind [expr {[string match clock_trunk* [[$driver getInst] getName]] ? "clock_trunk_split" : "clock_tree_split"}]
+  insert_buffer -net [$net getName] -load_pins $loads -buffer_cell $cell -buffer_name $kind -net_name $kind \
+    -location [list $x $y]
   set split ""
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && ![dict exists $lengths [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]} {
@@ -129,7 +131,8 @@ foreach net [clock_trunk_nets] {
   }
   $split setSigType CLOCK
   assign_ndr -ndr clock_trunk -net [$split getName]
-  puts [format "eco: trunk net %s split at (%.1f, %.1f), its slowest load at %.1f ps" [$net getName] $x $y $worst]
+  eco_hold_layers [list [$split getName]] $::env(CLOCK_LAYERS)
+  puts [format "eco: clock net %s split at (%.1f, %.1f), its slowest load at %.1f ps" [$net getName] $x $y $worst]
 }
 
 # Legalize the new repeaters among the fillers
@@ -161,8 +164,22 @@ dict for {head pads} $heads {
   }
 }
 puts [format "eco: %d trunk pads taken out, aiming at %.1f ps" [llength $removed] $target]
+
+# Route the nets that removed buffers join, and stop on any left open
+# A removed buffer takes the wires of its nets with it. Left to the next repair round, they stay open when
+# that round is undone with its routes, as both rounds after the hold buffers were taken out were (run r20).
+proc route_joined_nets {route_args what} {
+  global_route -end_incremental
+  detailed_route {*}$route_args
+  set opens [eco_wiring_faults]
+  if {$opens > 0} {
+    error "eco: $opens wiring faults after $what"
+  }
+}
 if {[llength $removed]} {
+  global_route -start_incremental
   remove_buffers {*}$removed
+  route_joined_nets $route_args "the trunk pads were taken out"
 }
 
 # Read the constraints again on the balanced trunk and its extracted wires
@@ -201,6 +218,7 @@ foreach inst [$block getInsts] {
   }
 }
 set unpadded 0
+global_route -start_incremental
 foreach candidate [lsort -index 0 -real [lsort -index 1 $candidates]] {
   set name [lindex $candidate 1]
   if {[get_property [get_pins $name/Y] slack_max] >= 20.0} {
@@ -220,6 +238,7 @@ foreach candidate [lsort -index 0 -real [lsort -index 1 $candidates]] {
   }
 }
 puts "eco: $unpadded of [llength $candidates] hold buffers on paths short of setup taken out"
+route_joined_nets $route_args "the hold buffers were taken out"
 
 # Repair what balancing moved
 # Moving the branches' clocks changes setup and hold on the paths between them, and the port budgets. The
@@ -292,6 +311,17 @@ if {$skew_count} {
   detailed_route {*}$route_args
   set clock_tree [keep_clock_tree]
   eco_repair_timing $rules $route_args 1 5 10
+  free_clock_tree $clock_tree
+}
+
+# Close what is left at a higher price
+# With the register trees given more levels, the top's insertion rose by about 25 ps, which the derates take
+# 4 ps of from each input budget, and the tap_tag decode into tap_ready ended 2.2 ps short behind its
+# delayed clock (run r20). The repair's own count found room left, so the last rounds may spend up to 30%
+# of area on 1% of the period, on the paths that still miss.
+if {[sta::worst_slack -max] < 0.0} {
+  set clock_tree [keep_clock_tree]
+  eco_repair_timing $rules $route_args 2 5 5 30
   free_clock_tree $clock_tree
 }
 

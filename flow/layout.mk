@@ -43,12 +43,17 @@ LANE_ENV := DESIGN=dlf_lane \
 	LEF_FILES="$(ASAP7_LEF) $(SRAM_LEF)"
 
 # Top settings
+# TREE_DISTANCE, if set, is the longest way in um from a register tree's cell to its loads. Set to 50 um, it
+# deepened the trees and raised the top's insertion by about 25 ps, which the derates take from the port
+# budgets; at 60 to 80 um it left tree inputs at 55.8 to 87.3 ps at SS (run r20). It is left to the tree
+# builder, and the timing ECO splits every clock net above the leaf buffers that is slower than 50 ps at SS.
+TREE_DISTANCE ?=
 TOP_ENV := DESIGN=dlf_top \
 	NETLIST=$(TOP_NETLIST) \
 	SDC_FILE=constraints/dlf_top_func_aged.sdc \
 	RESULTS_DIR=$(TOP_DIR) \
 	PLACED_DEF=$(TOP_PLACED) \
-	SOUTH_BAND=30 NORTH_BAND=20 LANE_CHANNEL=10 \
+	SOUTH_BAND=30 NORTH_BAND=20 LANE_CHANNEL=10 TREE_DISTANCE=$(TREE_DISTANCE) \
 	PLACE_DENSITY=0.55 \
 	SCAN_PASSES=2 SCAN_SYNC_PATTERN='(^|[./])u_\w+_sync[./]' \
 	SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M6-M7 CLOCK_RC_LAYER=M6 \
@@ -88,11 +93,11 @@ $(LANE_STAMPS)/floorplan: $(LANE_NETLIST) FORCE
 $(LANE_STAMPS)/place: $(LANE_DIR)/2_floorplan.odb FORCE
 	@$(STAMP) $@ $< flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) $(LANE_SETTING)
 $(LANE_STAMPS)/cts: $(LANE_DIR)/3_place.odb FORCE
-	@$(STAMP) $@ $< flow/cts.tcl $(FLOW_COMMON) $(LANE_SETTING)
+	@$(STAMP) $@ $< flow/cts.tcl flow/balance.tcl $(FLOW_COMMON) $(LANE_SETTING)
 $(LANE_STAMPS)/route: $(LANE_DIR)/4_cts.odb FORCE
 	@$(STAMP) $@ $< flow/route.tcl $(ROUTE_HOOKS) $(FLOW_COMMON) $(LANE_SETTING) --setting "slack $(call slack_pending,dlf_lane)"
 $(LANE_STAMPS)/views: $(LANE_DIR)/5_route.odb FORCE
-	@$(STAMP) $@ $< $(LANE_DIR)/5_route.spef flow/abstract.tcl $(FLOW_COMMON) $(LANE_SETTING)
+	@$(STAMP) $@ $< $(LANE_DIR)/5_route.spef flow/abstract.tcl scripts/view_checks.py $(FLOW_COMMON) $(LANE_SETTING)
 $(LANE_STAMPS)/gds: $(LANE_DIR)/final/dlf_lane.def FORCE
 	@$(STAMP) $@ $< flow/gds.py --setting "$(GDS_SETTING)"
 
@@ -102,7 +107,7 @@ $(TOP_STAMPS)/floorplan: $(TOP_NETLIST) $(LANE_VIEW_FILES) FORCE
 $(TOP_STAMPS)/place: $(TOP_DIR)/2_floorplan.odb FORCE
 	@$(STAMP) $@ $< flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) $(TOP_SETTING)
 $(TOP_STAMPS)/cts: $(TOP_DIR)/3_place.odb FORCE
-	@$(STAMP) $@ $< flow/cts.tcl $(FLOW_COMMON) $(TOP_SETTING)
+	@$(STAMP) $@ $< flow/cts.tcl flow/balance.tcl $(FLOW_COMMON) $(TOP_SETTING)
 $(TOP_STAMPS)/route: $(TOP_DIR)/4_cts.odb FORCE
 	@$(STAMP) $@ $< flow/route.tcl $(ROUTE_HOOKS) $(FLOW_COMMON) $(TOP_SETTING) --setting "slack 1"
 $(TOP_STAMPS)/grid: $(TOP_DIR)/5_route.odb FORCE
