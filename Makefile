@@ -32,12 +32,12 @@ TOP_PLACED := build/dlf_top/place/dlf_top.def
 
 include tools/tools.mk
 -include flow/layout.mk
--include flow/handoff.mk
 
 # Project checks for sign-off, each adding its targets to SIGNOFF_CHECKS
 # Jobs of several gigabytes take this lock one at a time.
 BIG_JOB_LOCK ?= build/.bigjob.lock
 SIGNOFF_CHECKS :=
+-include flow/handoff.mk
 include $(sort $(wildcard checks/*.mk))
 include $(sort $(filter-out tools/tools.mk,$(wildcard tools/*.mk)))
 
