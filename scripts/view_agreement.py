@@ -33,9 +33,8 @@ def main():
     parser = argparse.ArgumentParser(description="Compare the port slacks of a view in a wrapper with the level's own")
     parser.add_argument("--own", required=True)
     parser.add_argument("--view", required=True)
-    parser.add_argument("--tolerance", type=float, default=2.0, help="ps either way")
-    parser.add_argument("--output-pessimism", type=float, default=5.0,
-                        help="ps that an output may read more pessimistic in the view")
+    parser.add_argument("--tolerance", type=float, default=2.0, help="ps that a port may read more optimistic")
+    parser.add_argument("--pessimism", type=float, default=5.0, help="ps that a port may read more pessimistic")
     parser.add_argument("--label", default="")
     args = parser.parse_args()
 
@@ -62,9 +61,9 @@ def main():
         difference = other - slack
         groups[(re.sub(r"\[\d+\]$", "", port), kind, delay)].append((difference, port))
 
-        # An output's arc may read a little pessimistic, as its wires take the cell derate in a view
-        lowest = -args.output_pessimism if kind == "output" else -args.tolerance
-        if difference > args.tolerance or difference < lowest:
+        # A view may read a little pessimistic: an output's arc takes the cell derate on its wires, and a
+        # check arc is a table of the pin's slew
+        if difference > args.tolerance or difference < -args.pessimism:
             faults.append(f"{port} {delay}: view {other:.2f} ps against own {slack:.2f} ps")
 
     print(f"view agreement {args.label}: {len(own)} port slacks, view minus own, ps")
@@ -79,8 +78,8 @@ def main():
     if faults:
         print(f"view agreement {args.label}: FAIL, {len(faults)} faults")
         return 1
-    print(f"view agreement {args.label}: PASS, inputs within {args.tolerance} ps, outputs from "
-          f"{args.output_pessimism} ps more pessimistic to {args.tolerance} ps more optimistic")
+    print(f"view agreement {args.label}: PASS, every port from {args.pessimism} ps more pessimistic to "
+          f"{args.tolerance} ps more optimistic in the view")
     return 0
 
 

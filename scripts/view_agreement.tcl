@@ -17,7 +17,7 @@ proc wrapper_constraints {sdc_file reference_early reference_late} {
   close $source
   set kept {}
   foreach line $lines {
-    if {[regexp {reg_clk|axi_|u_lane|set_false_path|set_max_delay|source /opt/signoff} $line]} {
+    if {[regexp {reg_clk|axi_|u_lane|source /opt/signoff} $line]} {
       continue
     }
     set line [string map {{[at_mean_arrival core_clk]} {{-clock core_clk}}} $line]
