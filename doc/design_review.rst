@@ -288,17 +288,17 @@ of the release 1.1 changes.
        one. Read from the midway arrival, 266 lane inputs break the budget. The
        section cites run r19 for the 34.8 ps, which has no run record, and it
        gives no SS figure.
-     - The section must count the budget from the early arrival of the register
-       that the lane's constraints take as reference at each corner, and give
-       both corners. Measured flat on the release top with the lane laid out
-       again under the budget, the earliest launch from the top comes 34.8 ps
-       after that arrival at FF (``cfg_write`` of ``u_lane5``) and 75.1 ps
-       after it at SS (``vec_data[122]`` of ``u_lane2``), the same in
-       ``func_aged`` and ``shift``. The lanes' other ``scan_in`` pins are fed
-       by the lockup latches after the falling edge, and no lane input is
-       launched by the register clock. The probe needs a run record.
-     - Flat hold at SS and FF in every mode, which times the real paths
-       whatever the budget; the run record of the probe
+     - Fixed. The Clocks section counts the budget from the early arrival,
+       with the early derate, at the register that the lane's constraints take
+       as reference at each corner, and gives both corners: the earliest launch
+       from the top comes 34.8 ps after that arrival at FF (``cfg_write`` of
+       ``u_lane5``) and 75.1 ps after it at SS (``vec_data[122]`` of
+       ``u_lane2``), the same in ``func_aged`` and ``shift``, with the lanes'
+       other ``scan_in`` pins fed by the lockup latches after the falling edge
+       (run r20).
+     - Flat hold at SS and FF in every mode (``make timing-flat``, run r20:
+       +5.6 ps at worst, in ``shift`` at FF), which times the real paths
+       whatever the budget; the probe's record, run r20
    * - U2
      - medium
      - ``make view-agreement`` cannot fail on an output arc that is too fast by
@@ -311,12 +311,18 @@ of the release 1.1 changes.
        optimistic. A copy of the ``func_aged`` SS view with every
        clock-to-output arc 10 ps faster passes, with its outputs still 4.5 to
        6.5 ps more pessimistic than the level for setup.
-     - Time the level's outputs without that credit, as a register outside the
-       level sees them, and hold outputs to the same 2-ps tolerance both ways
-       as inputs. The copy with fast output arcs then joins the fresh view as a
-       bad input that must fail.
-     - ``make view-agreement-bad`` with the copy with fast output arcs, which
-       passes now
+     - Fixed. Both sides now take the budgets from the reference's arrivals as
+       numbers, so the level's own timing carries no credit that a view cannot.
+       Every port may read at most 2 ps more optimistic and 5 ps more
+       pessimistic in the view: a clock-to-output arc takes the cell derate on
+       the level's wires as well (the lane's outputs read 1.7 to 3.1 ps
+       pessimistic for setup at SS in ``func_aged``), and a check arc is a table
+       of the pin's slew (the top's ``tap_data`` inputs read up to 2.3 ps
+       pessimistic). The copy with
+       clock-to-output arcs 10 ps faster, written by ``scripts/fast_view.py``,
+       now fails beside the fresh view.
+     - ``make view-agreement-bad`` with the fresh view and the copy with fast
+       output arcs, which CI runs with the lane's ``make view-agreement``
    * - U3
      - medium
      - Lining up each head's pads cures only the links between pads. Of the
@@ -332,11 +338,16 @@ of the release 1.1 changes.
        ``clock_trunk60219`` from 27.00 um to 23.22 um). The ECO's split
        repeaters are placed halfway along a run and legalized with the other
        cells, so they can add more.
-     - Place every repeater of a spine run in one row and fix it before the
-       pads are lined up, and give the ECO's split repeater the row of its
-       driver. The clock layer row stays in the pending list until a routed top
-       reads 0 um.
-     - ``clock-layers-top`` on the final top
+     - Done as asked, and not cured. The tree stage fixes every trunk cell in
+       the row it was put in before the register trees are built, and the ECO
+       puts a split repeater in its driver's row. On the top of run r20 the
+       trunk reads 1.36 um below M6 outside pin access (0.83 um on M5, 0.34 um
+       on M4, 0.19 um on M3), nearly all on a register-tree net that the ECO
+       split (``clock_tree_split85762``), where the router changes M6 tracks
+       through M5, M4 and M3 in the middle of the run, and on one net above
+       it. The row stays in the pending list with this and the earlier
+       trials.
+     - ``clock-layers-top`` on the final top (run r20: 1.36 um, listed)
    * - U4
      - medium
      - The 55-ps clock slew limit now rests on ``TREE_DISTANCE`` alone, and the
@@ -351,9 +362,16 @@ of the release 1.1 changes.
        tree), and the ECO ended without an error with 63.8 ps there at SS and
        58.6 ps at FF. With 50 the routed top reads 49.0 ps at worst at SS, 1 ps
        inside the trees' 50-ps aim, before the ECO's repair and reroutes.
-     - Let the ECO's split step take every clock net above the leaf buffers,
-       register trees included, and let the clock tree and ECO stages stop on a
-       clock pin over 55 ps at SS. The tree stage should report the longest
-       reach of each register-tree net, and the layout settings must hold
-       ``TREE_DISTANCE`` at 50 um or less and say why.
+     - Fixed in the ECO. Its split step takes every clock net above the leaf
+       buffers, register trees included, that is slower than 50 ps at SS. The
+       reach limit was tried at 50, 60, 70 and 80 um and dropped: at 50 um the
+       insertion rose by about 25 ps, which the derates took from the port
+       budgets, and at 60 to 80 um tree inputs read 55.8 to 87.3 ps after the
+       ECO (at 80 um a split net routed slowly). On the top of run r20 the ECO
+       split two register-tree nets (60.2 and 55.4 ps), and the slowest clock
+       pin reads 48.9 ps at SS, 42.8 ps at TT and 41.5 ps at FF in every mode.
+       No stage stops on a slow clock pin, so a split that routes badly reaches
+       the checks: ``make clock-slew-top`` judges every clock pin at SS, TT and
+       FF, and CI now runs it.
      - ``clock-slew-top`` on the final top, every mode at SS, TT and FF
+       (run r20)

@@ -422,14 +422,15 @@ link between two registers of the east band bus (+6.4 ps). Sign-off's own slack 
 +3.7 ps of setup at the first flop (SS, ``func_aged``) and +6.3 ps of hold
 (FF) over every mode and corner (run r18).
 
-These reports time each lane by its Liberty view. Flat timing, with every
-lane's netlist and parasitics under the top (``make timing-flat``), misses setup
-by 15.7 ps at SS in ``func_aged`` on band-bus paths from ``u_vector_east`` into
-``u_lane3``'s input registers: the view's setup arcs hold the lane's own hold
-buffers on those inputs, and the derates of the chip's timing apply to delay
-arcs, not to these check arcs, so the view leaves out their late derate. These
-paths lie inside the block and change none of its port timing or views; the
-miss stands in ``signoff/pending``.
+These reports, of release 1.0, time each lane by its Liberty view. Flat timing,
+with every lane's netlist and parasitics under the top (``make timing-flat``),
+missed setup there by 15.7 ps at SS in ``func_aged`` on band-bus paths into
+``u_lane3``, because the view's setup arcs held the lane's own hold buffers
+without the derates. On the layout of run r20, whose lane views carry the
+derates in their check arcs and whose lane inputs have a hold budget of 20 ps,
+flat timing meets setup and hold in every mode: the worst flop has +13.7 ps at
+SS in ``func_aged`` and the worst hold is +5.6 ps in ``shift`` at FF. The
+reports above will be written again for that layout with the next release.
 
 The SRAMs have typical-only models (``fakeram``), so every figure on a path
 through an SRAM is an estimate at SS and FF, and the SRAM cells carry a 10%
@@ -518,29 +519,41 @@ in a session of its own.
      - The committed file, and ``write_sdc`` after reading it on the routed level
      - Timing of the block inside the chip
 
-The Liberty views are written from constraints without port drivers and
-derates, because a driver on the clock port would count in every arc and you
-derate the arcs with your own variation. The ``func`` views are fresh. The
-``func_aged`` views carry the 5% late aging derate on every cell delay, so you
-must not age the block's cells again. The views leave ``scan_en`` and
-``test_mode`` free, so the ``func_aged`` views serve the shift mode too, whose
-arcs differ from them only in rounding. The top's views leave out the
-exceptions on the chains' links into the lanes and out to ``scan_out``, so their
-scan arcs are tighter than in the top's own timing. The arcs through the SRAMs are estimates at SS and FF, as is every
-top arc that passes a lane.
+Each Liberty view is written twice in its session, from constraints without
+port drivers, because a driver on the clock port would count in every arc: once
+without derates and once with the mode's derates of the specification (5% early
+and late on cells and nets, 5% late aging on every cell in ``func_aged``, and 10%
+in place of 5% on the SRAMs). The view takes its setup, hold and pulse-width arcs
+from the second and its delay arcs from the first. The timing model leaves
+derates out of delay arcs in any case, so the two differ only in the check arcs.
 
-A derate that you set acts only on the views' delay arcs. The setup and hold
-arcs at the inputs fold in the block's own clock insertion to its port registers
-(the table in section Clocks) and the short path from each pin to its register,
-and no derate of yours reaches them, so by themselves they read optimistic.
-Written once more with the ``func`` mode's 5% OCV kept, the SS view's arcs on the
-functional inputs grow by 31.0 to 43.0 ps for setup and by 31.6 to 38.8 ps for
-hold (``tap_``, ``nco_``, ``meas_ready`` and ``s_axil_`` pins; a probe on the
-release build, run r18). Until views with the derates in their check arcs are
-built, add 43 ps to every input's setup and 39 ps to every input's hold at SS,
-and 5% of the port registers' clock arrival at TT and FF. The same margin is
-missing from the lane's views inside the top, which is why flat timing misses
-where the top's own timing passes (section Timing).
+.. list-table::
+   :header-rows: 1
+
+   * - Arcs
+     - Carry
+     - You apply
+   * - Setup and hold at the inputs, pulse width at the clock
+     - the block's own variation and, in the ``func_aged`` views, its aging
+     - nothing, since no derate reaches a check arc
+   * - Clock to output
+     - no derate
+     - the mode's derates on the view's cell, as on your own cells: 0.95 early
+       and 1.05 late in ``func``, 0.95 and 1.10 in ``func_aged``
+
+The views leave ``scan_en`` and ``test_mode`` free, so the ``func_aged`` views
+serve the shift mode too, which has the same derates. The top's views leave out
+the exceptions on the chains' links into the lanes and out to ``scan_out``, so
+their scan arcs are tighter than in the top's own timing. The arcs through the
+SRAMs are estimates at SS and FF, as is every top arc that passes a lane.
+
+``make view-agreement`` puts each view alone in a wrapper with the block's port
+budgets and compares its port slacks with the block's own routed timing, in
+``func`` and ``func_aged`` at SS and FF, both sides counting the budgets from
+the reference register's arrivals as numbers. No port may read more than 2 ps
+more optimistic or 5 ps more pessimistic in the view: a clock-to-output arc
+takes your cell derate on the block's wires too, and a check arc is a table of
+the pin's slew.
 
 The kit has one extraction rule set, so the SPEF is the only parasitics corner:
 read it at every corner. The committed SDC files source the sign-off SDC procedures

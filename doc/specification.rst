@@ -439,14 +439,19 @@ clocks of those registers by one buffer of about 25 ps at SS. They then stand
 Each lane's ports have half the period (362 ps) outside the lane for setup, and
 the scan ports a tenth of it in the functional modes. Every lane input also has
 a hold budget of 20 ps: data launched by the top may reach a lane pin no sooner
-than 20 ps after the clock reaches the lane's reference register, at every
-corner and in every mode. The budget follows from the top's fastest launch, a
-top register's clock, its clock-to-output delay and the wire to the lane, at FF
-with the early derate, which reaches the earliest lane input (``cfg_write`` of
-``u_lane5``) 34.8 ps after that reference (run r19, on the layout of run r18).
-With no hold budget the lane padded its inputs for a launch at the reference
-itself, up to five hold buffers (163.6 ps at SS) on a band-bus input, which
-took that delay from setup. Flat hold at the top holds the budget.
+than 20 ps after the early arrival of the clock, with the early derate, at the
+register that the lane's constraints take as reference at that corner, in every
+mode. The budget follows from the top's fastest launch, a top register's clock,
+its clock-to-output delay and the wire to the lane. Timed flat on the release
+top with the lane laid out under the budget, the earliest lane input is
+``cfg_write`` of ``u_lane5`` at FF, 34.8 ps after that arrival, and
+``vec_data[122]`` of ``u_lane2`` at SS, 75.1 ps after it, the same in
+``func_aged`` and ``shift`` (run r20). The ``scan_in`` pins of lanes 1 to 5 are
+fed by the lockup latches after the falling edge, and no lane input is launched
+by the register clock. With no hold budget the lane padded its inputs for a
+launch at the reference itself, up to five hold buffers (163.6 ps at SS) on a
+band-bus input, which took that delay from setup. Flat hold at the top, at SS
+and FF in every mode, holds the budget.
 
 Test
 ----

@@ -8,36 +8,35 @@ the correlator array and measurements to the navigation processor. It is built o
 ASAP7 for 1,381.05 MHz (724 ps) with a 15-year aging derate, as six hardened lane
 partitions (`dlf_lane`) in a row under a top level (`dlf_top`) with 48 SRAMs.
 
-![The top's final GDS (drawn in run r17; release 1.0, run r18, has the same layout): six lanes (outlined) with their SRAMs (dark), between the south and north bands of the top's cells](runs/layout_top.png)
+![The top's final GDS of release 1.0 (drawn in run r17; run r18 has the same layout): six lanes (outlined) with their SRAMs (dark), between the south and north bands of the top's cells](runs/layout_top.png)
 
 **Release 1.0 passes sign-off at both levels, but the design is not signed
-off: three of the project's own checks still miss.** One `make signoff` from a
-clean checkout of commit `2df231e`, with the release bars (`signoff run
---release`), gives `SIGNOFF PASS dlf_lane: 28 passed` and `SIGNOFF PASS dlf_top:
-29 passed` (run r18, 3 h 31 min). `make views` and `make timing-reports` then
-built every hand-off view and timing report of both levels from the same build.
-Both routed DEFs are byte for byte those of the final layout of commit
-`aa85290`.
+off.** One `make signoff` from a clean checkout of commit `2df231e`, with the
+release bars (`signoff run --release`), gave `SIGNOFF PASS dlf_lane: 28 passed`
+and `SIGNOFF PASS dlf_top: 29 passed` (run r18, 3 h 31 min), and `make views`
+and `make timing-reports` built every hand-off view and timing report of both
+levels from that build.
 
-The three misses stand in `signoff/pending`; CI runs two of them
-(`timing-flat`, `clock-layers-top`) and reports them as listed misses:
+Since release 1.0 the layout of both levels has been built again (run r20,
+commit `3ef0bcf`) to close what release 1.0 left open:
 
-- `timing-flat`: flat setup misses by 15.7 ps at SS in `func_aged` on seven
-  band-bus paths into `u_lane3`, which sign-off passes by the lane's Liberty
-  view. The view holds five of the lane's hold buffers inside its setup arcs,
-  where the derates do not reach them (14.9 ps of their 163.6 ps is derate).
-- `clock-slew-top`: two register-tree buffer inputs see 55.7 and 55.2 ps of
-  clock slew at SS against 55 ps; the root net below one tap spans 157 um with
-  the largest buffer already driving it. Sign-off's clock check reads 33.1 ps at
-  TT and passes.
-- `clock-layers-top`: 0.45 um of clock trunk wire lies on M5, in jogs at the
-  pins of spine repeaters, against none below M6.
+- The lane's inputs have a hold budget of 20 ps, which took 859 hold buffers
+  out of the lane, and every timing view carries its mode's derates in its
+  check arcs, so that the top times the lanes as flat timing does. Flat timing
+  now meets setup and hold in every mode (it missed setup by 15.7 ps).
+- The timing ECO splits slow register-tree nets, and the slowest clock pin of
+  the top reads 48.9 ps at SS against 55 ps (it read 55.7 ps).
+- The hand-off views agree with each level's own timing at its ports
+  (`make view-agreement`), so the integration notes no longer ask for a margin.
 
-A weakness of the hand-off views, found after the release run: their Liberty
-setup and hold arcs carry no OCV, and a derate set on them reaches only delay
-arcs, so at SS the functional inputs' arcs read 31 to 43 ps (setup) and 32 to
-39 ps (hold) optimistic against a view written with the 5% OCV. The
-integration notes give the margin to add.
+The lane's whole sign-off on the new layout passes (`SIGNOFF PASS dlf_lane: 28
+passed`, with `--record`, run r20). The top's whole sign-off has not yet been
+run on the new layout, so the top's sign-off figures below are those of
+release 1.0. One project check still misses and stands in `signoff/pending`:
+`clock-layers-top` finds 1.36 um of clock wire below M6 at the top, on two
+register-tree nets that the timing ECO split and on one pad net, where the
+router changes M6 tracks through lower layers; CI runs it and reports it as a
+listed miss.
 
 The RTL is frozen (the specification, section Design status, which also gives
 the reasons of the two later top changes), and the outlines are derived there.
@@ -53,26 +52,26 @@ or the SRAMs' typical-only Liberty are estimates.
 |---|---|---|---|
 | Epoch, 3,072 vectors in tag order | at most 5,760 cycles | 5,670 | r18 (release), `2df231e`, both levels' whole runs; bench run `workload` |
 | Beat-to-update latency | at most 48 + P = 59 cycles | 49 in tag order, 57 in random order | r18, `2df231e`; r05 for random order |
-| Coverage, lines and branches | 90% | lane 99.6%, 99.0%; top 99.8%, 99.4% | r18, `2df231e` |
-| Mutants caught, lane | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | r18, `2df231e` |
+| Coverage, lines and branches | 90% | lane 99.6%, 99.0% (r20); top 99.8%, 99.4% | lane r20, `3ef0bcf`; top r18, `2df231e` |
+| Mutants caught, lane | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | r20, `3ef0bcf`, sign-off |
 | Mutants caught, top | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 | r18, `2df231e` |
-| Lane setup and hold, every mode and corner | 0 ps | +21.3 ps, +2.8 ps | r18, `2df231e`, sign-off |
-| Top setup and hold, every mode and corner | 0 ps | setup +3.7 ps at SS in `func_aged` (a lockup latch that borrows time reads 0.0), +36.7 ps in `func`; hold +6.3 ps at FF (sign-off's slack check, 54 of 54 items) | r18, `2df231e`, sign-off |
-| Flat timing across the hierarchy | 0 ps | setup -15.7 ps at SS in `func_aged` on 7 band-bus ends into `u_lane3` (listed); hold met in every mode, +5.9 ps in `shift` at FF | r18, `34e54c8` (same build), `make timing-flat` |
-| Clock insertion, port to any register, SS `func_aged` | at most 646 ps | 531.2 to 596.7 ps | r18, `34e54c8` (same build), `make clock-tree-top` |
-| Clock skew across the hierarchy | at most 120 ps | 65.5 ps | r18, `34e54c8` (same build), `make clock-tree-top` |
-| Trunk and lane shares of insertion | 380 ps, 250 ps (derived in the specification) | 331.9 to 372.1 ps to the lanes' pins; 200.2 to 224.7 ps inside a lane | r18, `34e54c8` (same build), `make clock-tree-top` |
-| Port register skew | sign-off's bar: 36.2 ps from the registers' mean | lane 7.8 ps; top 24.4 ps (SS, `func_aged`) | r18, `2df231e`, sign-off |
-| Clock slew at every clock pin | at most 55 ps | sign-off at TT: lane 32.4 ps, top 33.1 ps; at SS: top 55.7 ps at two register-tree buffer inputs (listed) | r18, `2df231e`, sign-off; r18, `34e54c8` (same build), `make clock-slew-top` |
-| Static IR drop, lane and top shares | 1%, 2% | lane 0.37% VDD, 0.43% VSS; top 1.28% VDD, 1.52% VSS; sum 1.66% and 1.95% against 3% | r18, `2df231e`, sign-off |
-| Router violations, DRC, LVS | 0 | 0 router violations at both levels; DRC and LVS pass at both levels | r18, `2df231e`, sign-off |
-| SLVT share | at most 32% of cells | lane 9.9%, top 2.0% | r18, `34e54c8` (same build), `make vt-share-lane vt-share-top` |
-| Lane utilization | 63% | 63.2% placed (r06), 64.4% routed | r18, `34e54c8` (same build), `make floorplan-routed-lane` |
-| Channels between lanes | at most 12 um | 9.74 to 10.18 um | r18, `34e54c8` (same build), `make floorplan-routed-top` |
+| Lane setup and hold, every mode and corner | 0 ps | +20.7 ps, +4.5 ps | r20, `3ef0bcf`, sign-off |
+| Top setup and hold, every mode and corner | 0 ps | release 1.0: setup +3.7 ps at SS in `func_aged` (a lockup latch that borrows time reads 0.0), +36.7 ps in `func`; hold +6.3 ps at FF (sign-off's slack check, 54 of 54 items); the new layout's flow timing: setup 0.0 ps at the lockup latch, hold +7.5 ps | r18, `2df231e`, sign-off; r20, `3ef0bcf`, the timing ECO's closing report |
+| Flat timing across the hierarchy | 0 ps | met in every mode: setup +13.7 ps at the worst flop (SS, `func_aged`; a lockup latch that borrows reads 0.0), hold +5.6 ps (`shift` at FF) | r20, `3ef0bcf`, `make timing-flat` |
+| Clock insertion, port to any register, SS `func_aged` | at most 646 ps | 507.9 to 560.7 ps | r20, `3ef0bcf`, `make clock-tree-top` |
+| Clock skew across the hierarchy | at most 120 ps | 52.8 ps | r20, `3ef0bcf`, `make clock-tree-top` |
+| Trunk and lane shares of insertion | 380 ps, 250 ps (derived in the specification) | 315.0 to 335.5 ps to the lanes' pins; 200.0 to 225.2 ps inside a lane | r20, `3ef0bcf`, `make clock-tree-top` |
+| Port register skew | sign-off's bar: 36.2 ps from the registers' mean | lane 9.4 ps (r20); top 24.4 ps (SS, `func_aged`, release 1.0) | lane r20, `3ef0bcf`; top r18, `2df231e`; sign-off |
+| Clock slew at every clock pin | at most 55 ps | top 48.9 ps at SS, 42.8 ps at TT, 41.5 ps at FF in every mode; sign-off at TT: lane 32.4 ps | r20, `3ef0bcf`, `make clock-slew-top`; lane sign-off |
+| Static IR drop, lane and top shares | 1%, 2% | lane 0.43% (r20); top 1.28% VDD, 1.52% VSS (release 1.0) | lane r20, `3ef0bcf`; top r18, `2df231e`; sign-off |
+| Router violations, DRC, LVS | 0 | lane: 0 router violations, DRC and LVS pass (r20); top: 0 router violations in the flow (r20), DRC and LVS pass on release 1.0 | lane r20, `3ef0bcf`, sign-off; top r18, `2df231e` |
+| SLVT share | at most 32% of cells | lane 8.5%, top 1.3% | r20, `3ef0bcf`, `make vt-share-lane vt-share-top` |
+| Lane utilization | 63% | 63.2% placed (r06), 64.2% routed | r20, `3ef0bcf`, `make floorplan-routed-lane` |
+| Channels between lanes | at most 12 um | 9.74 to 10.18 um | r20, `3ef0bcf`, `make floorplan-routed-top` |
 | Outline | 5:1 strip | 1,211.76 x 237.06 um (5.11:1), lane 192 x 185 um | specification, Floorplan; sign-off's goals, r18 |
-| Power, workload at TT | | lane 83.9 mW; top 565.5 mW with the six lanes | r18, `2df231e`, sign-off |
-| Clock wiring above the leaf buffers | M5-M6 in a lane, M6-M7 at the top | lane 0 um below M5; top 0.45 um on M5 (listed) | r18, `2df231e`, `make timing-reports`, `make clock-layers-lane clock-layers-top` |
-| Scan chains | full scan, 8 chains through the lanes | 10,170 to 10,177 flops each, shifted through the routed netlists of both levels | r18, `34e54c8` (same build), `make scan-top` |
+| Power, workload at TT | | lane 83.7 mW (r20); top 565.5 mW with the six lanes (release 1.0) | lane r20, `3ef0bcf`; top r18, `2df231e`; sign-off |
+| Clock wiring above the leaf buffers | M5-M6 in a lane, M6-M7 at the top | lane 0 um below M5; top 1.36 um below M6 (listed) | r20, `3ef0bcf`, `make clock-layers-lane clock-layers-top` |
+| Scan chains | full scan, 8 chains through the lanes | 10,170 to 10,177 flops each, shifted through the routed netlists of both levels | r20, `3ef0bcf`, `make scan-top` |
 
 ## Documents
 
@@ -106,10 +105,11 @@ settings, so another count builds the layout again.
 | `make check-floorplan` | Holds the placed levels to the floorplan and scan targets |
 | `make function-lane function-top` | `signoff run --only lock,design,bench,coverage,mutants` at each level |
 | `make early` | `signoff run --early` on each placed level |
-| `make checks` | The project's own checks: flat timing, clock insertion, skew and slew across the hierarchy, clock wire layers, SLVT share, utilization and channels, scan shift and four-state runs, equivalence |
+| `make checks` | The project's own checks: flat timing, clock insertion, skew and slew across the hierarchy, clock wire layers, SLVT share, utilization and channels, scan shift and four-state runs, equivalence, the views' agreement |
 | `make signoff` | Whole `signoff run` of the lane, then of the top, then every project check (`make -k checks`, which runs on past a miss); release 1.0 ran `make -j2 signoff THREADS=4 SIGNOFF="signoff run -j 4 --release"` (run r18), whose checks were run again on the same build after a fix to the checks |
 | `make timing-reports` | Setup and hold of both routed levels in `func_aged`, `func` and `shift` at SS, TT and FF, and the clock wire by layer, under `build/timing-reports/` |
 | `make views` | Hand-off views of both levels (GDS, LEF, Liberty, netlists, SPEF, SDC) under `build/views/` |
+| `make view-agreement` | Each level's Liberty views in a wrapper against the level's own timing at its ports, in `func` and `func_aged` at SS and FF; `make view-agreement-bad` shows it failing on a fresh view and on a view with fast output arcs |
 | `make gds-picture` | The picture above, from the top's GDS |
 | `bash .ci/run` | CI: the tests, the flow through routing at both levels, the proofs and the fast checks |
 
