@@ -5,7 +5,7 @@ The plan was reviewed before design work against the requirements alone. Each
 finding below was worked through a concrete case, and each names the fix in the
 specification and the test or run that must show it. R1 to R11 come from the first review of the plan, S1 to S6 from a second one,
 T1 to T7 from the reviews of the closure changes, and U1 to U4 from the review
-of the release 1.1 changes.
+of the changes made since release 1.0.
 
 .. list-table::
    :header-rows: 1

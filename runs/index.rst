@@ -303,3 +303,33 @@ and corner.
      - 
      - 0
      - 17,286 um2 of cells
+   * - r19
+     - ``2f989b9``
+     - both
+     - memory of ``make signoff``: single checks measured on the release build; machine check at its start
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - r20
+     - ``3ef0bcf``
+     - lane
+     - 20-ps input hold budget, derated check arcs: whole sign-off with ``--record``, SIGNOFF PASS (28 checks)
+     - +20.7
+     - 0
+     - +4.5
+     - 
+     - 0
+     - 10,651 um2 of cells
+   * - r20
+     - ``3ef0bcf``
+     - top
+     - laid out again on the new lane views; trunk fixed in its rows, slow register-tree nets split; every project check but ``clock-layers-top``
+     - 0.0
+     - 0
+     - +7.5
+     - 
+     - 0
+     - 
