@@ -83,6 +83,12 @@ FLOW_COMMON := flow/load.tcl $(PLATFORM_DIR)/liberty_suppressions.tcl $(PLATFORM
 LANE_STAMPS := $(LANE_DIR)/stamps
 TOP_STAMPS := $(TOP_DIR)/stamps
 unquote = $(subst ',,$(subst ",,$(1)))
+
+# Every stage after the floorplan times the level with its constraints, and the top with the lane's views, so
+# their content is part of each stage's inputs. Without it, a clean build placed the lane under new
+# constraints while an older build kept its earlier placement.
+LANE_TIMING := constraints/dlf_lane_func_aged.sdc
+TOP_TIMING := constraints/dlf_top_func_aged.sdc $(LANE_VIEW_FILES)
 LANE_SETTING := --setting '$(call unquote,$(PNR) $(THREADS) $(LANE_ENV) $(SLOW_LIBS) $(FAST_LIBS))'
 TOP_SETTING := --setting '$(call unquote,$(PNR) $(THREADS) $(TOP_ENV) $(TOP_SLOW_LIBS) $(TOP_FAST_LIBS))'
 
@@ -91,13 +97,15 @@ $(LANE_STAMPS)/floorplan: $(LANE_NETLIST) FORCE
 	@$(STAMP) $@ $(LANE_NETLIST) flow/floorplan_lane.tcl flow/pdn_lane.tcl flow/scan_swap.tcl $(FLOW_COMMON) \
 	  constraints/dlf_lane_func_aged.sdc $(LANE_SETTING)
 $(LANE_STAMPS)/place: $(LANE_DIR)/2_floorplan.odb FORCE
-	@$(STAMP) $@ $< flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) $(LANE_SETTING)
+	@$(STAMP) $@ $< flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) $(LANE_TIMING) $(LANE_SETTING)
 $(LANE_STAMPS)/cts: $(LANE_DIR)/3_place.odb FORCE
-	@$(STAMP) $@ $< flow/cts.tcl flow/balance.tcl $(FLOW_COMMON) $(LANE_SETTING)
+	@$(STAMP) $@ $< flow/cts.tcl flow/balance.tcl $(FLOW_COMMON) $(LANE_TIMING) $(LANE_SETTING)
 $(LANE_STAMPS)/route: $(LANE_DIR)/4_cts.odb FORCE
-	@$(STAMP) $@ $< flow/route.tcl $(ROUTE_HOOKS) $(FLOW_COMMON) $(LANE_SETTING) --setting "slack $(call slack_pending,dlf_lane)"
+	@$(STAMP) $@ $< flow/route.tcl $(ROUTE_HOOKS) $(FLOW_COMMON) $(LANE_TIMING) $(LANE_SETTING) \
+	  --setting "slack $(call slack_pending,dlf_lane)"
 $(LANE_STAMPS)/views: $(LANE_DIR)/5_route.odb FORCE
-	@$(STAMP) $@ $< $(LANE_DIR)/5_route.spef flow/abstract.tcl scripts/view_checks.py $(FLOW_COMMON) $(LANE_SETTING)
+	@$(STAMP) $@ $< $(LANE_DIR)/5_route.spef flow/abstract.tcl scripts/view_checks.py $(FLOW_COMMON) $(LANE_TIMING) \
+	  $(LANE_SETTING)
 $(LANE_STAMPS)/gds: $(LANE_DIR)/final/dlf_lane.def FORCE
 	@$(STAMP) $@ $< flow/gds.py --setting "$(GDS_SETTING)"
 
@@ -105,19 +113,19 @@ $(TOP_STAMPS)/floorplan: $(TOP_NETLIST) $(LANE_VIEW_FILES) FORCE
 	@$(STAMP) $@ $(TOP_NETLIST) $(LANE_VIEW_FILES) flow/floorplan_top.tcl flow/pdn_top.tcl flow/scan_swap.tcl \
 	  $(FLOW_COMMON) constraints/dlf_top_func_aged.sdc $(TOP_SETTING)
 $(TOP_STAMPS)/place: $(TOP_DIR)/2_floorplan.odb FORCE
-	@$(STAMP) $@ $< flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) $(TOP_SETTING)
+	@$(STAMP) $@ $< flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) $(TOP_TIMING) $(TOP_SETTING)
 $(TOP_STAMPS)/cts: $(TOP_DIR)/3_place.odb FORCE
-	@$(STAMP) $@ $< flow/cts.tcl flow/balance.tcl $(FLOW_COMMON) $(TOP_SETTING)
+	@$(STAMP) $@ $< flow/cts.tcl flow/balance.tcl $(FLOW_COMMON) $(TOP_TIMING) $(TOP_SETTING)
 $(TOP_STAMPS)/route: $(TOP_DIR)/4_cts.odb FORCE
-	@$(STAMP) $@ $< flow/route.tcl $(ROUTE_HOOKS) $(FLOW_COMMON) $(TOP_SETTING) --setting "slack 1"
+	@$(STAMP) $@ $< flow/route.tcl $(ROUTE_HOOKS) $(FLOW_COMMON) $(TOP_TIMING) $(TOP_SETTING) --setting "slack 1"
 $(TOP_STAMPS)/grid: $(TOP_DIR)/5_route.odb FORCE
-	@$(STAMP) $@ $< flow/grid_top.tcl flow/pdn_top.tcl $(FLOW_COMMON) $(TOP_SETTING)
+	@$(STAMP) $@ $< flow/grid_top.tcl flow/pdn_top.tcl $(FLOW_COMMON) $(TOP_TIMING) $(TOP_SETTING)
 $(TOP_STAMPS)/eco: $(TOP_DIR)/5_grid.odb FORCE
 	@$(STAMP) $@ $< flow/eco.tcl flow/balance.tcl $(ECO_HOOKS) \
-	  $(FLOW_COMMON) $(TOP_SETTING) --setting "slack $(call slack_pending,dlf_top)"
+	  $(FLOW_COMMON) $(TOP_TIMING) $(TOP_SETTING) --setting "slack $(call slack_pending,dlf_top)"
 $(TOP_STAMPS)/eco_shift: $(TOP_DIR)/6_eco_func.odb FORCE
 	@$(STAMP) $@ $< $(TOP_DIR)/6_eco_func.spef $(TOP_DIR)/6_eco_func.protected flow/eco_shift.tcl \
-	  flow/eco_check.tcl constraints/dlf_top_shift.sdc $(ECO_HOOKS) $(FLOW_COMMON) $(TOP_SETTING)
+	  flow/eco_check.tcl constraints/dlf_top_shift.sdc $(ECO_HOOKS) $(FLOW_COMMON) $(TOP_TIMING) $(TOP_SETTING)
 $(TOP_STAMPS)/gds: $(TOP_DIR)/final/dlf_top.def $(LANE_DIR)/final/dlf_lane.gds FORCE
 	@$(STAMP) $@ $(TOP_ROUTED) $(LANE_DIR)/final/dlf_lane.gds flow/gds.py --setting "$(GDS_SETTING)"
 
