@@ -77,8 +77,9 @@ source [file join [file dirname [info script]] balance.tcl]
 # A spine run through the crowded south band can zigzag between M6 and M7, and one such run of 100 um left
 # its repeater's input at 66 ps against the 55-ps limit. Each net above the leaf buffers, of the trunk or of
 # a register tree, whose slowest load sees more than 50 ps at SS gets a repeater of its driver's size
-# halfway along, in the driver's row, for the loads beyond it. This is done before the branches are
-# balanced, which then takes pads out of the other branches to match.
+# halfway along for the loads beyond it. This is done before the branches are balanced, which then takes
+# pads out of the other branches to match. Put in its driver's row instead, one such repeater left its loads
+# at 81.6 ps (run r20).
 set dbu [$block getDbUnitsPerMicron]
 foreach net [clock_trunk_nets] {
   set driver [$net getFirstOutput]
@@ -115,7 +116,7 @@ foreach net [clock_trunk_nets] {
     }
   }
   set x [expr {([lindex $origin 0] + [lindex $far 0]) / 2.0 / $dbu}]
-  set y [expr {[lindex $origin 1] / double($dbu)}]
+  set y [expr {([lindex $origin 1] + [lindex $far 1]) / 2.0 / $dbu}]
   set cell [[[$driver getInst] getMaster] getName]
   set kind [expr {[string match clock_trunk* [[$driver getInst] getName]] ? "clock_trunk_split" : "clock_tree_split"}]
   insert_buffer -net [$net getName] -load_pins $loads -buffer_cell $cell -buffer_name $kind -net_name $kind \
@@ -131,7 +132,6 @@ foreach net [clock_trunk_nets] {
   }
   $split setSigType CLOCK
   assign_ndr -ndr clock_trunk -net [$split getName]
-  eco_hold_layers [list [$split getName]] $::env(CLOCK_LAYERS)
   puts [format "eco: clock net %s split at (%.1f, %.1f), its slowest load at %.1f ps" [$net getName] $x $y $worst]
 }
 
@@ -252,9 +252,9 @@ eco_repair_timing $rules $route_args 2 5 20
 # register's late one at SS. Sizing left these ends 2 to 3 ps short, with 40 ps of hold slack at FF (run
 # r17). So each input path with under 5 ps of setup slack gets a buffer in front of its capture register's
 # clock pin, if the register keeps 20 ps of hold slack at every corner; one more repair round then mends the
-# paths that start at these registers. The buffer takes about 25 ps at SS, and the registers, 4 to 7 ps
-# ahead of the mean arrival before it, stand 22 to 23 ps after it, inside the 30 ps that sign-off allows
-# port registers.
+# paths that start at these registers. An SLVT buffer of about 25 ps at SS left tap_ready 10.3 ps short on
+# the layout of run r20, and an LVT one 4.0 ps short, so the buffer is RVT. Sign-off allows port registers
+# 36.2 ps from the mean arrival, which its clock check holds them to.
 extract_parasitics -ext_model_file $rules
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -289,7 +289,7 @@ dict for {net pins} $skew_loads {
     set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu / [llength $pins]}]
     set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu / [llength $pins]}]
   }
-  insert_buffer -net $net -load_pins $pins -buffer_cell BUFx2_ASAP7_75t_SL -buffer_name clock_skew \
+  insert_buffer -net $net -load_pins $pins -buffer_cell BUFx2_ASAP7_75t_R -buffer_name clock_skew \
     -net_name clock_skew -location [list $x $y]
   incr skew_count
   puts [format "eco: clock of %d input registers on %s delayed by a buffer at (%.1f, %.1f): %s" \
