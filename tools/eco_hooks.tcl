@@ -31,8 +31,3 @@ proc eco_repair_hold {rules route_args hold_margin} {
   repair_routed_timing -extract_args "-ext_model_file $rules" -route_args $route_args -rounds 2 \
     -hold_margin $hold_margin -skip_design -repair_args "-skip_buffer_removal"
 }
-
-# Hold new clock nets to a range of layers, as the routing stage holds the trunk
-proc eco_hold_layers {nets layers} {
-  set_net_routing -layers $layers $nets
-}
