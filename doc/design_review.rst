@@ -339,14 +339,14 @@ of the changes made since release 1.0.
        repeaters are placed halfway along a run and legalized with the other
        cells, so they can add more.
      - Done as asked, and not cured. The tree stage fixes every trunk cell in
-       the row it was put in before the register trees are built, and the ECO
-       puts a split repeater in its driver's row. On the top of run r20 the
-       trunk reads 1.36 um below M6 outside pin access (0.83 um on M5, 0.34 um
-       on M4, 0.19 um on M3), nearly all on a register-tree net that the ECO
-       split (``clock_tree_split85762``), where the router changes M6 tracks
-       through M5, M4 and M3 in the middle of the run, and on one net above
-       it. The row stays in the pending list with this and the earlier
-       trials.
+       the row it was put in before the register trees are built, and lines
+       up each head's pads in its row. On the final top of run r20 the trunk
+       reads 1.36 um below M6 outside pin access (1.07 um on M5, 0.29 um on
+       M4): on a register-tree net that the ECO split, on four register-tree
+       nets of the south band where the router changes M6 tracks through M5
+       and M4 in the middle of a run, and on one pad net. The jogs between
+       pads are gone. The row stays in the pending list with this and the
+       earlier trials.
      - ``clock-layers-top`` on the final top (run r20: 1.36 um, listed)
    * - U4
      - medium
@@ -362,16 +362,17 @@ of the changes made since release 1.0.
        tree), and the ECO ended without an error with 63.8 ps there at SS and
        58.6 ps at FF. With 50 the routed top reads 49.0 ps at worst at SS, 1 ps
        inside the trees' 50-ps aim, before the ECO's repair and reroutes.
-     - Fixed in the ECO. Its split step takes every clock net above the leaf
-       buffers, register trees included, that is slower than 50 ps at SS. The
-       reach limit was tried at 50, 60, 70 and 80 um and dropped: at 50 um the
-       insertion rose by about 25 ps, which the derates took from the port
-       budgets, and at 60 to 80 um tree inputs read 55.8 to 87.3 ps after the
-       ECO (at 80 um a split net routed slowly). On the top of run r20 the ECO
-       split two register-tree nets (60.2 and 55.4 ps), and the slowest clock
-       pin reads 48.9 ps at SS, 42.8 ps at TT and 41.5 ps at FF in every mode.
-       No stage stops on a slow clock pin, so a split that routes badly reaches
-       the checks: ``make clock-slew-top`` judges every clock pin at SS, TT and
-       FF, and CI now runs it.
+     - Done in the ECO, and not cured. Its split step takes every clock net
+       above the leaf buffers, register trees included, that is slower than
+       50 ps at SS. The reach limit was tried at 50, 60, 70 and 80 um and
+       dropped: at 50 um the insertion rose by about 25 ps, which the derates
+       took from the port budgets, and at 60 to 80 um tree inputs read 55.8 to
+       87.3 ps after the ECO. With the split step the slowest clock pin read
+       48.9 ps at SS on the first layout of run r20, but on the final one the
+       split of ``clknet_0_clock_trunk65570`` (56.8 ps) left its far loads at
+       81.6 ps at SS and 78.3 ps at FF, whether the repeater stood in its
+       driver's row or halfway along. No stage stops on a slow clock pin;
+       ``make clock-slew-top`` judges every clock pin at SS, TT and FF, CI now
+       runs it, and the row is in the pending list.
      - ``clock-slew-top`` on the final top, every mode at SS, TT and FF
        (run r20)

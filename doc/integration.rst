@@ -428,9 +428,9 @@ missed setup there by 15.7 ps at SS in ``func_aged`` on band-bus paths into
 ``u_lane3``, because the view's setup arcs held the lane's own hold buffers
 without the derates. On the layout of run r20, whose lane views carry the
 derates in their check arcs and whose lane inputs have a hold budget of 20 ps,
-flat timing meets setup and hold in every mode: the worst flop has +13.7 ps at
-SS in ``func_aged`` and the worst hold is +5.6 ps in ``shift`` at FF. The
-reports above will be written again for that layout with the next release.
+flat timing meets setup and hold in every mode: the worst flop has +5.8 ps at
+SS in ``func_aged`` and the worst hold is +4.9 ps at SS. The reports above will
+be written again for that layout with the next release.
 
 The SRAMs have typical-only models (``fakeram``), so every figure on a path
 through an SRAM is an estimate at SS and FF, and the SRAM cells carry a 10%

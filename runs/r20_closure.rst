@@ -3,9 +3,17 @@ Run r20: closure of flat timing, clock slew and the views' check arcs
 
 This run takes the three misses that release 1.0 (run r18) left listed, and
 the hand-off views' check arcs, to their causes. It lays out the lane and the
-top again at commit ``3ef0bcf``, signs off the lane whole with ``--record``,
-and runs every project check on the top. The top's whole sign-off was not run
-in this run.
+top again, signs off the lane whole with ``--record``, and runs the project's
+checks on the top. The final layout is that of commit ``c2cc19f``. The top's
+whole sign-off was not run in this run.
+
+A first pass laid out the top on a lane that kept its release placement: the
+place, clock tree and routing stages did not count the lane's constraints among
+their inputs, so the new input budget changed only the lane's later stages. A
+clean CI run placed the lane again and came out with another lane and a top 10.3
+ps short of setup. Every stage now counts its level's constraints, and the
+top's stages the lane's views (commit ``cd57403``), and both levels were laid
+out again. Figures of the first pass are marked as such below.
 
 Lane
 ----
@@ -20,12 +28,13 @@ earliest launch reaches a lane input 34.8 ps after that reference at FF
 (``cfg_write`` of ``u_lane5``) and 75.1 ps after it at SS (``vec_data[122]``
 of ``u_lane2``), the same in ``func_aged`` and ``shift``.
 
-The lane's clock tree stage inserted 1,715 hold buffers in place of 2,574. The
-lane's views for the top are written twice in each corner's session, and keep
+The lane's clock tree stage inserted 1,958 hold buffers in place of 2,623
+(1,715 in the first pass). The lane's views for the top are written twice in each corner's session, and keep
 the check arcs of the one written with the ``func_aged`` derates; its delay arcs
 carry no derate, since the timing model leaves derates out of them.
 
-Whole sign-off of the lane, from 03:00 to 03:59 beside the top's layout:
+Whole sign-off of the lane, in the first pass from 03:00 to 03:59 and on the
+final lane from 05:50 to 06:56, each beside the top's layout:
 
 .. code-block:: text
 
@@ -37,27 +46,34 @@ Whole sign-off of the lane, from 03:00 to 03:59 beside the top's layout:
 
    * - Figure
      - Run r18
-     - Run r20
+     - First pass
+     - Final
    * - Setup, hold (ps)
      - +21.3, +2.8
-     - +20.7 (SS, ``func_aged``), +4.5 (FF)
+     - +20.7, +4.5
+     - +17.5 (SS, ``func_aged``), +8.0 (FF)
    * - Power at TT (mW)
      - 83.9
      - 83.7
-   * - IR drop
-     - 0.37% VDD, 0.43% VSS
-     - 0.43% (sign-off's figure)
+     - 83.7
+   * - IR drop (sign-off's figure)
+     - 0.43%
+     - 0.43%
+     - 0.40%
    * - Utilization, routed
      - 64.4%
      - 64.2%
+     - 64.2%
    * - Mutants caught
+     - 27 of 30, 18 of 20
      - 27 of 30, 18 of 20
      - 27 of 30, 18 of 20
    * - Port register skew, clock slew at TT
      - 7.8 ps, 32.4 ps
      - 9.4 ps, 32.4 ps
+     - 8.5 ps, 31.4 ps
 
-The record in ``runs/signoff.csv`` holds the lane's figures of this run.
+The record in ``runs/signoff.csv`` holds the lane's figures of the final run.
 
 Top
 ---
@@ -66,17 +82,20 @@ The top was laid out again from its floorplan, since the lane's views changed.
 What changed in its flow:
 
 - The tree stage fixes every trunk cell in the row it was put in, and lines up
-  each head's pads beside the head in its row (96 pads).
+  each head's pads beside the head in its row.
 - The timing ECO splits every clock net above the leaf buffers whose slowest
-  load is over 50 ps at SS, register-tree nets included, with the repeater in
-  its driver's row and held to M6-M7. It split ``clknet_0_clock_trunk60199``
-  (60.2 ps) and ``clknet_2_3_0_clock_trunk60199`` (55.4 ps).
+  load is over 50 ps at SS, register-tree nets included, with a repeater of the
+  driver's size halfway along.
 - The nets that removed pads and hold buffers join are routed at once: left to
   the next repair round, they stayed open when that round was undone (231 open
   nets in two tries), and the stage stopped on the extraction.
-- A last repair round at a higher price runs if setup still misses.
+- A last repair round at a higher price runs if setup still misses, and the
+  clock buffer that the ECO puts in front of a short input register is RVT: with
+  an SLVT one ``tap_ready`` ended 10.3 ps short (as in the clean CI run), with an
+  LVT one 4.0 ps short.
 
-Four trials on the register trees' reach, each through the timing ECO:
+Trials on the register trees' reach, each through the timing ECO, in the first
+pass:
 
 .. list-table::
    :header-rows: 1
@@ -96,43 +115,47 @@ Four trials on the register trees' reach, each through the timing ECO:
    * - none
      - closed, chosen
 
-Project checks on the final top (``make -k -j2 checks THREADS=4``, 15 min):
-every check passes but ``clock-layers-top``.
+Project checks on the top, in the first pass (``make -k -j2 checks``, 15 min,
+every check but ``clock-layers-top`` passed) and on the final layout (the four
+clock and timing checks below; CI ran the others):
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - Run r18
-     - Run r20
+     - First pass
+     - Final
    * - ``timing-flat``
      - setup -15.7 ps on 7 ends into ``u_lane3`` (SS, ``func_aged``)
-     - pass: 0 failing ends in every mode; the worst flop +13.7 ps
-       (``u_ingress.port_lane[4]``), inside the lanes +14.3 ps; hold +5.6 ps
-       (``shift`` at FF); a lockup latch that borrows reads 0.0 ps
+     - met; worst flop +13.7 ps, hold +5.6 ps
+     - met in every mode: worst flop +5.8 ps (``u_ingress.tap_ready``, SS,
+       ``func_aged``), hold +4.9 ps (SS); a lockup latch that borrows reads
+       0.0 ps
    * - ``clock-slew-top``
      - 55.7 ps at SS
-     - pass: 48.9 ps at SS, 42.8 ps at TT, 41.5 ps at FF
+     - 48.9 ps at SS
+     - 81.6 ps at SS, 78.3 ps at FF (listed)
    * - ``clock-tree-top``
      - insertion 531.2 to 596.7 ps, skew 65.5 ps
-     - insertion 507.9 to 560.7 ps, skew 52.8 ps; trunk to the lanes' pins
-       315.0 to 335.5 ps (share 380 ps), inside a lane 200.0 to 225.2 ps
-       (share 250 ps)
+     - 507.9 to 560.7 ps, skew 52.8 ps
+     - 500.9 to 582.0 ps, skew 81.1 ps; trunk to the lanes' pins 330.2 to
+       345.2 ps (share 380 ps), inside a lane 201.2 to 227.9 ps (share 250 ps)
    * - ``clock-layers-top``
      - 0.45 um on M5
-     - 1.36 um below M6 (listed)
-   * - SLVT share, channels
-     - 2.0%, 9.74 to 10.18 um
-     - 1.3%, 9.74 to 10.18 um
-   * - Equivalence of the routed netlists
-     - proved
-     - proved (lane 30 s, top 87 s)
+     - 1.36 um below M6
+     - 1.36 um below M6 (1.07 um on M5, 0.29 um on M4; listed)
 
-The pad jogs of run r18 are gone. What is left below M6 lies on a register-tree
-net that the ECO split (``clock_tree_split85762``, 36 pieces) and the net above
-it, where the router changes M6 tracks through M5, M4 and M3 in the middle of a
-run, and on one pad net (0.1 um). The router reported that it could not keep
-two clock nets to their layers.
+On the final layout the ECO split three register-tree nets. The far loads of
+the first, ``clknet_0_clock_trunk65570`` (56.8 ps before the split), read
+81.6 ps at SS and 78.3 ps at FF after it, nearly the same at every corner,
+which points at the new net's wire rather than at the drive. The reading was
+the same with the repeater in its driver's row or halfway along, and with or
+without a hold on the trunk's layers; the cause is not found yet. The wire
+below M6 lies on a split net (``clock_tree_split106125``) and on four
+register-tree nets of the south band, where the router changes M6 tracks
+through M5 and M4 in the middle of a run, and on one pad net; the jogs between
+pads of run r18 are gone.
 
 Views
 -----
@@ -140,7 +163,8 @@ Views
 ``make view-agreement`` compares each Liberty view, alone in a wrapper with the
 block's port budgets, with the block's own routed timing in ``func`` and
 ``func_aged`` at SS and FF, and allows a port at most 2 ps more optimistic and
-5 ps more pessimistic in the view. All eight runs pass (view minus own):
+5 ps more pessimistic in the view. On the first pass all eight runs pass (view
+minus own):
 
 .. list-table::
    :header-rows: 1
@@ -163,6 +187,14 @@ must (``make view-agreement-bad``). The
 release's hand-off views were found to differ between ``func`` and
 ``func_aged`` only in their check arcs: the aging derate that the views set
 never reached the delay arcs, which the integration notes had claimed.
+
+Pictures
+--------
+
+``make gds-picture`` draws the same picture of the top's GDS as for release 1.0
+(``runs/layout_top.png``), since the floorplan is unchanged. The routed levels
+as ``make routed-pictures`` draws them are ``runs/r20_top_routed.png`` and
+``runs/r20_lane_routed.png`` (scaled to half size).
 
 Not run
 -------

@@ -8,7 +8,7 @@ the correlator array and measurements to the navigation processor. It is built o
 ASAP7 for 1,381.05 MHz (724 ps) with a 15-year aging derate, as six hardened lane
 partitions (`dlf_lane`) in a row under a top level (`dlf_top`) with 48 SRAMs.
 
-![The top's final GDS of release 1.0 (drawn in run r17; run r18 has the same layout): six lanes (outlined) with their SRAMs (dark), between the south and north bands of the top's cells](runs/layout_top.png)
+![The top's GDS, drawn by `make gds-picture` in run r20 (the floorplan and this picture are those of release 1.0): six lanes (outlined) with their SRAMs (dark), between the south and north bands of the top's cells](runs/layout_top.png)
 
 **Release 1.0 passes sign-off at both levels, but the design is not signed
 off.** One `make signoff` from a clean checkout of commit `2df231e`, with the
@@ -18,25 +18,26 @@ and `make timing-reports` built every hand-off view and timing report of both
 levels from that build.
 
 Since release 1.0 the layout of both levels has been built again (run r20,
-commit `3ef0bcf`) to close what release 1.0 left open:
+commit `c2cc19f`) to close what release 1.0 left open:
 
-- The lane's inputs have a hold budget of 20 ps, which took 859 hold buffers
+- The lane's inputs have a hold budget of 20 ps, which took 665 hold buffers
   out of the lane, and every timing view carries its mode's derates in its
   check arcs, so that the top times the lanes as flat timing does. Flat timing
   now meets setup and hold in every mode (it missed setup by 15.7 ps).
-- The timing ECO splits slow register-tree nets, and the slowest clock pin of
-  the top reads 48.9 ps at SS against 55 ps (it read 55.7 ps).
 - The hand-off views agree with each level's own timing at its ports
   (`make view-agreement`), so the integration notes no longer ask for a margin.
 
 The lane's whole sign-off on the new layout passes (`SIGNOFF PASS dlf_lane: 28
-passed`, with `--record`, run r20). The top's whole sign-off has not yet been
-run on the new layout, so the top's sign-off figures below are those of
-release 1.0. One project check still misses and stands in `signoff/pending`:
-`clock-layers-top` finds 1.36 um of clock wire below M6 at the top, on two
-register-tree nets that the timing ECO split and on one pad net, where the
-router changes M6 tracks through lower layers; CI runs it and reports it as a
-listed miss.
+passed`, with `--record`, run r20). The top's
+whole sign-off has not yet been run on the new layout, so the top's sign-off
+figures below are those of release 1.0. Two project checks miss and stand in
+`signoff/pending`, and CI reports them as listed misses:
+
+- `clock-slew-top`: two register-tree buffer inputs read 81.6 ps at SS against
+  55 ps, the far loads of a root net that the timing ECO split (release 1.0
+  read 55.7 ps there); the cause in that net's wire is not found yet.
+- `clock-layers-top`: 1.36 um of clock wire lies below M6 at the top, on
+  register-tree nets where the router changes M6 tracks through M5 and M4.
 
 The RTL is frozen (the specification, section Design status, which also gives
 the reasons of the two later top changes), and the outlines are derived there.
@@ -52,25 +53,25 @@ or the SRAMs' typical-only Liberty are estimates.
 |---|---|---|---|
 | Epoch, 3,072 vectors in tag order | at most 5,760 cycles | 5,670 | r18 (release), `2df231e`, both levels' whole runs; bench run `workload` |
 | Beat-to-update latency | at most 48 + P = 59 cycles | 49 in tag order, 57 in random order | r18, `2df231e`; r05 for random order |
-| Coverage, lines and branches | 90% | lane 99.6%, 99.0% (r20); top 99.8%, 99.4% | lane r20, `3ef0bcf`; top r18, `2df231e` |
-| Mutants caught, lane | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | r20, `3ef0bcf`, sign-off |
+| Coverage, lines and branches | 90% | lane 99.6%, 99.0% (r20); top 99.8%, 99.4% (release 1.0) | lane r20, `c2cc19f`; top r18, `2df231e`; sign-off |
+| Mutants caught, lane | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | r20, `c2cc19f`, sign-off |
 | Mutants caught, top | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 | r18, `2df231e` |
-| Lane setup and hold, every mode and corner | 0 ps | +20.7 ps, +4.5 ps | r20, `3ef0bcf`, sign-off |
+| Lane setup and hold, every mode and corner | 0 ps | +17.5 ps, +8.0 ps | r20, `c2cc19f`, sign-off |
 | Top setup and hold, every mode and corner | 0 ps | release 1.0: setup +3.7 ps at SS in `func_aged` (a lockup latch that borrows time reads 0.0), +36.7 ps in `func`; hold +6.3 ps at FF (sign-off's slack check, 54 of 54 items); the new layout's flow timing: setup 0.0 ps at the lockup latch, hold +7.5 ps | r18, `2df231e`, sign-off; r20, `3ef0bcf`, the timing ECO's closing report |
-| Flat timing across the hierarchy | 0 ps | met in every mode: setup +13.7 ps at the worst flop (SS, `func_aged`; a lockup latch that borrows reads 0.0), hold +5.6 ps (`shift` at FF) | r20, `3ef0bcf`, `make timing-flat` |
-| Clock insertion, port to any register, SS `func_aged` | at most 646 ps | 507.9 to 560.7 ps | r20, `3ef0bcf`, `make clock-tree-top` |
-| Clock skew across the hierarchy | at most 120 ps | 52.8 ps | r20, `3ef0bcf`, `make clock-tree-top` |
-| Trunk and lane shares of insertion | 380 ps, 250 ps (derived in the specification) | 315.0 to 335.5 ps to the lanes' pins; 200.0 to 225.2 ps inside a lane | r20, `3ef0bcf`, `make clock-tree-top` |
-| Port register skew | sign-off's bar: 36.2 ps from the registers' mean | lane 9.4 ps (r20); top 24.4 ps (SS, `func_aged`, release 1.0) | lane r20, `3ef0bcf`; top r18, `2df231e`; sign-off |
-| Clock slew at every clock pin | at most 55 ps | top 48.9 ps at SS, 42.8 ps at TT, 41.5 ps at FF in every mode; sign-off at TT: lane 32.4 ps | r20, `3ef0bcf`, `make clock-slew-top`; lane sign-off |
-| Static IR drop, lane and top shares | 1%, 2% | lane 0.43% (r20); top 1.28% VDD, 1.52% VSS (release 1.0) | lane r20, `3ef0bcf`; top r18, `2df231e`; sign-off |
-| Router violations, DRC, LVS | 0 | lane: 0 router violations, DRC and LVS pass (r20); top: 0 router violations in the flow (r20), DRC and LVS pass on release 1.0 | lane r20, `3ef0bcf`, sign-off; top r18, `2df231e` |
+| Flat timing across the hierarchy | 0 ps | met in every mode: setup +5.8 ps at the worst flop (SS, `func_aged`; a lockup latch that borrows reads 0.0), hold +4.9 ps (SS) | r20, `c2cc19f`, `make timing-flat` |
+| Clock insertion, port to any register, SS `func_aged` | at most 646 ps | 500.9 to 582.0 ps | r20, `c2cc19f`, `make clock-tree-top` |
+| Clock skew across the hierarchy | at most 120 ps | 81.1 ps | r20, `c2cc19f`, `make clock-tree-top` |
+| Trunk and lane shares of insertion | 380 ps, 250 ps (derived in the specification) | 330.2 to 345.2 ps to the lanes' pins; 201.2 to 227.9 ps inside a lane | r20, `c2cc19f`, `make clock-tree-top` |
+| Port register skew | sign-off's bar: 36.2 ps from the registers' mean | lane 8.5 ps (r20); top 24.4 ps (SS, `func_aged`, release 1.0) | lane r20, `c2cc19f`; top r18, `2df231e`; sign-off |
+| Clock slew at every clock pin | at most 55 ps | top 81.6 ps at SS, 78.3 ps at FF at two register-tree buffer inputs (listed); sign-off at TT: lane 31.4 ps | r20, `c2cc19f`, `make clock-slew-top`; lane sign-off r20 |
+| Static IR drop, lane and top shares | 1%, 2% | lane 0.40% (r20); top 1.28% VDD, 1.52% VSS (release 1.0) | lane r20, `c2cc19f`; top r18, `2df231e`; sign-off |
+| Router violations, DRC, LVS | 0 | lane: 0 router violations, DRC and LVS pass (r20); top: 0 router violations in the flow (r20), DRC and LVS pass on release 1.0 | lane r20, `c2cc19f`, sign-off; top r18, `2df231e` |
 | SLVT share | at most 32% of cells | lane 8.5%, top 1.3% | r20, `3ef0bcf`, `make vt-share-lane vt-share-top` |
-| Lane utilization | 63% | 63.2% placed (r06), 64.2% routed | r20, `3ef0bcf`, `make floorplan-routed-lane` |
+| Lane utilization | 63% | 63.2% placed (r06), 64.2% routed | r20, `c2cc19f`, sign-off |
 | Channels between lanes | at most 12 um | 9.74 to 10.18 um | r20, `3ef0bcf`, `make floorplan-routed-top` |
 | Outline | 5:1 strip | 1,211.76 x 237.06 um (5.11:1), lane 192 x 185 um | specification, Floorplan; sign-off's goals, r18 |
-| Power, workload at TT | | lane 83.7 mW (r20); top 565.5 mW with the six lanes (release 1.0) | lane r20, `3ef0bcf`; top r18, `2df231e`; sign-off |
-| Clock wiring above the leaf buffers | M5-M6 in a lane, M6-M7 at the top | lane 0 um below M5; top 1.36 um below M6 (listed) | r20, `3ef0bcf`, `make clock-layers-lane clock-layers-top` |
+| Power, workload at TT | | lane 83.7 mW (r20); top 565.5 mW with the six lanes (release 1.0) | lane r20, `c2cc19f`; top r18, `2df231e`; sign-off |
+| Clock wiring above the leaf buffers | M5-M6 in a lane, M6-M7 at the top | lane 0 um below M5; top 1.36 um below M6 (listed) | r20, `c2cc19f`, `make clock-layers-lane clock-layers-top` |
 | Scan chains | full scan, 8 chains through the lanes | 10,170 to 10,177 flops each, shifted through the routed netlists of both levels | r20, `3ef0bcf`, `make scan-top` |
 
 ## Documents
