@@ -314,22 +314,22 @@ and corner.
      - 
      - 
    * - r20
-     - ``3ef0bcf``
+     - ``c2cc19f``
      - lane
      - 20-ps input hold budget, derated check arcs: whole sign-off with ``--record``, SIGNOFF PASS (28 checks)
-     - +20.7
+     - +17.5
      - 0
-     - +4.5
+     - +8.0
      - 
      - 0
-     - 10,651 um2 of cells
+     - 10,665 um2 of cells
    * - r20
-     - ``3ef0bcf``
+     - ``c2cc19f``
      - top
-     - laid out again on the new lane views; trunk fixed in its rows, slow register-tree nets split; every project check but ``clock-layers-top``
+     - laid out again on the new lane views; trunk fixed in its rows, slow clock nets split; flat timing met, clock slew and clock wire below M6 listed
      - 0.0
      - 0
-     - +7.5
+     - +7.7
      - 
      - 0
      - 
