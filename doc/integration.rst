@@ -553,7 +553,10 @@ budgets and compares its port slacks with the block's own routed timing, in
 the reference register's arrivals as numbers. No port may read more than 2 ps
 more optimistic or 5 ps more pessimistic in the view: a clock-to-output arc
 takes your cell derate on the block's wires too, and a check arc is a table of
-the pin's slew.
+the pin's slew. On the layout of run r20 the lane's views pass, and the top's
+read the hold of 2 to 6 ``tap_data`` inputs up to 2.34 ps more optimistic than
+the top's own timing, so allow 2.5 ps more hold on those inputs of the top's
+views until this is mended.
 
 The kit has one extraction rule set, so the SPEF is the only parasitics corner:
 read it at every corner. The committed SDC files source the sign-off SDC procedures

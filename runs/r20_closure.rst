@@ -179,6 +179,11 @@ minus own):
      - -2.32 to +1.96 ps
      - -4.00 to +0.08 ps
 
+On the final layout (CI on commit ``ed691be``) the lane's four runs pass, and
+the top's four fail on the hold of 2 to 6 ``tap_data`` inputs, which the views
+read 2.0 to 2.34 ps more optimistic than the top's own timing; the miss is
+listed in ``signoff/pending``, and the bound is kept.
+
 The outputs read pessimistic in ``func_aged`` because a view's clock-to-output
 arc takes the cell derate on the block's wires too. The fresh view timed
 against the aged lane fails on its inputs by 5 to 9 ps, and a copy of the aged
@@ -200,5 +205,9 @@ Not run
 -------
 
 The top's whole sign-off, ``make views`` and ``make timing-reports`` on this
-layout, and the release run. The top's figures in the README's table that come
+layout, and the release run.
+
+CI on a clean clone of commit ``ed691be``: 36 passed, 1 failed (the top's view
+agreement, listed since), 2 listed misses, in 40 minutes; both routed DEFs were
+byte for byte those of the main build. The top's figures in the README's table that come
 from sign-off are still those of run r18.

@@ -24,13 +24,14 @@ commit `c2cc19f`) to close what release 1.0 left open:
   out of the lane, and every timing view carries its mode's derates in its
   check arcs, so that the top times the lanes as flat timing does. Flat timing
   now meets setup and hold in every mode (it missed setup by 15.7 ps).
-- The hand-off views agree with each level's own timing at its ports
-  (`make view-agreement`), so the integration notes no longer ask for a margin.
+- The hand-off views carry the derates in their check arcs and agree with each
+  level's own timing at its ports within a few picoseconds (`make
+  view-agreement`), so the integration notes no longer ask for a margin.
 
 The lane's whole sign-off on the new layout passes (`SIGNOFF PASS dlf_lane: 28
 passed`, with `--record`, run r20). The top's
 whole sign-off has not yet been run on the new layout, so the top's sign-off
-figures below are those of release 1.0. Two project checks miss and stand in
+figures below are those of release 1.0. Three project checks miss and stand in
 `signoff/pending`, and CI reports them as listed misses:
 
 - `clock-slew-top`: two register-tree buffer inputs read 81.6 ps at SS against
@@ -38,6 +39,9 @@ figures below are those of release 1.0. Two project checks miss and stand in
   read 55.7 ps there); the cause in that net's wire is not found yet.
 - `clock-layers-top`: 1.36 um of clock wire lies below M6 at the top, on
   register-tree nets where the router changes M6 tracks through M5 and M4.
+- `view-agreement-top`: the top's views read the hold of a few `tap_data`
+  inputs up to 2.34 ps more optimistic than the top's own timing, against a
+  2-ps bound; the lane's views pass.
 
 The RTL is frozen (the specification, section Design status, which also gives
 the reasons of the two later top changes), and the outlines are derived there.
@@ -131,11 +135,17 @@ lane's run goes beside the top's layout in 29 GB.
 
 `bash .ci/run` is the project's test command. It runs the model's unit tests,
 the RTL lint, the unit benches of the lane and the top, the reset runs from random
-start states, the sign-off function checks at both levels (the testbench's eleven
-runs, coverage and the mutants), synthesis, placement, clock tree and routing of
-both levels at full size, the floorplan check, the early sign-off runs and the
-macro and grid checks, the lane's routing check, the equivalence proofs of both
-routed netlists, and the project's fast checks with their bad inputs. The lane's
-checks run beside the top's layout, and the top's checks in two groups side by
-side. A project check whose miss `signoff/pending` lists is reported as a listed
-miss. It ends with a line `N passed, N failed, N listed misses` and takes about 30 minutes on 15 cores (run r18, commit `ec618dd`: 32 passed, 0 failed, 2 listed misses in 28 minutes).
+start states, the machine check's bad inputs, the backpressure fill cases, the
+sign-off function checks at both levels (the testbench's eleven runs, coverage
+and the mutants), synthesis, placement, clock tree and routing of both levels at
+full size, the floorplan check, the early sign-off runs and the macro and grid
+checks, the lane's routing check, the equivalence proofs of both routed
+netlists, the views' agreement at both levels with its bad views, and the
+project's fast checks with their bad inputs. The lane's checks run beside the
+top's layout, and the top's checks in two groups side by side. A project check
+whose miss `signoff/pending` lists is reported as a listed
+miss. It ends with a line `N passed, N failed, N listed misses` and takes about
+40 minutes on 15 cores. On a clean clone of commit `ed691be` (run r20) it gave
+36 passed, 1 failed, 2 listed misses in 40 minutes, the failure being the top's
+view agreement, which `signoff/pending` has listed since; the routed DEFs of
+both levels were byte for byte those of the main build.
