@@ -48,7 +48,8 @@
     "inc": [],
     "data": ["tests/cases/bench"],
     "plusargs": ["+test=workload", "+test=one_lane", "+test=repeat", "+test=backpressure", "+test=config_race", "+test=readback",
-                 "+test=invalid_tags", "+test=random_order", "+test=reset_core", "+test=reset_reg", "+test=reset_both"]
+                 "+test=invalid_tags", "+test=random_order", "+test=reset_core", "+test=reset_reg", "+test=reset_both",
+                 "+test=reset_address"]
   },
   "spec": "doc/specification.rst",
   "model": "model/dlf_model.py",

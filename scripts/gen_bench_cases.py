@@ -36,6 +36,7 @@ OP_WATCHDOG = 0x0E
 OP_SCAN = 0x0F
 OP_HELD_RESET = 0x10
 OP_STREAMING = 0x11
+OP_RESET_ADDRESS = 0x12
 OP_END = 0xFF
 
 # ready patterns
@@ -70,6 +71,7 @@ CLEAR = 0x1020
 GAIN_BASE = 0x1000
 STATE_BASE = 0x2000
 MAGNITUDE_BASE = 0x4000
+ID_ADDRESS = 0x3F000
 DROPPED = 0x3F008
 UNUSED_WEIGHT = 0x28FFC
 
@@ -245,6 +247,19 @@ class Case:
         if kind & CORE:
             self.engine.core_reset()
 
+    def address_at_reset(self, addr, lead, tenths, read, data=0):
+        """A core reset while an address is offered; a write must leave the word as it was, since its effect is open."""
+        before = self.engine.axi_read(addr)[0]
+        if read:
+            data, resp = self.engine.axi_read(addr)
+        else:
+            resp = self.engine.axi_write(addr, data & MASK32, 0xF)
+        after = self.engine.axi_read(addr)[0]
+        if after != before:
+            raise ValueError(f'{self.name}: a write to {addr:05x} at a core reset must not change the word')
+        self.emit(OP_RESET_ADDRESS, int(read) | lead << 4 | tenths << 8 | RESPONSES[resp] << 12, addr, data, after)
+        self.engine.core_reset()
+
     def is_fresh(self, tag):
         lane, channel = tag % 6, tag // 6
         words = [state_address(lane, channel, w) for w in range(4)]
@@ -374,14 +389,14 @@ def load_gains(case):
         case.write(lane * LANE_SPAN + GAIN_BASE + 12, gain_word(4 + lane, 9 + lane, 3 + lane, 7, 12 + lane))
 
 
-def power_up(case, reset_length):
+def power_up(case, reset_length, profiles=PROFILES):
     rng = case.rng
     case.reset(BOTH, reset_length)
     case.clear_all()
     load_gains(case)
 
     # load weight profiles through the broadcast window
-    for profile in range(PROFILES):
+    for profile in range(profiles):
         sets = profile_weights(rng, profile)
         for weight_set in range(4):
             for word in range(8):
@@ -390,14 +405,15 @@ def power_up(case, reset_length):
                 case.write(BROADCAST + weight_address(0, profile, weight_set, word), low | high << 16)
 
     # make profile 2 differ between lanes
-    for lane in range(6):
-        case.write(weight_address(lane, 2, 2, lane), rng.getrandbits(32))
+    if profiles > 2:
+        for lane in range(6):
+            case.write(weight_address(lane, 2, 2, lane), rng.getrandbits(32))
 
 
-def setup(case, reset_length=24, channels=96, presets=12):
+def setup(case, reset_length=24, channels=96, presets=12, profiles=PROFILES):
     rng = case.rng
     case.emit(OP_WATCHDOG, 0, 400000)
-    power_up(case, reset_length)
+    power_up(case, reset_length, profiles)
 
     # give some channels other profiles, gain sets and integrator presets
     for tag in rng.sample(range(3072), channels):
@@ -1004,6 +1020,33 @@ def reset_both(multipliers, offsets):
     return case
 
 
+def reset_address(multipliers):
+    case = Case('reset_address', 112, multipliers)
+    setup(case, reset_length=16, channels=0, presets=0, profiles=1)
+    rng = case.rng
+    case.write(UNUSED_WEIGHT, rng.getrandbits(32))
+    held = case.engine.axi_read(UNUSED_WEIGHT)[0]
+
+    # Fall in both divider phases and at several points of the cycle, from before the
+    # slave raises ready to after the handshake. The address is driven a quarter period
+    # after its register edge, so no fall is placed ahead of that in the first cycle.
+    for addr, data in ((ID_ADDRESS, rng.getrandbits(32)), (UNUSED_WEIGHT, held)):
+        for read in (True, False):
+            for lead in range(6):
+                for tenths in (1, 5, 9):
+                    if lead == 0 and tenths < 3:
+                        continue
+                    case.address_at_reset(addr, lead, tenths, read, data)
+
+    # traffic and accesses after the last reset
+    load_gains(case)
+    burst(case, [3300] + list(range(0, 120)))
+    case.drain()
+    case.read(DROPPED)
+    case.read(UNUSED_WEIGHT)
+    return case
+
+
 def main():
     parser = argparse.ArgumentParser(description='Write the testbench stimulus and expected results.')
     parser.add_argument('--out', type=Path, default=ROOT / 'tests' / 'cases' / 'bench')
@@ -1015,7 +1058,8 @@ def main():
     offsets = range(args.reset_offsets)
     cases = [workload(multipliers), one_lane(multipliers), repeat(multipliers), backpressure(multipliers),
              config_race(multipliers), readback(multipliers), invalid_tags(multipliers), random_order(multipliers),
-             reset_core(multipliers, offsets), reset_reg(multipliers, offsets), reset_both(multipliers, offsets)]
+             reset_core(multipliers, offsets), reset_reg(multipliers, offsets), reset_both(multipliers, offsets),
+             reset_address(multipliers)]
     for case in cases:
         case.save(args.out)
 

@@ -55,6 +55,7 @@ module dlf_tb;
   localparam bit [7:0] OP_SCAN = 8'h0F;
   localparam bit [7:0] OP_HELD_RESET = 8'h10;
   localparam bit [7:0] OP_STREAMING = 8'h11;
+  localparam bit [7:0] OP_RESET_ADDRESS = 8'h12;
   localparam bit [7:0] OP_END = 8'hFF;
 
   localparam int READY_HIGH = 0;
@@ -252,6 +253,7 @@ module dlf_tb;
   logic [1:0] write_resp = '0;
   int write_start_edge = 0;
   int write_aw_edge = 0;
+  int write_w_edge = 0;
   int write_b_edge = 0;
   int write_aw_wait = 0;
   int write_w_wait = 0;
@@ -311,6 +313,16 @@ module dlf_tb;
   int reset_trials = 0;
   int reset_slverr = 0;
 
+  // address trials at a core reset, by the divider phase at the fall: 1 where a register edge just passed
+  realtime reg_rise_ns = 0.0;
+  int address_trials [2] = '{0, 0};
+  int address_waiting [2] = '{0, 0};
+  int address_in_reset [2] = '{0, 0};
+  int address_latest [2] = '{0, 0};
+  int address_after_reset = 0;
+  int address_rise_min = FOREVER;
+  int address_rise_max = -FOREVER;
+
   // reporting
 
   function automatic void report_error(string text);
@@ -350,8 +362,13 @@ module dlf_tb;
     end
   end
 
-  always @(posedge reg_clk_out)
-    reg_edges <= reg_edges + 1;
+  // A clock gate whose enable is still unknown at power-up drives reg_clk_out to X, which is no register edge.
+  always @(posedge reg_clk_out) begin
+    if (reg_clk_out === 1'b1) begin
+      reg_edges <= reg_edges + 1;
+      reg_rise_ns = $realtime;
+    end
+  end
 
   // expected results
 
@@ -744,6 +761,7 @@ module dlf_tb;
     end
     if (s_axil_wvalid && sampled_wready) begin
       write_w_done = 1'b1;
+      write_w_edge = edge_number;
       s_axil_wvalid = 1'b0;
     end
     if (judging && sampled_bvalid && s_axil_bready) begin
@@ -883,7 +901,9 @@ module dlf_tb;
 
   // The sample point is 1.75 core periods after the register edge, before the next one at two periods or later.
   always begin
-    @(posedge reg_clk_out);
+    do
+      @(posedge reg_clk_out);
+    while (reg_clk_out !== 1'b1);
     #(quarter_ns);
     axi_drive();
     #(6.0 * quarter_ns);
@@ -1183,6 +1203,125 @@ module dlf_tb;
     reset_trials++;
   endtask
 
+  // A core reset that falls while the idle slave is offered an address, which the manager holds.
+  // The fall comes lead edges and some tenths of a period after the register edge that offers it.
+  task automatic reset_address(bit is_read, int lead, int tenths, logic [17:0] addr, logic [31:0] data,
+                               logic [1:0] expected_resp, logic [31:0] after);
+    int offer_edge;
+    int fall;
+    int rise;
+    int address_edge;
+    int data_edge;
+    int response_edge;
+    int position;
+    int phase;
+    logic [1:0] resp;
+    string access = is_read ? "read" : "write";
+    string where;
+
+    // The manager drives its request a quarter period after the register edge.
+    if (10 * lead + tenths <= 2)
+      fail_now($sformatf("reset address trial with the fall %0d.%0d edges after the offer, before the address is driven",
+                         lead, tenths));
+
+    // offer the address from a register edge
+    wait_axi_idle();
+    @(posedge reg_clk_out);
+    @(negedge core_clk);
+    if (is_read)
+      start_read(addr);
+    else
+      start_write(addr, data, 4'hF, 0, 0);
+    @(posedge reg_clk_out);
+
+    // drop the core reset inside the chosen cycle
+    #((10.0 * lead + tenths) * period_ns / 10.0);
+    offer_edge = is_read ? read_start_edge : write_start_edge;
+    if (!(is_read ? read_busy || read_finished : write_busy || write_finished) || cycle != offer_edge + lead)
+      fail_now($sformatf("reset address trial: %s not offered from the register edge before the fall", access));
+    phase = $realtime - reg_rise_ns < period_ns;
+    assert_reset(RESET_CORE);
+    fall = cycle + 1;
+    wait_edge(fall + RESET_EDGES - 1, 0);
+    release_reset(RESET_CORE);
+    rise = cycle + 1;
+
+    // the held address is taken after the reset at the latest
+    if (is_read)
+      finish_read();
+    else
+      finish_write();
+    address_edge = is_read ? read_ar_edge : write_aw_edge;
+    data_edge = is_read ? read_ar_edge : write_w_edge;
+    response_edge = is_read ? read_r_edge : write_b_edge;
+    resp = is_read ? read_resp : write_resp;
+    position = address_edge - fall + 1;
+    where = phase ? "after a register edge" : "between register edges";
+
+    // no transfer from the fifth edge after the fall until the fifth after the rise
+    if (address_edge >= fall + CORE_ADDRESS_EDGE - 1 && address_edge <= rise + CORE_ADDRESS_EDGE - 2)
+      report_error($sformatf("%s address of %05x taken at edge %0d after the fall of a core reset %0d.%0d edges after its offer (%s), before edge %0d after the rise",
+                             access, addr, position, lead, tenths, where, CORE_ADDRESS_EDGE));
+    if (!is_read && data_edge >= fall + CORE_ADDRESS_EDGE - 1 && data_edge <= rise + CORE_ADDRESS_EDGE - 2)
+      report_error($sformatf("write data to %05x taken at edge %0d after the fall of a core reset %0d.%0d edges after its offer (%s)",
+                             addr, data_edge - fall + 1, lead, tenths, where));
+
+    // response by when the address was taken
+    if (address_edge < fall) begin
+      if (response_edge < fall && resp != expected_resp)
+        report_error($sformatf("%s of %05x answered at edge %0d, before the core reset fell, with %02b, expected %02b",
+                               access, addr, response_edge, resp, expected_resp));
+      else if (response_edge > fall + CORE_RESPONSE_EDGE && resp != SLVERR)
+        report_error($sformatf("%s of %05x taken at edge %0d and answered at edge %0d across the core reset at edge %0d with %02b, expected SLVERR",
+                               access, addr, address_edge, response_edge, fall, resp));
+    end else if (address_edge < fall + CORE_ADDRESS_EDGE - 1) begin
+      address_in_reset[phase]++;
+      if (position > address_latest[phase])
+        address_latest[phase] = position;
+      if (resp != SLVERR)
+        report_error($sformatf("%s of %05x taken at edge %0d after the fall of a core reset (%s) ended with %02b, expected SLVERR",
+                               access, addr, position, where, resp));
+    end else if (address_edge > rise + CORE_ADDRESS_EDGE - 2) begin
+      address_after_reset++;
+      note_rise_edge(address_edge - rise + 1);
+      if (resp != expected_resp)
+        report_error($sformatf("%s of %05x taken at edge %0d after the core reset ended with %02b, expected %02b",
+                               access, addr, address_edge, resp, expected_resp));
+    end
+    if (is_read && resp == OKAY && read_data != data)
+      report_error($sformatf("read of %05x around a core reset returned %08x, expected %08x", addr, read_data, data));
+    address_trials[phase]++;
+    if (address_edge >= fall)
+      address_waiting[phase]++;
+    $display("core reset %0d.%0d edges after a %s offer of %05x (%s): address at edge %0d and response %02b at edge %0d, counted from the fall",
+             lead, tenths, access, addr, where, position, resp, response_edge - fall + 1);
+
+    // access right after the reset
+    axi_read(addr);
+    check_read(after, '1, OKAY);
+    note_rise_edge(read_ar_edge - rise + 1);
+  endtask
+
+  function automatic void note_rise_edge(int position);
+    if (position < address_rise_min)
+      address_rise_min = position;
+    if (position > address_rise_max)
+      address_rise_max = position;
+  endfunction
+
+  // The trials must reach both divider phases with the address still waiting at the fall.
+  function automatic void check_address_trials();
+    string where;
+    $display("reset address trials: %0d after a register edge (%0d with the address waiting at the fall, %0d taken during the reset, latest at edge %0d), %0d between register edges (%0d waiting, %0d taken during the reset, latest at edge %0d); %0d held until after the reset; first address after the reset taken at edge %0d to %0d after the rise",
+             address_trials[1], address_waiting[1], address_in_reset[1], address_latest[1], address_trials[0],
+             address_waiting[0], address_in_reset[0], address_latest[0], address_after_reset, address_rise_min, address_rise_max);
+    for (int phase = 0; phase < 2; phase++) begin
+      where = phase ? "after a register edge" : "between register edges";
+      if (address_waiting[phase] == 0)
+        report_error($sformatf("no reset address trial %s had its address waiting at the fall", where));
+    end
+  endfunction
+
   // A core reset while a response waits for its ready; the register domain keeps the response unchanged.
   task automatic held_reset(bit is_read, logic [17:0] addr, logic [31:0] data, logic [31:0] mask, logic [1:0] expected_resp);
     int start;
@@ -1396,6 +1535,8 @@ module dlf_tb;
     end
     if (reset_trials > 0)
       $display("reset trials %0d, %0d of them ended with SLVERR", reset_trials, reset_slverr);
+    if (address_trials[0] + address_trials[1] > 0)
+      check_address_trials();
     if (clears > 0)
       $display("memory clears %0d, longest %0d edges from address to response", clears, clear_longest);
     if (accesses > 0)
@@ -1476,6 +1617,9 @@ module dlf_tb;
         end
         OP_HELD_RESET: begin
           held_reset(a[20], a[17:0], b, c, d[1:0]);
+        end
+        OP_RESET_ADDRESS: begin
+          reset_address(a[0], int'(a[7:4]), int'(a[11:8]), b[17:0], c, a[13:12], d);
         end
         OP_WRITE: begin
           is_clear = a[14:2] == 13'h0408 && (a[17:15] < 3'd6 || a[17:13] == 5'b11000);

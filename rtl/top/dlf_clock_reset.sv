@@ -49,12 +49,15 @@ module dlf_clock_reset #(
   end
 
   // The divider enable has no reset and toggles through every reset, so that
-  // both domains keep a clock. Only the first cycle of a core reset forces it
-  // low, which sets the register clock phase and may stretch one period.
+  // both domains keep a clock. Only the second cycle of a core reset forces it
+  // low, which sets the register clock phase and may stretch one period. A
+  // register edge that still saw the core out of reset then has its next edge
+  // by the fourth core edge after the fall, so an address it offered is taken
+  // no later than that.
   // The toggle is written as an if so that a four-state simulation leaves an
   // unknown power-up value behind after one cycle; the flop toggles from either state.
   always_ff @(posedge core_clk) begin
-    if (!core_sync_n && core_root_n) begin
+    if (!core_root_n && config_rst_n) begin
       divide_enable <= 1'b0;
     end else if (divide_enable) begin
       divide_enable <= 1'b0;
