@@ -210,10 +210,17 @@ SIGNOFF_CHECKS += view-agreement
 run_part = $(word $(2),$(subst ., ,$(1)))
 AGREEMENT_SLACKS := $(foreach run,$(AGREEMENT_RUNS),\
   $(AGREEMENT_DIR)/$(subst .,_,$(run))_$(call run_part,$(run),2)_view.slacks)
+
+# Judge each level's runs together, so that the level's check ends with one verdict line
+# $(1) level
+agreement_level = $(PYTHON) scripts/view_agreement.py --name $(patsubst dlf_%,view-agreement-%,$(1)) \
+	$(foreach run,$(filter $(1).%,$(AGREEMENT_RUNS)),--run $(AGREEMENT_DIR)/$(subst .,_,$(run)).own \
+	  $(AGREEMENT_DIR)/$(subst .,_,$(run))_$(call run_part,$(run),2)_view.slacks \
+	  "$(subst ., ,$(run)), $(call run_part,$(run),2) view")
+
 view-agreement: $(AGREEMENT_SLACKS)
 	@status=0; \
-	$(foreach run,$(AGREEMENT_RUNS),$(call agreement_judge,$(call run_part,$(run),1),$(call run_part,$(run),2),$(call \
-	  run_part,$(run),3),$(call run_part,$(run),2)) || status=1;) \
+	$(foreach level,$(AGREEMENT_LEVELS),$(call agreement_level,$(level)) || status=1;) \
 	exit $$status
 
 # Each bad view must fail on a port's slack

@@ -8,6 +8,7 @@ from collections import Counter, defaultdict
 
 from check_floorplan import (Unreadable, def_statements, place_rect, read_component, read_def_header, read_def_via,
                              read_lef, read_net, read_pin, read_technology, run_check, wire_length)
+from listed_miss import verdict_line
 
 # Clock layers of the specification
 LEVELS = {
@@ -224,6 +225,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--report", help="file to hold a copy of the report")
     parser.add_argument("--layer-report", help="file to hold the wire length by layer of the trunk, pin access and leaves")
+    parser.add_argument("--name", help="name of the check in its verdict line (clock-layers-lane or clock-layers-top "
+                                       "from the level)")
     return run_check("check_clock_layers", check_level, parser.parse_args())
 
 
@@ -319,7 +322,8 @@ def check_level(arguments, report):
     report.check(not off_tree, f"every clock net of the DEF on the tree ({len(off_tree)} off)"
                  + (": " + ", ".join(off_tree[:5]) if off_tree else ""))
     stray = sum(lengths["stray"].values())
-    report.check(not stray and not stray_shapes,
+    trunk_passed = not stray and not stray_shapes
+    report.check(trunk_passed,
                  f"trunk wiring below {targets['trunk_layers'][0]} outside pin access: {stray / scale:.2f} um, "
                  f"{stray_shapes} vias and patches"
                  + "".join(f", {value / scale:.2f} um on {layer}" for layer, value in sorted(lengths["stray"].items())
@@ -339,6 +343,16 @@ def check_level(arguments, report):
                            tree_line, stray_shapes)
     report.line(f"check_clock_layers: {arguments.level} "
                 + (f"failed, {report.failures} misses" if report.failures else "passed"))
+
+    # Give the trunk wire below its layers as the figure, unless another judgment missed too
+    # The figure says nothing of an unrouted net or of wiring above the top layer, so such a miss leaves the
+    # check without a verdict line, and CI cannot take it for the listed one.
+    if unrouted or off_tree or above_nets or layout["special_signals"]:
+        report.line(f"check_clock_layers: no verdict line, since the misses go beyond the trunk wiring "
+                    f"below {targets['trunk_layers'][0]}")
+    else:
+        name = arguments.name or "clock-layers-" + arguments.level.removeprefix("dlf_")
+        report.line(verdict_line(name, trunk_passed, stray / scale, "um", 0, False, 2))
     return 1 if report.failures else 0
 
 

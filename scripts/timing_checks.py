@@ -8,6 +8,8 @@ import sys
 import tomllib
 from collections import defaultdict
 
+from listed_miss import verdict_line
+
 # Warnings of a clean session, each with the reason why it is harmless
 ALLOWED_WARNINGS = {
     "STA-1140": "the SRAM Liberty has one corner and is read again for every corner",
@@ -111,6 +113,7 @@ class Report:
         self.path = path
         self.lines = []
         self.misses = []
+        self.faults = 0
 
     def say(self, line=""):
         print(line, flush=True)
@@ -124,11 +127,19 @@ class Report:
     def miss(self, text):
         self.misses.append(text)
 
-    def finish(self):
+    # A fault is a miss that leaves the check without a figure, such as a failed session or a missing corner
+    def fault(self, text):
+        self.misses.append(text)
+        self.faults += 1
+
+    # Give the figure as value, unit, limit, whether higher is better and the digits to print
+    def finish(self, figure=None):
         self.say()
         for text in self.misses:
             self.say(f"{self.name}: FAIL: {text}")
         self.say(f"{self.name}: {'FAIL' if self.misses else 'PASS'}")
+        if figure is not None and not self.faults:
+            self.say(verdict_line(self.name, not self.misses, *figure))
         os.makedirs(os.path.dirname(self.path) or ".", exist_ok=True)
         with open(self.path, "w") as handle:
             handle.write("\n".join(self.lines) + "\n")
@@ -140,9 +151,9 @@ def load_sessions(report, prefixes):
     for prefix in prefixes:
         session = Session(prefix)
         for fault in session.faults[:20]:
-            report.miss(fault)
+            report.fault(fault)
         if len(session.faults) > 20:
-            report.miss(f"{len(session.faults) - 20} more faults in {prefix}")
+            report.fault(f"{len(session.faults) - 20} more faults in {prefix}")
         if session.time:
             report.say(f"session {os.path.basename(prefix)}: {session.time[0]:.0f} s, peak memory {session.time[1]:.1f} GB")
         sessions.append(session)
@@ -154,9 +165,9 @@ def check_level(report, session, level):
     if not design:
         return False
     if design["name"] != level:
-        report.miss(f"{session.prefix} timed {design['name']}, not {level}")
+        report.fault(f"{session.prefix} timed {design['name']}, not {level}")
     if design["blocks"] != LEVEL_BLOCK_SIZE[level]:
-        report.miss(f"{session.prefix} linked {design['blocks']:.0f} lanes, not {LEVEL_BLOCK_SIZE[level]}")
+        report.fault(f"{session.prefix} linked {design['blocks']:.0f} lanes, not {LEVEL_BLOCK_SIZE[level]}")
     return True
 
 
@@ -170,12 +181,15 @@ def flat(arguments):
     sessions = load_sessions(report, arguments.sessions)
     rows = []
     seen = set()
+    worst = None
     for session in sessions:
         if not check_level(report, session, arguments.level):
             continue
         report.say(f"{session.design['mode']}: {session.design['cells']:.0f} cells, {session.design['blocks']:.0f} lanes")
         for record in session.records["slack"]:
             seen.add((record["mode"], record["corner"], record["check"]))
+            if abs(record["worst"]) <= 1e20 and (worst is None or record["worst"] < worst):
+                worst = record["worst"]
             rows.append([record["mode"], record["corner"], record["check"], show(record["worst"]),
                          show(record["total"]), f"{record['failing']:.0f}"])
             if record["worst"] < 0:
@@ -185,14 +199,16 @@ def flat(arguments):
         for corner in arguments.corners:
             for check in ("setup", "hold"):
                 if (mode, corner, check) not in seen:
-                    report.miss(f"no {check} figures for {mode} at {corner}")
+                    report.fault(f"no {check} figures for {mode} at {corner}")
     report.say()
     report.table(["mode", "corner", "check", "WNS ps", "TNS ps", "failing ends"], rows)
     paths = sorted({record["file"] for session in sessions for record in session.records["paths"]})
     if paths:
         report.say()
         report.say("worst paths: " + " ".join(paths))
-    return report.finish()
+
+    # Fold setup and hold into the worst slack of either
+    return report.finish(None if worst is None else (worst, "ps", 0, True, 1))
 
 
 def spread(values):
@@ -216,7 +232,7 @@ def tree(arguments):
         elif record["kind"] == "entry":
             entries[record["group"]].append(record["time"])
     if len(ports) != 1 or not sinks:
-        report.miss(f"no clock port or no sinks at {arguments.corner}")
+        report.fault(f"no clock port or no sinks at {arguments.corner}")
         return report.finish()
     origin = ports[0]
     every = [record["time"] - origin for records in sinks.values() for record in records]
@@ -229,13 +245,15 @@ def tree(arguments):
     report.say(f"source {source}, sinks: "
                + ", ".join(f"{counts[kind]} {kind}" for kind in ("register", "latch", "sram")))
     report.say(f"insertion {low:.1f} to {high:.1f} ps, mean {mean:.1f} ps, skew {high - low:.1f} ps")
+    margins = [(arguments.insertion - high, f"insertion {high:.1f} ps against {arguments.insertion:g} ps"),
+               (arguments.skew - (high - low), f"skew {high - low:.1f} ps against {arguments.skew:g} ps")]
     if high > arguments.insertion:
         report.miss(f"insertion {high:.1f} ps over {arguments.insertion:g} ps")
     if high - low > arguments.skew:
         report.miss(f"skew {high - low:.1f} ps over {arguments.skew:g} ps")
     blocks = sorted(group for group in sinks if group != "top")
     if len(blocks) != LEVEL_BLOCK_SIZE[arguments.level]:
-        report.miss(f"sinks found in {len(blocks)} lanes, not {LEVEL_BLOCK_SIZE[arguments.level]}")
+        report.fault(f"sinks found in {len(blocks)} lanes, not {LEVEL_BLOCK_SIZE[arguments.level]}")
     rows = []
     if "top" in sinks:
         times = [record["time"] - origin for record in sinks["top"]]
@@ -243,12 +261,17 @@ def tree(arguments):
         rows.append(["top", len(times), "", f"{low:.1f}", f"{high:.1f}", f"{mean:.1f}", f"{high - low:.1f}"])
     for block in blocks:
         if not entries[block]:
-            report.miss(f"no entry of the tree into {block}")
+            report.fault(f"no entry of the tree into {block}")
             continue
         trunk = max(entries[block]) - origin
         times = [record["time"] - origin - trunk for record in sinks[block]]
         low, high, mean = spread(times)
         rows.append([block, len(times), f"{trunk:.1f}", f"{low:.1f}", f"{high:.1f}", f"{mean:.1f}", f"{high - low:.1f}"])
+        margins += [(arguments.trunk - trunk, f"{block}: trunk {trunk:.1f} ps against {arguments.trunk:g} ps"),
+                    (arguments.block_insertion - high,
+                     f"{block}: lane insertion {high:.1f} ps against {arguments.block_insertion:g} ps"),
+                    (arguments.block_skew - (high - low),
+                     f"{block}: lane skew {high - low:.1f} ps against {arguments.block_skew:g} ps")]
         if trunk > arguments.trunk:
             report.miss(f"{block}: trunk {trunk:.1f} ps over {arguments.trunk:g} ps")
         if high > arguments.block_insertion:
@@ -264,7 +287,12 @@ def tree(arguments):
     report.say("latest sinks:")
     for record in latest:
         report.say(f"  {record['time'] - origin:.1f} ps  {record['kind']}  {record['pin']}")
-    return report.finish()
+
+    # Take the smallest margin against the limits and the lanes' shares
+    margin, text = min(margins)
+    report.say()
+    report.say(f"worst margin {margin:.1f} ps: {text}")
+    return report.finish((margin, "ps", 0, True, 1))
 
 
 def slew(arguments):
@@ -278,6 +306,7 @@ def slew(arguments):
     rows = []
     seen = set()
     over_all = []
+    slowest = None
     for session in sessions:
         if not check_level(report, session, arguments.level):
             continue
@@ -287,14 +316,15 @@ def slew(arguments):
         for record in session.records["slew"]:
             by_corner[record["corner"]].append(record)
         if not by_corner:
-            report.miss(f"{session.prefix} holds no slews")
+            report.fault(f"{session.prefix} holds no slews")
         for corner, records in by_corner.items():
             if not source or len(records) != source["pins"]:
-                report.miss(f"{mode} {corner}: slews at {len(records)} pins of a tree of "
-                            f"{source['pins'] if source else 0:.0f}")
+                report.fault(f"{mode} {corner}: slews at {len(records)} pins of a tree of "
+                             f"{source['pins'] if source else 0:.0f}")
                 continue
             seen.add((mode, corner))
             worst = max(records, key=lambda record: record["time"])
+            slowest = worst["time"] if slowest is None else max(slowest, worst["time"])
             over = [record for record in records if record["time"] > limit]
             over_all += [(mode, corner, record) for record in over]
             rows.append([mode, corner, len(records), f"{worst['time']:.1f}", worst["kind"], worst["pin"], len(over)])
@@ -304,7 +334,7 @@ def slew(arguments):
     for mode in arguments.modes:
         for corner in arguments.corners:
             if (mode, corner) not in seen:
-                report.miss(f"no slews in {mode} at {corner}")
+                report.fault(f"no slews in {mode} at {corner}")
     report.say()
     report.table(["mode", "corner", "pins", "worst ps", "kind", "worst pin", "over"], rows)
     if over_all:
@@ -312,7 +342,7 @@ def slew(arguments):
         report.say("pins over the limit, worst first:")
         for mode, corner, record in sorted(over_all, key=lambda item: -item[2]["time"])[:30]:
             report.say(f"  {record['time']:.1f} ps  {mode} {corner}  {record['kind']}  {record['pin']}")
-    return report.finish()
+    return report.finish(None if slowest is None else (slowest, "ps", limit, False, 1))
 
 
 def require(arguments):
@@ -321,7 +351,7 @@ def require(arguments):
         return 0
     report = Report(arguments.name, arguments.report)
     for path in missing:
-        report.miss(f"missing input {path}")
+        report.fault(f"missing input {path}")
     return report.finish()
 
 
