@@ -137,7 +137,7 @@ routing-lane: route-lane
 	$(SIGNOFF) signoff/dlf_lane.toml --only routing --out build/signoff/routing-lane
 
 # Project checks of both levels
-.PHONY: checks signoff signoff-lane signoff-top check-machine check-machine-cases
+.PHONY: checks signoff signoff-lane signoff-top power-groups check-machine check-machine-cases
 checks: $(SIGNOFF_CHECKS)
 
 # Supply bumps of the top for sign-off, from the power grid's straps
@@ -163,6 +163,10 @@ signoff-lane: gds-lane lane-views
 
 signoff-top: gds-top signoff-lane signoff/dlf_top.bumps.toml
 	$(SIGNOFF) -j $(SIGNOFF_TOP_JOBS) signoff/dlf_top.toml
+
+# Share of the lane's power in its registers and clock tree, from the lane's sign-off run
+power-groups:
+	$(PYTHON) scripts/power_groups.py build/signoff/dlf_lane/power/instances.tsv signoff/dlf_lane.toml
 
 # Check the machine before anything is built, then build and judge both levels
 signoff:

@@ -7,7 +7,7 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_max_transition -clock_path 55 [all_clocks]
 
 # Scan shift
-# Shift mode holds the scan enable and test mode high, which also opens every clock gate.
+# Shift mode holds the scan enable and test mode high.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 

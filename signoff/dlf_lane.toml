@@ -94,7 +94,7 @@ reason = "each scan segment ends in a lockup latch on its last flop's clock, so 
 [[allow]]
 what = "unread_input"
 names = ["test_mode"]
-reason = "the tester holds test_mode high through scan test, and no logic reads it, because scan_en alone opens the clock gates and every reset is synchronous"
+reason = "the tester holds test_mode high through scan test, and no logic reads it, because the lane has no clock gate and every reset is synchronous"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
