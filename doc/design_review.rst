@@ -4,8 +4,9 @@ Milanor-DLF design review
 The plan was reviewed before design work against the requirements alone. Each
 finding below was worked through a concrete case, and each names the fix in the
 specification and the test or run that must show it. R1 to R11 come from the first review of the plan, S1 to S6 from a second one,
-T1 to T7 from the reviews of the closure changes, and U1 to U4 from the review
-of the changes made since release 1.0.
+T1 to T7 from the reviews of the closure changes, U1 to U4 from the review
+of the changes made since release 1.0, and V1 to V3 from faults found in the
+built design after run r20.
 
 .. list-table::
    :header-rows: 1
@@ -50,8 +51,8 @@ of the changes made since release 1.0.
      - Both resets asserted together stopped a divider that was held in reset, so
        ``reg_clk`` stopped and the register domain's synchronous reset never took
        effect.
-     - The divider toggles through every reset; the first cycle of a core reset
-       sets its phase. Each reset lasts at least 16 core cycles.
+     - The divider toggles through every reset, and the second cycle of a core
+       reset sets its phase (see V1). Each reset lasts at least 16 core cycles.
      - Testbench reset runs; four-state simulation with no unknown control output
        after reset
    * - R5
@@ -247,8 +248,8 @@ of the changes made since release 1.0.
        before it at FF. Behind the BUFx2 (25.3 ps at SS) the six delayed
        registers sit 21.5 to 23.3 ps after the mean at SS and 0.7 to 2.0 ps
        after it at FF. At SS the buffer moved them 28 ps, 23 ps past the mean,
-       which leaves 6.7 ps of the 30 ps that a port register may stand from
-       it. The script checks neither the mean nor that window, and it takes
+       which leaves 12.9 ps of the 36.2 ps that sign-off lets a port register
+       stand from it. The script checks neither the mean nor that window, and it takes
        the 20-ps hold test before the buffer, which costs about 16 ps of hold
        at FF. A register that already stood 7 ps late (the top's registers
        span -15.6 to +43.9 ps at SS) would be placed outside the window.
@@ -376,3 +377,40 @@ of the changes made since release 1.0.
        runs it, and the row is in the pending list.
      - ``clock-slew-top`` on the final top, every mode at SS, TT and FF
        (run r20)
+   * - V1
+     - medium
+     - With the slave idle and an address held, ``core_rst_n`` falls in the
+       cycle after a ``reg_clk_out`` edge (edge 0). At edge 2 the slave still
+       reads the synchronized reset high and raises its ready output. The
+       first cycle of the core reset set the divider's phase, so the next
+       register edge came at edge 5, and the handshake completed there, against
+       the interface guide's rule that no address is taken at the fifth or a
+       later edge after the fall.
+     - The second cycle of the core reset sets the divider's phase
+       (``!core_root_n && config_rst_n``), so the last handshake comes at edge 4
+       in this phase and at edge 3 in the other.
+     - Testbench run ``reset_address``: 68 trials, the fall 0 to 5 edges and
+       0.1, 0.5 and 0.9 of a cycle after the offering edge, in both phases (20
+       errors on the earlier RTL)
+   * - V2
+     - medium
+     - The requirements ask for clock gating in the modes. Only the
+       register-clock divider is gated, so every flop of the six lanes and the
+       top is clocked in every core cycle, also while a lane has no vector, and
+       the documents spoke of several gates.
+     - Not built in this release and listed as a miss in the README's table of
+       targets. The specification states it with its power cost, and the
+       documents and the lane's ``test_mode`` waiver describe the one gate
+       that is built.
+     - None: no check judges gating
+   * - V3
+     - medium
+     - CI reported any project check that exited non-zero as a listed miss
+       when ``signoff/pending`` had a row of its name, so a miss could grow, or
+       a check could stop running (a missing netlist, a crash), without CI
+       failing.
+     - Each such check ends with one verdict line and its figure, and CI fails
+       the step unless the line is there and the figure is the pending row's or
+       better.
+     - ``tests/cases/ci_listed/run.sh`` in CI: a missing input and a worse
+       figure fail

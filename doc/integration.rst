@@ -131,8 +131,8 @@ chip must stay within the core skew of 120 ps that the specification allows.
 The engine's own port registers lie within 28 ps of the mean at every corner:
 the latest are ingress registers whose clock one buffer delays, which gives
 their input paths more setup time. Sign-off puts the farthest of them
-24.4 ps from its own mean of their arrivals (SS, ``func_aged``), against its
-limit of 36.2 ps (run r18).
+24.4 ps from its own mean of their arrivals (SS, ``func_aged``, run r18), inside
+the bar that the specification gives in section "Clocks, resets and modes".
 
 The arrivals are taken midway between the early and the late arrival, from the
 rising edge at the ``core_clk`` pin, as the budgets take them (timing reports
@@ -445,27 +445,17 @@ Scan test
 Full scan runs in eight chains, each from ``scan_in[k]`` on the west edge to
 ``scan_out[k]`` on the east edge. A chain passes through lanes 0 to 5 in order
 and then through the top's own flops. Every lane segment ends in a lockup latch,
-so the next segment takes its data half a cycle later. The placement stage's
-stitch reports give the lengths:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Segment
-     - Flops in each chain
-   * - Lane, each of six
-     - 1,307 or 1,308
-   * - Top
-     - 2,328 or 2,329
-   * - Whole chain, as the shift run measures it
-     - 10,170 to 10,177
+so the next segment takes its data half a cycle later. The length of each chain
+and whether ``scan_out`` delivers it inverted are in the specification, table
+"Chains of the top" in section Test.
 
 The test sequence is:
 
 #. Hold ``test_mode`` high for the whole test.
 #. Set ``scan_en`` high and shift each pattern in at 125 MHz (8 ns) on
-   ``core_clk``, 10,177 cycles a load. ``scan_en`` also opens every clock gate,
-   the register-clock gate included, so ``reg_clk`` is the shift clock.
+   ``core_clk``, as many cycles a load as the longest chain has flops.
+   ``scan_en`` also holds open the register-clock gate, the block's only clock
+   gate, so ``reg_clk`` is the shift clock.
 #. Set ``scan_en`` low for the capture cycles, then high again to shift the
    response out while the next pattern shifts in.
 #. After the last pattern, hold both resets low for at least 16 cycles, then
@@ -553,10 +543,10 @@ budgets and compares its port slacks with the block's own routed timing, in
 the reference register's arrivals as numbers. No port may read more than 2 ps
 more optimistic or 5 ps more pessimistic in the view: a clock-to-output arc
 takes your cell derate on the block's wires too, and a check arc is a table of
-the pin's slew. On the layout of run r20 the lane's views pass, and the top's
-read the hold of 2 to 6 ``tap_data`` inputs up to 2.34 ps more optimistic than
-the top's own timing, so allow 2.5 ps more hold on those inputs of the top's
-views until this is mended.
+the pin's slew. On the layout of run r21 the lane's views pass, and the top's
+read the hold of four ``tap_data`` inputs (125, 189, 409 and 416) up to 2.53 ps
+more optimistic than the top's own timing, so allow 3 ps more hold on those
+inputs of the top's views until this is mended.
 
 The kit has one extraction rule set, so the SPEF is the only parasitics corner:
 read it at every corner. The committed SDC files source the sign-off SDC procedures

@@ -134,7 +134,7 @@ the rising edge of ``core_clk`` or, for ``s_axil_``, of ``reg_clk_out``.
      - in
      - 1
      - west
-     - Scan shift enable; also the test enable of every clock gate
+     - Scan shift enable; also holds the register-clock gate open
    * - ``test_mode``
      - in
      - 1
@@ -160,7 +160,8 @@ the tag offered.
 
 The lane of a tag is ``tag mod 6`` and its channel is ``tag div 6``. A tag from
 3,072 to 4,095 is accepted like any other beat, produces no update and no
-measurement, and increments the ``DROPPED`` counter.
+measurement, and increments the ``DROPPED`` counter. It takes no time in any
+lane and no output slot.
 
 ``tap_ready`` is high in a cycle only when each of the six lanes could take one
 more vector and start it within the wait allowance (specification, section
@@ -168,7 +169,9 @@ more vector and start it within the wait allowance (specification, section
 that is not reserved by a vector in flight, when the core domain is out of reset,
 and when no memory clear is running. A beat that is accepted therefore always
 leaves within the latency bound, whatever its tag, as long as ``nco_ready`` is
-high.
+high. A slot is free for ``tap_ready`` from the edge after the handshake that
+accepts its entry at the port, so a beat that needs it can be accepted at the
+second edge after that handshake.
 
 NCO updates and measurements
 ----------------------------
@@ -181,14 +184,15 @@ are accepted or a core reset clears them. Neither valid output depends on its
 ready input within a cycle.
 
 Every accepted beat with a valid tag produces exactly one update and exactly one
-measurement. Updates of one tag leave in the order of their beats; updates of
-different tags may leave in any order, and so may measurements. The update and
-the measurement of one vector are independent: ``meas_ready`` low never delays an
-update, and ``nco_ready`` low never delays a measurement.
+measurement. Updates of one tag leave in the order of their beats, and so do
+measurements of one tag; outputs of different tags may leave in any order. The
+update and the measurement of one vector are independent: ``meas_ready`` low
+never delays an update, and ``nco_ready`` low never delays a measurement.
 
 With ``nco_ready`` held high, an update is accepted at most ``48 + P`` rising edges
 of ``core_clk`` after its beat was accepted, where ``P`` is the number of multiply
-passes (11 at ``MULTIPLIERS`` = 12). ``nco_ready`` low holds the update FIFOs and,
+passes (11 at ``MULTIPLIERS`` = 12). With ``meas_ready`` held high, a measurement
+is accepted within the same bound. ``nco_ready`` low holds the update FIFOs and,
 once the eight slots of any lane are reserved, lowers ``tap_ready``.
 
 Measurement record (``meas_data``):
@@ -231,9 +235,11 @@ AXI4-Lite slave
 ---------------
 
 The slave is an AXI4-Lite subordinate with an 18-bit byte address and 32-bit
-data, clocked by ``reg_clk_out``. It handles one access at a time. When a write
-address and write data and a read address are all waiting, the write goes first.
-Address bits 1:0 are ignored. ``s_axil_wstrb`` selects the bytes written; a byte
+data, clocked by ``reg_clk_out``. It handles one access at a time. The slave
+chooses at a rising edge of ``reg_clk_out`` at which it is idle and takes that
+address at the next edge: the write if its address and data are both valid at
+the choosing edge, otherwise a read whose address is valid then. Address bits
+1:0 are ignored. ``s_axil_wstrb`` selects the bytes written; a byte
 whose strobe is low keeps its value. ``BRESP`` and ``RRESP`` are OKAY (``00``) or
 SLVERR (``10``); an access to an unmapped address gets SLVERR, a write to it has
 no effect and a read returns zero.
@@ -381,7 +387,9 @@ Top registers. A write to a top register is ignored and gets OKAY.
    * - ``0x3F008``
      - ``DROPPED``
      - read only
-     - Number of beats with an invalid tag since the core reset, wrapping at 2\ :sup:`32`
+     - Number of beats with an invalid tag since the core reset, wrapping at 2\ :sup:`32`.
+       A read counts every invalid beat accepted before its address handshake,
+       and may count those accepted up to its response.
 
 Memory clear
 ~~~~~~~~~~~~
@@ -391,7 +399,9 @@ word of the lane's filter-state and magnitude memories to zero. From the moment
 the write is taken by the core domain until it ends, ``tap_ready`` is low. The
 lane first lets every vector in flight finish, then writes 256 words into each of
 its six 256x128 macros in parallel. The write response is returned when the clear
-has ended, about 300 cycles later. Weight profiles and the gain table are not
+has ended. With no reset and ``MULTIPLIERS`` = 12, ``BVALID`` rises at most 312
+cycles of ``core_clk`` after the write's address handshake (specification,
+section "Configuration path"). Weight profiles and the gain table are not
 cleared. Memory contents are not changed by either reset, so after power-up you
 clear the memories and load at least one weight profile and one gain set before
 you send beats.
@@ -417,11 +427,14 @@ register to the cycle its filter-state write-back has been written into the SRAM
      - Each vector uses the profile index and the gain set that it read at its
        profile prefetch, and writes them back unchanged. A vector whose beat is
        accepted after the write response uses the new values; a vector whose
-       beat was accepted before the write address uses the old values.
+       beat was accepted before the write address uses the old values. A beat
+       accepted at the edge of the address or of the response handshake may see
+       either value.
    * - Write of an integrator preset, against that channel's vectors
      - As for the profile index: the preset is seen by the first vector of the
        channel whose beat is accepted after the write response, and by none
-       whose beat was accepted before the write address.
+       whose beat was accepted before the write address. A beat accepted at the
+       edge of the address or of the response handshake may see either value.
    * - Write of a weight word, against vectors of any channel
      - The lane changes the SRAM word in one cycle. A vector that reads that
        profile's weights before this cycle uses the old word, later ones the new.
@@ -451,29 +464,32 @@ Resets
    * - ``core_rst_n`` low
      - Clears the ingress, the lanes' pipelines, the collectors, the gain tables,
        ``DROPPED`` and the core side of the configuration path. Vectors in flight
-       are lost. ``tap_ready``, ``nco_valid`` and ``meas_valid`` go low at the
-       fourth rising edge of ``core_clk`` after ``core_rst_n`` falls, and
-       ``tap_ready`` can rise again at the fourth rising edge after it rises, so
-       the first beat can be accepted at the fifth. An AXI4-Lite access that was
-       accepted and has not had its response ends with SLVERR; for a write,
-       whether it took effect is not defined. The slave takes no address at the
-       fifth or a later rising edge of ``core_clk`` after ``core_rst_n`` falls,
-       and the first address after the reset can be taken at the fifth rising
-       edge after it rises.
+       are lost. Each may already have written back its magnitudes, or its
+       magnitudes and its filter state, in the order of its channel's vectors.
+       ``tap_ready``, ``nco_valid`` and ``meas_valid`` go low at the fourth
+       rising edge of ``core_clk`` after ``core_rst_n`` falls. ``tap_ready``
+       rises again at the fourth rising edge after it rises, so a beat offered
+       then is accepted at the fifth. An AXI4-Lite access that was accepted and
+       has not had its response ends with SLVERR; for a write, whether it took
+       effect is not defined. The slave takes no address at the fifth or a
+       later rising edge of ``core_clk`` after ``core_rst_n`` falls, and an
+       address offered then is taken at the first rising edge of
+       ``reg_clk_out`` from the fifth rising edge of ``core_clk`` after it
+       rises.
    * - ``reg_rst_n`` low
      - Clears the AXI4-Lite protocol engine. ``BVALID``, ``RVALID`` and the three
        ready outputs go low at the third rising edge of ``reg_clk_out`` after
        ``reg_rst_n`` falls (the fifth to seventh rising edge of ``core_clk``). The
        lanes keep tracking. An access that the core side has already started is
        finished there and its response is discarded. The first address after
-       the reset can be taken at the fifth rising edge of ``reg_clk_out`` after
+       the reset is taken at the fifth rising edge of ``reg_clk_out`` after
        ``reg_rst_n`` rises, or once that access has ended if that is later.
    * - Both low
      - Both of the above.
 
 Each reset must stay low for at least 16 rising edges of ``core_clk``. The
-register clock runs through every reset, and the first cycle of a core reset may
-stretch one ``reg_clk_out`` period once.
+register clock runs through every reset, and the second cycle of a core reset
+may stretch one ``reg_clk_out`` period once.
 
 A scan shift (``scan_en`` high) loads every flop from its chain, so the outputs
 carry no valid transfer while it lasts, and the lanes' memories can be written

@@ -349,6 +349,49 @@ lane's ``cfg_`` input register no earlier than five rising edges of ``core_clk``
 after its address handshake, so a beat accepted before that handshake is already
 in flight in its lane when the request arrives.
 
+A write to ``CLEAR`` lowers ``tap_ready`` at the edge after its address handshake,
+at which the configuration engine takes the request, so the last beat that can
+reach a lane is accepted at that edge. Each addressed lane waits until it has no
+vector in flight, writes zero into rows 0 to 255 of its six 256x128 macros, one
+row a cycle, and raises ``cfg_done``. The response bound follows from the longest
+time a vector stays in flight, ``W + P + 18`` edges from the lane's input register
+to its filter-state write-back, the 256 rows and the return of the completions.
+The table counts rising edges of ``core_clk`` after the address handshake, for a
+far lane (``u_lane0`` or ``u_lane5``) with no reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Edge, at most
+   * - Configuration engine takes the request, last beat accepted
+     - 1
+   * - That beat in the far lane's input register (admission register, three
+       band stages, lane input register)
+     - 6
+   * - Its first pass, after a wait of at most ``W`` = 14
+     - 20
+   * - Its filter-state write-back, ``P + 18`` edges after its start; the lane
+       is empty
+     - ``38 + P``
+   * - Clear starts (the lane's engine has held the request since edge 9)
+     - ``39 + P``
+   * - Row 255 written and ``cfg_done``
+     - ``295 + P``
+   * - Completion band, three stages
+     - ``298 + P``
+   * - Configuration engine's response
+     - ``299 + P``
+   * - ``BVALID``, at the next edge of ``reg_clk``
+     - ``300 + P``, rounded up to an even count
+
+The edges of ``reg_clk`` fall on even counts, because the address handshake is
+one of them and the divider keeps its phase while no reset occurs. At ``P`` = 11
+``BVALID`` therefore rises at most 312 edges after the address handshake. A near
+lane finishes four edges earlier, since its beats and its completion each pass
+two band stages fewer. With no vector in flight a far lane's clear starts at
+edge 10, which gives 272.
+
 Clocks, resets and modes
 ------------------------
 
@@ -382,12 +425,25 @@ Both clocks share one root, so their crossing is synchronous and has no
 synchroniser. Every configuration register sits in the core domain, so a
 register-domain reset never changes what the lanes use.
 
+The engine has no functional clock gating. Its one clock gate is the
+register-clock divider (``u_reg_gate`` in ``dlf_clock_reset``), so every flop of
+the lanes and of the top is clocked in every core cycle, whether it loads new data
+or holds. Of the lane's power at TT in the workload (83.7 mW in sign-off),
+the registers take 18.3 mW and the clock tree 7.5 mW, 31% together, and gating
+can save at most that share (``make power-groups``, run r21). Clock gating of
+register groups, which the requirements ask for in the modes, is a miss of this
+release.
+
 ``core_rst_n`` and ``reg_rst_n`` are asynchronous inputs. Each passes through a
 two-stage synchroniser on its own clock and is then distributed as a registered
 synchronous reset, since no ASAP7 scan flop has an asynchronous reset. The
 core reset reaches the lanes through two more registers. The divider enable
-toggles through every reset, so both domains keep their clocks; the first cycle
-of a core reset sets its phase. Each reset must last at least 16 core cycles,
+toggles through every reset, so both domains keep their clocks. The second cycle
+of the synchronised core reset forces it low, which sets its phase and may
+stretch one register-clock period. A register edge that still saw the core out
+of reset then has its next edge by the fourth rising edge of ``core_clk`` after
+``core_rst_n`` falls, so an address that the protocol engine chose there is
+taken no later than that. Each reset must last at least 16 core cycles,
 which covers the synchroniser (2), the reset pipeline (3) and a margin for the
 register-domain handshakes.
 
@@ -420,21 +476,23 @@ count from the mean clock arrival over the top's own registers, taken at the
 register nearest that mean at every corner, as the correlator array and the
 navigation processor see a clock with the same insertion delay. The lanes'
 registers are left out of the mean, since each lane is a macro at the top. The
-top's SDC, sign-off and the flat timing script take this one reference, and
-sign-off holds every port register within 30 ps of it. The ``s_axil_`` budgets (580 ps) count from the ``reg_clk_out``
-pin in ``func`` and ``func_aged``. In ``shift`` the test enable holds the register
-clock gate open, so every port, ``s_axil_`` included, counts from the core
-clock's mean arrival. The gated register clock reaches the AXI4-Lite registers
-about 60 ps before that mean at FF, so the routed top's timing ECO times
-``shift`` in a session of its own and repairs hold at those outputs, on nets
-with at least 100 ps of setup slack in ``func_aged``.
+top's SDC, sign-off and the flat timing script take this one reference.
+Sign-off holds every register on a port path within 36.2 ps (5% of the period)
+of its own mean of their arrivals, at every corner. The ``s_axil_`` budgets
+(580 ps) count from the ``reg_clk_out`` pin in ``func`` and ``func_aged``. In
+``shift`` the test enable holds the register clock gate open, so every port,
+``s_axil_`` included, counts from the core clock's mean arrival. The gated
+register clock reaches the AXI4-Lite registers about 60 ps before that mean at
+FF, so the routed top's timing ECO times ``shift`` in a session of its own and
+repairs hold at those outputs, on nets with at least 100 ps of setup slack in
+``func_aged``.
 
 The derates put a capture register's early clock about 85 ps before the
 reference register's late one at SS, so an input budget of 290 ps leaves about
 310 ps inside the block. The ``tap_tag`` decode into the ingress port registers
 (``port_lane`` and ``tap_ready``) uses nearly all of it, so the ECO delays the
 clocks of those registers by one buffer of about 25 ps at SS. They then stand
-22 to 23 ps after the mean arrival at SS, inside the 30 ps above (run r17).
+22 to 23 ps after the mean arrival at SS, inside sign-off's bar (run r17).
 
 Each lane's ports have half the period (362 ps) outside the lane for setup, and
 the scan ports a tenth of it in the functional modes. Every lane input also has
@@ -463,8 +521,9 @@ and the top's segment is stitched in by location after global placement, between
 the ``scan_out[k]`` pin of ``u_lane5`` and the ``scan_out[k]`` port. It starts
 at the east end of its stripe, on the side of that lane pin, and its lockup
 latch is placed next to the port on the east edge. Flops are swapped to
-``SDFHx1`` after the floorplan. Clock gates are the kit's ICG behind a
-``clock_gate`` wrapper, with the test enable driven by ``scan_en``.
+``SDFHx1`` after the floorplan. The one clock gate, the register-clock
+divider's, is the kit's ICG behind the ``clock_gate`` wrapper, and ``scan_en``
+drives its test enable, so ``reg_clk`` takes every edge of the shift clock.
 
 Every segment, a lane's or the top's, ends in a lockup latch (``DLLx1``) that is
 clocked like the segment's last flop and is transparent while the clock is low.
@@ -473,8 +532,10 @@ and the next segment takes it at the following rising edge. At the ports you
 change ``scan_in`` between 0.6 ns and 2.3 ns after a rising edge of ``core_clk``
 and sample ``scan_out`` late in the low phase. The window allows for the clock's
 insertion: ``u_lane0`` takes the rising edge about 215 to 350 ps after the port
-and holds ``scan_in`` for up to 100 ps after that at FF. Each flop shifts from the ``QN`` output of the one before it, so a chain
-delivers its input inverted or as shifted in, as the table gives.
+and holds ``scan_in`` for up to 100 ps after that at FF. Each flop shifts from
+the ``QN`` output of the one before it, and six identical lane segments add an
+even number of inversions, so the top's segment decides whether a chain delivers
+its input inverted or as shifted in, as the table gives.
 
 .. list-table:: Chains of the top
    :header-rows: 1
@@ -484,20 +545,20 @@ delivers its input inverted or as shifted in, as the table gives.
      - Flops of the top
      - Length
      - ``scan_out``
-   * - 0, 1, 3, 4, 6
+   * - 0
      - 1,308
-     - 2,301
-     - 10,149
+     - 2,329
+     - 10,177
      - inverted
-   * - 2, 5
+   * - 1, 3, 4, 6
+     - 1,308
+     - 2,328
+     - 10,176
+     - as shifted in
+   * - 2, 5, 7
      - 1,307
-     - 2,301
-     - 10,143
-     - inverted
-   * - 7
-     - 1,307
-     - 2,300
-     - 10,142
+     - 2,328
+     - 10,170
      - as shifted in
 
 The lengths follow from the netlists, since the stitch cuts each level's flops
@@ -662,9 +723,13 @@ From now on an RTL change needs a reason from a report, a review finding or a
 failing test, and its commit gives that reason. The lane outline and the strip
 above are fixed with the RTL.
 
-Two changes to the top's RTL followed, each with its reason. The lanes' scan
+Three changes to the top's RTL followed, each with its reason. The lanes' scan
 chains are linked in the RTL, since sign-off's equivalence and RTL checks found
 the 48 lane ``scan_in`` pins that layout had stitched differing from the RTL
 (run r12). The collectors' output stage gained its skid register, since
 sign-off's setup miss of run r12 ran from ``meas_ready`` and ``nco_ready``
-through the arbiter. The lane's RTL is unchanged.
+through the arbiter. The register-clock divider takes its phase in the second
+cycle of a core reset rather than the first, since the period that the first
+cycle stretched let the protocol engine take an address at the fifth rising edge
+of ``core_clk`` after ``core_rst_n`` fell, against the interface guide's section
+Resets. The lane's RTL is unchanged.
