@@ -155,8 +155,8 @@ signoff/dlf_top.bumps.toml: scripts/bump_map.py flow/pdn_top.tcl flow/floorplan_
 SIGNOFF_LANE_JOBS ?= 4
 SIGNOFF_TOP_JOBS ?= 4
 
-# Memory and swap together that make signoff needs, from the 73 GB in use at the top's peak (run r19)
-SIGNOFF_MEMORY_GB ?= 80
+# Memory and swap together that make signoff needs, from the 84 GB in use at the top's peak (run r21)
+SIGNOFF_MEMORY_GB ?= 92
 
 signoff-lane: gds-lane lane-views
 	$(SIGNOFF) -j $(SIGNOFF_LANE_JOBS) signoff/dlf_lane.toml
