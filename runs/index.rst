@@ -333,3 +333,23 @@ and corner.
      - 
      - 0
      - 
+   * - r21
+     - ``83eec2d``
+     - lane
+     - laid out again on a new machine, unchanged: whole sign-off with the release bars, SIGNOFF PASS (29 checks)
+     - +17.5
+     - 0
+     - +8.0
+     - 
+     - 0
+     - 10,665 um2 of cells
+   * - r21
+     - ``83eec2d``
+     - top
+     - divider phase set in the second core-reset cycle; laid out again: flat timing met, clock slew met, clock wire below M6 and view agreement listed; sign-off's function, RTL and placement checks pass, its DRC and later checks not reached
+     - 0.0
+     - 0
+     - +7.5
+     - 
+     - 0
+     - 

@@ -8,43 +8,44 @@ the correlator array and measurements to the navigation processor. It is built o
 ASAP7 for 1,381.05 MHz (724 ps) with a 15-year aging derate, as six hardened lane
 partitions (`dlf_lane`) in a row under a top level (`dlf_top`) with 48 SRAMs.
 
-![The top's GDS, drawn by `make gds-picture` in run r20 (the floorplan and this picture are those of release 1.0): six lanes (outlined) with their SRAMs (dark), between the south and north bands of the top's cells](runs/layout_top.png)
+![The top as routed in run r21, drawn by `make routed-pictures`: six lanes in a row between the south and north bands of the top's cells](runs/r21_top_routed.png)
 
-**Release 1.0 passes sign-off at both levels, but the design is not signed
-off.** One `make signoff` from a clean checkout of commit `2df231e`, with the
-release bars (`signoff run --release`), gave `SIGNOFF PASS dlf_lane: 28 passed`
-and `SIGNOFF PASS dlf_top: 29 passed` (run r18, 3 h 31 min), and `make views`
-and `make timing-reports` built every hand-off view and timing report of both
-levels from that build.
+**The design is not signed off as a whole.** Both levels were laid out again
+in run r21 (the layout's inputs are those of commit `83eec2d`), after the top's
+register-clock divider moved its phase setting to the second cycle of a core
+reset, so that the AXI4-Lite slave takes no address at the fifth core edge
+after `core_rst_n` falls. The lane's whole sign-off with the release bars
+passes (`SIGNOFF PASS dlf_lane: 29 passed`, `signoff run --release`), and
+the top's checks of the new layout pass as far as they were run. The top's
+whole sign-off was stopped after 2 h 19 min, since its DRC alone would have
+needed about four more hours at `-j 4`, with the function, RTL and placement
+checks passed (bench, coverage, mutants, gate-level simulation,
+equivalence, RTL compare, placement, design, size and structure) and DRC at
+197 of its 586 windows; a second run then passed the crossing check, and its
+LVS, grid, timing, power and IR checks did not finish in this session's time
+(run r21). The top's sign-off figures below that were not measured again are
+those of release 1.0. The project's own checks judge the new top's timing:
+flat timing meets setup and hold in every mode and corner, and clock insertion,
+skew and slew meet their limits.
 
-Since release 1.0 the layout of both levels has been built again (run r20,
-commit `c2cc19f`) to close what release 1.0 left open:
+Three targets are missed:
 
-- The lane's inputs have a hold budget of 20 ps, which took 665 hold buffers
-  out of the lane, and every timing view carries its mode's derates in its
-  check arcs, so that the top times the lanes as flat timing does. Flat timing
-  now meets setup and hold in every mode (it missed setup by 15.7 ps).
-- The hand-off views carry the derates in their check arcs and agree with each
-  level's own timing at its ports within a few picoseconds (`make
-  view-agreement`), so the integration notes no longer ask for a margin.
+- Clock gating: the design has no functional clock gating. Its one clock gate
+  is the register-clock divider, so every flop is clocked in every core cycle.
+  The specification (section Clocks, resets and modes) gives what the lane's
+  registers and clock tree take of its power.
+- `clock-layers-top` (listed in `signoff/pending`): 0.55 um of clock wire lies
+  below M6 at the top, on two trunk nets and one register-tree net where the
+  router changes M6 tracks through M5 and M4.
+- `view-agreement-top` (listed): the top's views read the hold of four
+  `tap_data` inputs up to 2.53 ps more optimistic than the top's own timing,
+  against a 2-ps bound; the integration notes ask for 3 ps there. The lane's
+  views pass.
 
-The lane's whole sign-off on the new layout passes (`SIGNOFF PASS dlf_lane: 28
-passed`, with `--record`, run r20). The top's
-whole sign-off has not yet been run on the new layout, so the top's sign-off
-figures below are those of release 1.0. Three project checks miss and stand in
-`signoff/pending`, and CI reports them as listed misses:
-
-- `clock-slew-top`: two register-tree buffer inputs read 81.6 ps at SS against
-  55 ps, the far loads of a root net that the timing ECO split (release 1.0
-  read 55.7 ps there); the cause in that net's wire is not found yet.
-- `clock-layers-top`: 1.36 um of clock wire lies below M6 at the top, on
-  register-tree nets where the router changes M6 tracks through M5 and M4.
-- `view-agreement-top`: the top's views read the hold of a few `tap_data`
-  inputs up to 2.34 ps more optimistic than the top's own timing, against a
-  2-ps bound; the lane's views pass.
-
-The RTL is frozen (the specification, section Design status, which also gives
-the reasons of the two later top changes), and the outlines are derived there.
+Release 1.0 (commit `2df231e`, run r18) was the last release run of both levels
+with `make views` and `make timing-reports`. The RTL is frozen (the
+specification, section Design status, which also gives the reasons of the
+three later top changes), and the outlines are derived there.
 
 ## Targets and results
 
@@ -57,26 +58,27 @@ or the SRAMs' typical-only Liberty are estimates.
 |---|---|---|---|
 | Epoch, 3,072 vectors in tag order | at most 5,760 cycles | 5,670 | r18 (release), `2df231e`, both levels' whole runs; bench run `workload` |
 | Beat-to-update latency | at most 48 + P = 59 cycles | 49 in tag order, 57 in random order | r18, `2df231e`; r05 for random order |
-| Coverage, lines and branches | 90% | lane 99.6%, 99.0% (r20); top 99.8%, 99.4% (release 1.0) | lane r20, `c2cc19f`; top r18, `2df231e`; sign-off |
-| Mutants caught, lane | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | r20, `c2cc19f`, sign-off |
-| Mutants caught, top | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 | r18, `2df231e` |
-| Lane setup and hold, every mode and corner | 0 ps | +17.5 ps, +8.0 ps | r20, `c2cc19f`, sign-off |
-| Top setup and hold, every mode and corner | 0 ps | release 1.0: setup +3.7 ps at SS in `func_aged` (a lockup latch that borrows time reads 0.0), +36.7 ps in `func`; hold +6.3 ps at FF (sign-off's slack check, 54 of 54 items); the new layout's flow timing: setup 0.0 ps at the lockup latch, hold +7.5 ps | r18, `2df231e`, sign-off; r20, `3ef0bcf`, the timing ECO's closing report |
-| Flat timing across the hierarchy | 0 ps | met in every mode: setup +5.8 ps at the worst flop (SS, `func_aged`; a lockup latch that borrows reads 0.0), hold +4.9 ps (SS) | r20, `c2cc19f`, `make timing-flat` |
-| Clock insertion, port to any register, SS `func_aged` | at most 646 ps | 500.9 to 582.0 ps | r20, `c2cc19f`, `make clock-tree-top` |
-| Clock skew across the hierarchy | at most 120 ps | 81.1 ps | r20, `c2cc19f`, `make clock-tree-top` |
-| Trunk and lane shares of insertion | 380 ps, 250 ps (derived in the specification) | 330.2 to 345.2 ps to the lanes' pins; 201.2 to 227.9 ps inside a lane | r20, `c2cc19f`, `make clock-tree-top` |
-| Port register skew | sign-off's bar: 36.2 ps from the registers' mean | lane 8.5 ps (r20); top 24.4 ps (SS, `func_aged`, release 1.0) | lane r20, `c2cc19f`; top r18, `2df231e`; sign-off |
-| Clock slew at every clock pin | at most 55 ps | top 81.6 ps at SS, 78.3 ps at FF at two register-tree buffer inputs (listed); sign-off at TT: lane 31.4 ps | r20, `c2cc19f`, `make clock-slew-top`; lane sign-off r20 |
-| Static IR drop, lane and top shares | 1%, 2% | lane 0.40% (r20); top 1.28% VDD, 1.52% VSS (release 1.0) | lane r20, `c2cc19f`; top r18, `2df231e`; sign-off |
-| Router violations, DRC, LVS | 0 | lane: 0 router violations, DRC and LVS pass (r20); top: 0 router violations in the flow (r20), DRC and LVS pass on release 1.0 | lane r20, `c2cc19f`, sign-off; top r18, `2df231e` |
-| SLVT share | at most 32% of cells | lane 8.5%, top 1.3% | r20, `3ef0bcf`, `make vt-share-lane vt-share-top` |
-| Lane utilization | 63% | 63.2% placed (r06), 64.2% routed | r20, `c2cc19f`, sign-off |
-| Channels between lanes | at most 12 um | 9.74 to 10.18 um | r20, `3ef0bcf`, `make floorplan-routed-top` |
+| Coverage, lines and branches | 90% | lane 99.6%, 99.0% (r21); top 99.8%, 99.4% (release 1.0), passed again in r21 with two points uncovered | lane r21, `83eec2d`; top r18, `2df231e`, and r21; sign-off |
+| Mutants caught, lane | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | r21, `83eec2d`, sign-off |
+| Mutants caught, top | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 (one control mutant equivalent) | r21, `83eec2d`, sign-off's mutants check in the stopped whole run |
+| Lane setup and hold, every mode and corner | 0 ps | +17.5 ps, +8.0 ps | r21, `83eec2d`, sign-off |
+| Top setup and hold, every mode and corner | 0 ps | release 1.0: setup +3.7 ps at SS in `func_aged` (a lockup latch that borrows time reads 0.0), +36.7 ps in `func`; hold +6.3 ps at FF (sign-off's slack check); the new layout's flow timing: setup 0.0 ps at the lockup latch, hold +7.5 ps at FF | r18, `2df231e`, sign-off; r21, `83eec2d`, the timing ECO's closing report |
+| Flat timing across the hierarchy | 0 ps | met in every mode: setup +4.0 ps at the worst flop (SS, `func_aged`; a lockup latch that borrows reads 0.0), hold +7.5 ps (FF) | r21, `83eec2d`, `make timing-flat` |
+| Clock insertion, port to any register, SS `func_aged` | at most 646 ps | 512.9 to 575.4 ps | r21, `83eec2d`, `make clock-tree-top` |
+| Clock skew across the hierarchy | at most 120 ps | 62.5 ps | r21, `83eec2d`, `make clock-tree-top` |
+| Trunk and lane shares of insertion | 380 ps, 250 ps (derived in the specification) | 311.7 to 332.3 ps to the lanes' pins; 201.1 to 227.9 ps inside a lane | r21, `83eec2d`, `make clock-tree-top` |
+| Port register skew | sign-off's bar (the specification, section Clocks, resets and modes) | lane 8.5 ps (r21); top 24.4 ps (SS, `func_aged`, release 1.0) | lane r21, `83eec2d`; top r18, `2df231e`; sign-off |
+| Clock slew at every clock pin | at most 55 ps | top 47.5 ps at SS (every mode and corner); lane 43.4 ps at SS; sign-off at TT: lane 31.4 ps | r21, `83eec2d`, `make clock-slew-top clock-slew-lane`; lane sign-off |
+| Static IR drop, lane and top shares | 1%, 2% | lane 0.40% (r21); top 1.28% VDD, 1.52% VSS (release 1.0) | lane r21, `83eec2d`; top r18, `2df231e`; sign-off |
+| Router violations, DRC, LVS | 0 | lane: 0 router violations, DRC and LVS pass (r21); top: 0 router violations in the flow (r21), DRC and LVS pass on release 1.0 | lane r21, `83eec2d`, sign-off; top r18, `2df231e` |
+| SLVT share | at most 32% of cells | lane 9.2%, top 1.4% | r21, `83eec2d`, `make vt-share-lane vt-share-top` |
+| Lane utilization | 63% | 63.2% placed (r06), 64.2% routed | r21, `83eec2d`, sign-off |
+| Channels between lanes | at most 12 um | 9.74 to 10.18 um | r21, `83eec2d`, `make floorplan-routed-top` |
 | Outline | 5:1 strip | 1,211.76 x 237.06 um (5.11:1), lane 192 x 185 um | specification, Floorplan; sign-off's goals, r18 |
-| Power, workload at TT | | lane 83.7 mW (r20); top 565.5 mW with the six lanes (release 1.0) | lane r20, `c2cc19f`; top r18, `2df231e`; sign-off |
-| Clock wiring above the leaf buffers | M5-M6 in a lane, M6-M7 at the top | lane 0 um below M5; top 1.36 um below M6 (listed) | r20, `c2cc19f`, `make clock-layers-lane clock-layers-top` |
-| Scan chains | full scan, 8 chains through the lanes | 10,170 to 10,177 flops each, shifted through the routed netlists of both levels | r20, `3ef0bcf`, `make scan-top` |
+| Power, workload at TT | | lane 83.7 mW (r21); top 565.5 mW with the six lanes (release 1.0) | lane r21, `83eec2d`; top r18, `2df231e`; sign-off |
+| Clock wiring above the leaf buffers | M5-M6 in a lane, M6-M7 at the top | lane 0 um below M5; top 0.55 um below M6 (listed) | r21, `83eec2d`, `make clock-layers-lane clock-layers-top` |
+| Scan chains | full scan, 8 chains through the lanes | as the specification's table Chains of the top gives, shifted through the routed netlists of both levels | r21, `83eec2d`, `make scan-top` |
+| Clock gating | the requirements, Modes | not built (missed): the register-clock divider is the one gate, so every flop is clocked in every cycle; in the lane the registers and clock tree take 25.8 mW of 83.7 mW at TT, the most that gating could save there | r21, `83eec2d`, `make power-groups` on the lane's sign-off |
 
 ## Documents
 
@@ -121,31 +123,34 @@ settings, so another count builds the layout again.
 A stage is rebuilt when the content of its inputs changes, so a second `make`
 does nothing.
 
-`make signoff` needs 80 GB of memory and swap together, and it checks the
+`make signoff` needs 92 GB of memory and swap together, and it checks the
 machine before it builds anything (`make check-machine` runs that check alone).
-At its peak the top's sign-off run had 73.2 GB in use (run r18, measured in
-run r19): the RTL read and the two mutant proofs take about 20 GB each, and the
-sign-off command itself takes 46 GB while it compares the RTL and traces the
-GDS. On a machine with 47 GB of memory you must therefore add at least 33 GB of
-swap. Both levels run at `-j 4` (`SIGNOFF_LANE_JOBS`, `SIGNOFF_TOP_JOBS`),
-because fewer jobs make the top's run longer without keeping these apart. The
-lane's run goes beside the top's layout in 29 GB.
+At its peak the top's sign-off run had 84.2 GB in use (run r21, the machine's
+used memory and swap sampled every 20 s): the RTL read and the two mutant
+proofs take about 20 GB each, and the sign-off command itself holds 44 to
+46 GB while it compares the RTL and traces the GDS (run r19). On a machine with
+47 GB of memory you must therefore add at least 45 GB of swap. Both levels run
+at `-j 4` (`SIGNOFF_LANE_JOBS`, `SIGNOFF_TOP_JOBS`), because fewer jobs make
+the top's run longer without keeping these apart. The lane's run goes beside
+the top's layout in 29 GB.
 
 ## Test
 
 `bash .ci/run` is the project's test command. It runs the model's unit tests,
 the RTL lint, the unit benches of the lane and the top, the reset runs from random
 start states, the machine check's bad inputs, the backpressure fill cases, the
-sign-off function checks at both levels (the testbench's eleven runs, coverage
-and the mutants), synthesis, placement, clock tree and routing of both levels at
-full size, the floorplan check, the early sign-off runs and the macro and grid
-checks, the lane's routing check, the equivalence proofs of both routed
-netlists, the views' agreement at both levels with its bad views, and the
-project's fast checks with their bad inputs. The lane's checks run beside the
-top's layout, and the top's checks in two groups side by side. A project check
-whose miss `signoff/pending` lists is reported as a listed
-miss. It ends with a line `N passed, N failed, N listed misses` and takes about
-40 minutes on 15 cores. On a clean clone of commit `ed691be` (run r20) it gave
-36 passed, 1 failed, 2 listed misses in 40 minutes, the failure being the top's
-view agreement, which `signoff/pending` has listed since; the routed DEFs of
-both levels were byte for byte those of the main build.
+cases of the listed-miss comparison, the sign-off function checks at both levels
+(the testbench's twelve runs, coverage and the mutants), synthesis, placement,
+clock tree and routing of both levels at full size, the floorplan check, the
+early sign-off runs and the macro and grid checks, the lane's routing check, the
+equivalence proofs of both routed netlists, the views' agreement at both levels
+with its bad views, and the project's fast checks with their bad inputs. The
+lane's checks run beside the top's layout, and the top's checks in two groups
+side by side. A project check that misses is reported as a listed miss only if
+it ran to its own verdict line and its figure is that of its row in
+`signoff/pending` or better (`scripts/listed_miss.py`); a check that could not
+run, a worse figure or a miss with no row fails. It ends with a line `N passed,
+N failed, N listed misses` and takes about 40 minutes on 15 cores. On a clean
+clone of commit `ed691be` (run r20) it gave 36 passed, 1 failed, 2 listed misses
+in 40 minutes, before the figure comparison and the `reset_address` run were
+added.
