@@ -137,10 +137,14 @@ A second run took the remaining checks without DRC:
 
    signoff run -j 6 signoff/dlf_top.toml --only lvs,grid,crossings,parasitics,electrical,slack,corners,power,ir,macros,routing,exceptions,constrained,clocks,sdc,levels,goals --out build/signoff/dlf_top_rest
    PASS  crossings    5 of 5 items passed, 860 s
+   PASS  grid         7 of 7 items passed, 2048 s
+   PASS  macros       7 of 7 items passed, 3254 s
 
-It ran its checks one at a time, and at the end of this session's time only the
-crossing check had finished; the grid check and the first timing corner were
-running. The top's sign-off figures in ``runs/signoff.csv`` are therefore still
+It ran its checks mostly one at a time, and at the end of this session's time
+the power analysis was running; LVS, parasitics, electrical, slack, corners,
+IR, routing, the clock and constraint checks, levels and goals had not
+reported. The early run on the placed top and the placed top's macro and grid
+checks (``make early-top layout-top``, as CI runs them) passed. The top's sign-off figures in ``runs/signoff.csv`` are therefore still
 those of run r17, and the README's table gives release 1.0's sign-off figures
 for the top where no project check measured the new layout.
 

@@ -21,9 +21,9 @@ whole sign-off was stopped after 2 h 19 min, since its DRC alone would have
 needed about four more hours at `-j 4`, with the function, RTL and placement
 checks passed (bench, coverage, mutants, gate-level simulation,
 equivalence, RTL compare, placement, design, size and structure) and DRC at
-197 of its 586 windows; a second run then passed the crossing check, and its
-LVS, grid, timing, power and IR checks did not finish in this session's time
-(run r21). The top's sign-off figures below that were not measured again are
+197 of its 586 windows. A second run without DRC then passed the crossing,
+grid and macro checks, and its LVS, timing, power and IR checks did not finish
+in this session's time (run r21). The top's sign-off figures below that were not measured again are
 those of release 1.0. The project's own checks judge the new top's timing:
 flat timing meets setup and hold in every mode and corner, and clock insertion,
 skew and slew meet their limits.
