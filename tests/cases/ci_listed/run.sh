@@ -6,7 +6,8 @@ ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
 cd "$ROOT"
 CASES=tests/cases/ci_listed
 BUILD=${LISTED_BUILD:-build/ci_listed}
-PENDING=signoff/pending
+# Rows at the figures of the cases' own inputs, so that the cases do not follow the design's listed misses
+PENDING=$CASES/listed
 PLATFORM_LEF=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lef
 LEF="$PLATFORM_LEF/asap7_tech_1x_201209.lef $PLATFORM_LEF/asap7sc7p5t_28_R_1x_220121a.lef
   $PLATFORM_LEF/asap7sc7p5t_28_L_1x_220121a.lef $PLATFORM_LEF/asap7sc7p5t_28_SL_1x_220121a.lef
@@ -129,7 +130,7 @@ grep -q -x 'timing-flat: PASS 4.9 ps, limit 0 ps, higher is better' "$BUILD/flat
 run_check flat_missed python3 scripts/timing_checks.py flat --name timing-flat --level dlf_top --modes func func_aged \
   --corners SS FF --report "$BUILD/flat_missed.rpt" "$SESSIONS/flat_func" "$SESSIONS/flat_func_aged"
 expect flat_unlisted timing-flat "$BUILD/flat_missed.log" "$(status_of flat_missed)" "$PENDING" fail \
-  'missed at -3.1 ps \(limit 0 ps, higher is better\), and signoff/pending has no row'
+  'missed at -3.1 ps \(limit 0 ps, higher is better\), and .* has no row'
 expect flat_two_rows timing-flat "$BUILD/flat_missed.log" "$(status_of flat_missed)" "$CASES/pending" fail '2 rows'
 run_check tree python3 scripts/timing_checks.py tree --name clock-tree-top --level dlf_top --corner SS --insertion 646 \
   --skew 120 --trunk 380 --block-insertion 250 --block-skew 50 --report "$BUILD/tree.rpt" "$SESSIONS/tree_func_aged_SS"
