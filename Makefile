@@ -149,14 +149,15 @@ signoff/dlf_top.bumps.toml: scripts/bump_map.py flow/pdn_top.tcl flow/floorplan_
 # The top's run reads the lane's run from build/signoff/dlf_lane. The checks run on past a miss, so that a
 # listed miss leaves none of the others unrun.
 # Each level's job count follows SIGNOFF, so that it also holds when SIGNOFF is given on the command line.
-# The top keeps four jobs. Its RTL read and two mutant proofs take about 20 GB each, and the command's own
-# RTL compare and GDS trace 44 GB together; at two or three jobs these still overlap, and the run is longer
-# (run r19).
+# The top takes twelve jobs. Its RTL read and two mutant proofs take about 20 GB each and overlap at any
+# count (run r19), while its DRC runs one window a job: at four jobs the DRC read about two of its 586
+# windows a minute beside the other checks, and the whole run would have needed over six hours (runs r21
+# and r22); at twelve its DRC was done after 6,855 s (run r22).
 SIGNOFF_LANE_JOBS ?= 4
-SIGNOFF_TOP_JOBS ?= 4
+SIGNOFF_TOP_JOBS ?= 12
 
-# Memory and swap together that make signoff needs, from the 84 GB in use at the top's peak (run r21)
-SIGNOFF_MEMORY_GB ?= 92
+# Memory and swap together that make signoff needs, from the 89.3 GB in use at the top's peak (run r22)
+SIGNOFF_MEMORY_GB ?= 98
 
 signoff-lane: gds-lane lane-views
 	$(SIGNOFF) -j $(SIGNOFF_LANE_JOBS) signoff/dlf_lane.toml

@@ -353,3 +353,13 @@ and corner.
      - 
      - 0
      - 
+   * - r22
+     - ``6186eca``
+     - top
+     - whole sign-off at ``-j 12`` on the layout of run r21: every check that reported passes but sign-off's port register skew, 36.4 ps against 36.2 ps at one of 764 port registers (listed)
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 

@@ -15,21 +15,20 @@ in run r21 (the layout's inputs are those of commit `83eec2d`), after the top's
 register-clock divider moved its phase setting to the second cycle of a core
 reset, so that the AXI4-Lite slave takes no address at the fifth core edge
 after `core_rst_n` falls. The lane's whole sign-off with the release bars
-passes (`SIGNOFF PASS dlf_lane: 29 passed`, `signoff run --release`), and
-the top's checks of the new layout pass as far as they were run. The top's
-whole sign-off was stopped after 2 h 19 min, since its DRC alone would have
-needed about four more hours at `-j 4`, with the function, RTL and placement
-checks passed (bench, coverage, mutants, gate-level simulation,
-equivalence, RTL compare, placement, design, size and structure) and DRC at
-197 of its 586 windows. A second run without DRC then passed the crossing,
-grid and macro checks, and its LVS, timing, power and IR checks did not finish
-in this session's time (run r21). The top's sign-off figures below that were not measured again are
-those of release 1.0. The project's own checks judge the new top's timing:
-flat timing meets setup and hold in every mode and corner, and clock insertion,
-skew and slew meet their limits.
+passes (`SIGNOFF PASS dlf_lane: 29 passed`, `signoff run --release`, run r21).
+The top's whole sign-off on this layout (`signoff run --record -j 12`, run
+r22) fails one item of its clock check: at SS in `func_aged` the port register
+`u_ingress.port_lane[3]` is clocked 36.4 ps after the mean of the top's 764
+port registers, against sign-off's bar of 36.2 ps. Every other check of that
+run that reported passed, DRC and LVS, timing in every mode and corner, power
+and IR drop among them; the item is listed in `signoff/pending`. The project's
+own checks judge the new top's timing: flat timing meets setup and hold in
+every mode and corner, and clock insertion, skew and slew meet their limits.
 
-Three targets are missed:
+Four targets are missed:
 
+- Port register skew at the top (`dlf_top:clocks`, listed): 36.4 ps at SS in
+  `func_aged` against 36.2 ps, at one of 764 port registers (run r22).
 - Clock gating: the design has no functional clock gating. Its one clock gate
   is the register-clock divider, so every flop is clocked in every core cycle.
   The specification (section Clocks, resets and modes) gives what the lane's
@@ -60,17 +59,17 @@ or the SRAMs' typical-only Liberty are estimates.
 | Beat-to-update latency | at most 48 + P = 59 cycles | 49 in tag order, 57 in random order | r18, `2df231e`; r05 for random order |
 | Coverage, lines and branches | 90% | lane 99.6%, 99.0% (r21); top 99.8%, 99.4% (release 1.0), passed again in r21 with two points uncovered | lane r21, `83eec2d`; top r18, `2df231e`, and r21; sign-off |
 | Mutants caught, lane | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | r21, `83eec2d`, sign-off |
-| Mutants caught, top | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 (one control mutant equivalent) | r21, `83eec2d`, sign-off's mutants check in the stopped whole run |
+| Mutants caught, top | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 (one control mutant equivalent) | r22, layout of `83eec2d`, sign-off's whole run |
 | Lane setup and hold, every mode and corner | 0 ps | +17.5 ps, +8.0 ps | r21, `83eec2d`, sign-off |
 | Top setup and hold, every mode and corner | 0 ps | release 1.0: setup +3.7 ps at SS in `func_aged` (a lockup latch that borrows time reads 0.0), +36.7 ps in `func`; hold +6.3 ps at FF (sign-off's slack check); the new layout's flow timing: setup 0.0 ps at the lockup latch, hold +7.5 ps at FF | r18, `2df231e`, sign-off; r21, `83eec2d`, the timing ECO's closing report |
 | Flat timing across the hierarchy | 0 ps | met in every mode: setup +4.0 ps at the worst flop (SS, `func_aged`; a lockup latch that borrows reads 0.0), hold +7.5 ps (FF) | r21, `83eec2d`, `make timing-flat` |
 | Clock insertion, port to any register, SS `func_aged` | at most 646 ps | 512.9 to 575.4 ps | r21, `83eec2d`, `make clock-tree-top` |
 | Clock skew across the hierarchy | at most 120 ps | 62.5 ps | r21, `83eec2d`, `make clock-tree-top` |
 | Trunk and lane shares of insertion | 380 ps, 250 ps (derived in the specification) | 311.7 to 332.3 ps to the lanes' pins; 201.1 to 227.9 ps inside a lane | r21, `83eec2d`, `make clock-tree-top` |
-| Port register skew | sign-off's bar (the specification, section Clocks, resets and modes) | lane 8.5 ps (r21); top 24.4 ps (SS, `func_aged`, release 1.0) | lane r21, `83eec2d`; top r18, `2df231e`; sign-off |
+| Port register skew | sign-off's bar (the specification, section Clocks, resets and modes) | lane 8.5 ps (r21); top 36.4 ps against 36.2 ps at SS in `func_aged` (missed at one of 764 port registers, listed) | lane r21, `83eec2d`; top r22, layout of `83eec2d`, run at `6186eca`; sign-off |
 | Clock slew at every clock pin | at most 55 ps | top 47.5 ps at SS (every mode and corner); lane 43.4 ps at SS; sign-off at TT: lane 31.4 ps | r21, `83eec2d`, `make clock-slew-top clock-slew-lane`; lane sign-off |
 | Static IR drop, lane and top shares | 1%, 2% | lane 0.40% (r21); top 1.28% VDD, 1.52% VSS (release 1.0) | lane r21, `83eec2d`; top r18, `2df231e`; sign-off |
-| Router violations, DRC, LVS | 0 | lane: 0 router violations, DRC and LVS pass (r21); top: 0 router violations in the flow (r21), DRC and LVS pass on release 1.0 | lane r21, `83eec2d`, sign-off; top r18, `2df231e` |
+| Router violations, DRC, LVS | 0 | lane: 0 router violations, DRC and LVS pass (r21); top: 0 router violations in the flow (r21), DRC (586 of 2,928 windows) and LVS pass (r22) | lane r21, `83eec2d`, sign-off; top r22, layout of `83eec2d`, sign-off |
 | SLVT share | at most 32% of cells | lane 9.2%, top 1.4% | r21, `83eec2d`, `make vt-share-lane vt-share-top` |
 | Lane utilization | 63% | 63.2% placed (r06), 64.2% routed | r21, `83eec2d`, sign-off |
 | Channels between lanes | at most 12 um | 9.74 to 10.18 um | r21, `83eec2d`, `make floorplan-routed-top` |
@@ -123,15 +122,16 @@ settings, so another count builds the layout again.
 A stage is rebuilt when the content of its inputs changes, so a second `make`
 does nothing.
 
-`make signoff` needs 92 GB of memory and swap together, and it checks the
+`make signoff` needs 98 GB of memory and swap together, and it checks the
 machine before it builds anything (`make check-machine` runs that check alone).
-At its peak the top's sign-off run had 84.2 GB in use (run r21, the machine's
-used memory and swap sampled every 20 s): the RTL read and the two mutant
-proofs take about 20 GB each, and the sign-off command itself holds 44 to
-46 GB while it compares the RTL and traces the GDS (run r19). On a machine with
-47 GB of memory you must therefore add at least 45 GB of swap. Both levels run
-at `-j 4` (`SIGNOFF_LANE_JOBS`, `SIGNOFF_TOP_JOBS`), because fewer jobs make
-the top's run longer without keeping these apart. The lane's run goes beside
+At its peak the top's sign-off run at `-j 12` had 89.3 GB in use (run r22, the
+machine's used memory and swap sampled every 20 s): the RTL read and the two
+mutant proofs take about 20 GB each, and the sign-off command itself holds 30
+to 46 GB while it compares the RTL and traces the GDS (runs r19 and r22). On a
+machine with 47 GB of memory you must therefore add at least 51 GB of swap.
+The lane runs at `-j 4` and the top at `-j 12` (`SIGNOFF_LANE_JOBS`,
+`SIGNOFF_TOP_JOBS`): the top's DRC runs one of its 586 windows a job, and at
+`-j 4` the whole run needs over six hours (run r22). The lane's run goes beside
 the top's layout in 29 GB.
 
 ## Test
