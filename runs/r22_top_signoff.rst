@@ -17,7 +17,7 @@ with the machine to itself, is the run of record:
 
 .. code-block:: text
 
-   signoff run --record -j 12 signoff/dlf_top.toml      (from 22:56)
+   signoff run --record -j 12 signoff/dlf_top.toml      (22:56 to 03:27)
 
 Memory and swap in use, sampled every 20 s: 89.3 GB at its peak (48.3 GB and
 41.0 GB, at 23:18, while the RTL read and both mutant proofs ran), against
@@ -63,6 +63,16 @@ The lines of the run, notes left out, in the order the checks ended:
            fail port_skew/func_aged/SS/core_clk: 0.036419 ns (at most 0.0362), u_ingress.port_lane[3]$_SDFF_PP0_/CLK at 0.5319, mean 0.4955; 1 of 764 port registers over
    PASS  sdc          32 of 32 items passed, 14206 s
    PASS  ir           2 of 2 items passed, 14617 s
+   PASS  routing      6 of 6 items passed, 16204 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL dlf_top (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+The run ended at 03:27 (16,204 s) and wrote its 17 figures to
+``runs/signoff.csv``: power 563.74 mW at TT, hold slack +7.1 ps, setup slack
+0.0 ps (the scan lockup latch that borrows time), 60,536 synthesized cells.
 
 The one miss is sign-off's port register skew at SS in ``func_aged``: the
 ingress register ``u_ingress.port_lane[3]`` is clocked at 531.9 ps, 36.4 ps

@@ -19,16 +19,16 @@ dlf_top,bench_epoch_cycles,5670
 dlf_top,bench_epoch_end_ns,9044
 dlf_top,bench_epoch_start_ns,4938
 dlf_top,bench_update_latency,49
-dlf_top,cell_area_um2,17285.7
+dlf_top,cell_area_um2,17259.8
 dlf_top,core_area_um2,284135
 dlf_top,die_area_um2,287260
 dlf_top,excepted_endpoints,124
 dlf_top,exceptions,16
-dlf_top,hold_slack_ns,0.006196
+dlf_top,hold_slack_ns,0.007076
 dlf_top,max_delays_ns,0.724
 dlf_top,period_ns,0.724
-dlf_top,power_mw,565.475
+dlf_top,power_mw,563.736
 dlf_top,setup_slack_ns,0
-dlf_top,synth_cells,60469
+dlf_top,synth_cells,60536
 dlf_top,timed_endpoints,122963
-dlf_top,wire_length_um,2.01336e+06
+dlf_top,wire_length_um,1.93388e+06
