@@ -314,6 +314,114 @@ if {$skew_count} {
   free_clock_tree $clock_tree
 }
 
+# Hold the delayed input registers to the port skew bar
+# Sign-off allows a register on a port path 36.2 ps (5% of the period) from the mean clock arrival of the
+# port registers, at every corner. The delaying buffers above left u_ingress.port_lane[3] 36.4 ps after the
+# mean of the 764 port registers at SS in func_aged (sign-off run r22), with the rest within it. So the port
+# registers are taken from the paths that start at an input or end at an output, and each delaying buffer
+# whose latest register is over 33 ps past their mean at some corner is made faster, LVT and then SLVT, or
+# taken out, before setup is repaired once more. A faster buffer has the same footprint and pins, so its
+# wires stay as they are.
+proc clock_pin_arrival {pin scene} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+  if {![regexp {\(\S+ \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+    return {}
+  }
+  return $late
+}
+proc port_register_clock_pins {} {
+  set registers {}
+  set inputs [all_inputs -no_clocks]
+  foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+    set end [get_property $path endpoint]
+    if {![$end is_top_level_port]} {
+      dict set registers [get_full_name [$end instance]] 1
+    }
+  }
+  foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 1000000 \
+    -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set start [get_property $path startpoint]
+    if {![$start is_top_level_port]} {
+      dict set registers [get_full_name [$start instance]] 1
+    }
+  }
+  set pins {}
+  set other 0
+  foreach register [dict keys $registers] {
+    set inst [[ord::get_db_block] findInst $register]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [llength [set pin [get_pins -quiet $register/CLK]]] != 1} {
+      continue
+    }
+    if {[clock_pin_arrival $pin slow] eq ""} {
+      incr other
+    } else {
+      lappend pins $pin
+    }
+  }
+  puts "eco: [llength $pins] port registers clocked on the rising edge, $other others left out of the skew bar"
+  return $pins
+}
+proc port_skew_excess {pins bar} {
+  set over {}
+  foreach scene [sta::scenes] {
+    set scene [$scene name]
+    set arrivals [lmap pin $pins {clock_pin_arrival $pin $scene}]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set late 0.0
+    foreach pin $pins arrival $arrivals {
+      set late [expr {max($late, $arrival - $mean)}]
+      if {$arrival - $mean > $bar} {
+        dict lappend over [get_full_name [get_nets -of_objects $pin]] [format "%s %s %.1f" [get_full_name $pin] $scene [expr {$arrival - $mean}]]
+      }
+    }
+    puts [format "eco: %d port registers in scene %s, mean clock arrival %.1f ps, latest %.1f ps after it" \
+      [llength $pins] $scene $mean $late]
+  }
+  return $over
+}
+set skew_bar 33.0
+set port_pins [port_register_clock_pins]
+if {![llength $port_pins]} {
+  error "eco: no port registers found"
+}
+set retimed 0
+foreach faster {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL {}} {
+  set over [port_skew_excess $port_pins $skew_bar]
+  if {![dict size $over]} {
+    break
+  }
+  set removed {}
+  dict for {net found} $over {
+    set driver [[[$block findNet $net] getFirstOutput] getInst]
+    if {![string match clock_skew* [$driver getName]]} {
+      puts "eco: port registers on $net over the skew bar with no delaying buffer, left as they are: [join $found {; }]"
+      continue
+    }
+    puts "eco: [$driver getName] leaves [join $found {; }] ps past the mean"
+    if {$faster ne ""} {
+      replace_cell [$driver getName] $faster
+    } else {
+      lappend removed [$driver getName]
+    }
+    incr retimed
+  }
+  if {[llength $removed]} {
+    global_route -start_incremental
+    remove_buffers {*}$removed
+    route_joined_nets $route_args "the delaying buffers were taken out"
+    extract_parasitics -ext_model_file $rules
+  }
+}
+if {$retimed} {
+  set over [port_skew_excess $port_pins $skew_bar]
+  if {[dict size $over]} {
+    puts "eco: port registers still over the skew bar: [join [dict values $over] {; }]"
+  }
+  set clock_tree [keep_clock_tree]
+  eco_repair_timing $rules $route_args 1 5 10
+  free_clock_tree $clock_tree
+}
+
 # Close what is left at a higher price
 # With the register trees given more levels, the top's insertion rose by about 25 ps, which the derates take
 # 4 ps of from each input budget, and the tap_tag decode into tap_ready ended 2.2 ps short behind its
