@@ -253,12 +253,17 @@ built design after run r20.
        the 20-ps hold test before the buffer, which costs about 16 ps of hold
        at FF. A register that already stood 7 ps late (the top's registers
        span -15.6 to +43.9 ps at SS) would be placed outside the window.
-     - The comment now gives where the registers stood. The script does not
-       yet estimate each register's arrival behind the buffer, so a register
-       that already stands late could leave the window; sign-off's clock
-       check of the final top judges every port register against it.
+     - Fixed. After the buffers are in and routed, the ECO takes the port
+       registers from the paths that start at an input or end at an output,
+       measures each one's late clock arrival at SS and FF, and where a
+       delayed register stands more than 33 ps after their mean it makes the
+       buffer LVT, then SLVT, or takes it out, and repairs setup again. The
+       case arose in run r21: one delayed register stood 36.4 ps after
+       sign-off's mean at SS, against the bar of 36.2 ps (run r22). In run r23
+       the ECO made its buffer LVT, which left it 28.6 ps after the flow's
+       mean.
      - Sign-off's check of port register arrivals against the mean at every
-       corner, and its hold timing at FF
+       corner, and its hold timing at FF (run r23)
    * - T7
      - low
      - The wider M9 moved every bump column 2 um east, so the bump map that

@@ -128,11 +128,11 @@ registers with the same insertion delay. You must therefore clock those
 registers at the arrival in the table below. Any difference between their clock
 and the mean comes out of the port budget, and the whole ``core_clk`` tree of the
 chip must stay within the core skew of 120 ps that the specification allows.
-The engine's own port registers lie within 28 ps of the mean at every corner:
-the latest are ingress registers whose clock one buffer delays, which gives
-their input paths more setup time. Sign-off puts the farthest of them
-24.4 ps from its own mean of their arrivals (SS, ``func_aged``, run r18), inside
-the bar that the specification gives in section "Clocks, resets and modes".
+The engine's own port registers lie within 30 ps of the mean at every corner:
+the latest is an ingress register whose clock one buffer delays, which gives
+its input path more setup time. Sign-off puts it 29.2 ps from its own mean of
+their arrivals (SS, ``func_aged``, run r23), inside the bar that the
+specification gives in section "Clocks, resets and modes".
 
 The arrivals are taken midway between the early and the late arrival, from the
 rising edge at the ``core_clk`` pin, as the budgets take them (timing reports

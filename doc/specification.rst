@@ -491,8 +491,13 @@ The derates put a capture register's early clock about 85 ps before the
 reference register's late one at SS, so an input budget of 290 ps leaves about
 310 ps inside the block. The ``tap_tag`` decode into the ingress port registers
 (``port_lane`` and ``tap_ready``) uses nearly all of it, so the ECO delays the
-clocks of those registers by one buffer of about 25 ps at SS. They then stand
-22 to 23 ps after the mean arrival at SS, inside sign-off's bar (run r17).
+clock of each such register whose setup slack stays under 5 ps by one RVT
+buffer of about 25 ps at SS. It then measures every port register's clock
+arrival at SS and FF, and where a delayed register stands more than 33 ps after
+the mean of the port registers, 3.2 ps inside sign-off's bar, it makes that
+buffer LVT, then SLVT, or takes it out, and repairs setup again. In the layout
+of run r23 one register, ``u_ingress.port_lane[3]``, is delayed, by an LVT
+buffer, and stands 28.6 ps after the flow's mean at SS.
 
 Each lane's ports have half the period (362 ps) outside the lane for setup, and
 the scan ports a tenth of it in the functional modes. Every lane input also has

@@ -7,7 +7,7 @@ derate, the SRAM derate and 22 ps of uncertainty; before the clock tree it uses
 ideal clocks. Figures that rest on the SRAMs' typical-only Liberty are
 estimates. Overflow counts global-route gcell edges over their adjusted
 capacity; DRC counts the router's own violations. The rows of whole sign-off
-runs (r06, r10, r12, r17, r18) give sign-off's own setup, TNS and hold, over every mode
+runs (r06, r10, r12, r17, r18, r22, r23) give sign-off's own setup, TNS and hold, over every mode
 and corner.
 
 .. list-table::
@@ -363,3 +363,23 @@ and corner.
      - 
      - 0
      - 
+   * - r23
+     - ``9ccf693``
+     - lane
+     - laid out again on a new machine, unchanged: whole sign-off with the release bars, SIGNOFF PASS (29 checks)
+     - +17.5
+     - 0
+     - +8.0
+     - 
+     - 0
+     - 10,665 um2 of cells
+   * - r23
+     - ``9ccf693``
+     - top
+     - the ECO holds each delayed input register within the port skew bar (one buffer made LVT); whole sign-off at ``-j 12``, SIGNOFF PASS (29 checks): port register skew 29.2 ps against 36.2 ps
+     - 0.0
+     - 0
+     - +7.1
+     - 
+     - 0
+     - 17,260 um2 of cells

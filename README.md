@@ -8,27 +8,21 @@ the correlator array and measurements to the navigation processor. It is built o
 ASAP7 for 1,381.05 MHz (724 ps) with a 15-year aging derate, as six hardened lane
 partitions (`dlf_lane`) in a row under a top level (`dlf_top`) with 48 SRAMs.
 
-![The top as routed in run r21, drawn by `make routed-pictures`: six lanes in a row between the south and north bands of the top's cells](runs/r21_top_routed.png)
+![The top as routed in run r23, drawn by `make routed-pictures`: six lanes in a row between the south and north bands of the top's cells](runs/r23_top_routed.png)
 
-**The design is not signed off as a whole.** Both levels were laid out again
-in run r21 (the layout's inputs are those of commit `83eec2d`), after the top's
-register-clock divider moved its phase setting to the second cycle of a core
-reset, so that the AXI4-Lite slave takes no address at the fifth core edge
-after `core_rst_n` falls. The lane's whole sign-off with the release bars
-passes (`SIGNOFF PASS dlf_lane: 29 passed`, `signoff run --release`, run r21).
-The top's whole sign-off on this layout (`signoff run --record -j 12`, run
-r22) fails one item of its clock check: at SS in `func_aged` the port register
-`u_ingress.port_lane[3]` is clocked 36.4 ps after the mean of the top's 764
-port registers, against sign-off's bar of 36.2 ps. Every other check of that
-run passed, DRC and LVS, timing in every mode and corner, power
-and IR drop among them; the item is listed in `signoff/pending`. The project's
-own checks judge the new top's timing: flat timing meets setup and hold in
-every mode and corner, and clock insertion, skew and slew meet their limits.
+**Both levels are signed off whole.** Both were laid out again from an empty
+`build/` in run r23 (the layout's inputs are those of commit `9ccf693`), after
+the top's timing ECO began to hold each register whose clock it delays within
+sign-off's port register skew bar. The lane's whole sign-off with the release
+bars passes (`SIGNOFF PASS dlf_lane: 29 passed`, `signoff run --release`), and
+so does the top's whole run (`SIGNOFF PASS dlf_top: 29 passed`, `signoff run
+--record -j 12`), both in run r23. The top's run was not made with the release
+bars. The project's own checks on this layout judge what sign-off does not:
+flat timing meets setup and hold in every mode and corner, and clock
+insertion, skew and slew meet their limits.
 
-Four targets are missed:
+Three targets that sign-off does not judge are missed:
 
-- Port register skew at the top (`dlf_top:clocks`, listed): 36.4 ps at SS in
-  `func_aged` against 36.2 ps, at one of 764 port registers (run r22).
 - Clock gating: the design has no functional clock gating. Its one clock gate
   is the register-clock divider, so every flop is clocked in every core cycle.
   The specification (section Clocks, resets and modes) gives what the lane's
@@ -57,26 +51,26 @@ or the SRAMs' typical-only Liberty are estimates.
 |---|---|---|---|
 | Epoch, 3,072 vectors in tag order | at most 5,760 cycles | 5,670 | r18 (release), `2df231e`, both levels' whole runs; bench run `workload` |
 | Beat-to-update latency | at most 48 + P = 59 cycles | 49 in tag order, 57 in random order | r18, `2df231e`; r05 for random order |
-| Coverage, lines and branches | 90% | lane 99.6%, 99.0% (r21); top 99.8%, 99.4% (release 1.0), passed again in r21 with two points uncovered | lane r21, `83eec2d`; top r18, `2df231e`, and r21; sign-off |
-| Mutants caught, lane | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | r21, `83eec2d`, sign-off |
-| Mutants caught, top | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 (one control mutant equivalent) | r22, layout of `83eec2d`, sign-off's whole run |
-| Lane setup and hold, every mode and corner | 0 ps | +17.5 ps, +8.0 ps | r21, `83eec2d`, sign-off |
-| Top setup and hold, every mode and corner | 0 ps | sign-off's slack check passes (54 of 54): setup 0.0 ps at a lockup latch that borrows time, hold +7.1 ps | r22, layout of `83eec2d`, sign-off |
-| Flat timing across the hierarchy | 0 ps | met in every mode: setup +4.0 ps at the worst flop (SS, `func_aged`; a lockup latch that borrows reads 0.0), hold +7.5 ps (FF) | r21, `83eec2d`, `make timing-flat` |
-| Clock insertion, port to any register, SS `func_aged` | at most 646 ps | 512.9 to 575.4 ps | r21, `83eec2d`, `make clock-tree-top` |
-| Clock skew across the hierarchy | at most 120 ps | 62.5 ps | r21, `83eec2d`, `make clock-tree-top` |
-| Trunk and lane shares of insertion | 380 ps, 250 ps (derived in the specification) | 311.7 to 332.3 ps to the lanes' pins; 201.1 to 227.9 ps inside a lane | r21, `83eec2d`, `make clock-tree-top` |
-| Port register skew | sign-off's bar (the specification, section Clocks, resets and modes) | lane 8.5 ps (r21); top 36.4 ps against 36.2 ps at SS in `func_aged` (missed at one of 764 port registers, listed) | lane r21, `83eec2d`; top r22, layout of `83eec2d`, run at `6186eca`; sign-off |
-| Clock slew at every clock pin | at most 55 ps | top 47.5 ps at SS (every mode and corner); lane 43.4 ps at SS; sign-off at TT: lane 31.4 ps | r21, `83eec2d`, `make clock-slew-top clock-slew-lane`; lane sign-off |
-| Static IR drop, lane and top shares | 1%, 2% | lane 0.40% (r21); top 1.28% VDD, 1.52% VSS (release 1.0) | lane r21, `83eec2d`; top r18, `2df231e`; sign-off |
-| Router violations, DRC, LVS | 0 | lane: 0 router violations, DRC and LVS pass (r21); top: 0 router violations in the flow (r21), DRC (586 of 2,928 windows) and LVS pass (r22) | lane r21, `83eec2d`, sign-off; top r22, layout of `83eec2d`, sign-off |
-| SLVT share | at most 32% of cells | lane 9.2%, top 1.4% | r21, `83eec2d`, `make vt-share-lane vt-share-top` |
-| Lane utilization | 63% | 63.2% placed (r06), 64.2% routed | r21, `83eec2d`, sign-off |
-| Channels between lanes | at most 12 um | 9.74 to 10.18 um | r21, `83eec2d`, `make floorplan-routed-top` |
+| Coverage, lines and branches | 90% | lane 99.6%, 99.0%; top 99.8%, 99.4% | r23, `9ccf693`, sign-off at both levels |
+| Mutants caught, lane | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | r23, `9ccf693`, sign-off |
+| Mutants caught, top | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 (one control mutant equivalent) | r23, `9ccf693`, sign-off's whole run |
+| Lane setup and hold, every mode and corner | 0 ps | +17.5 ps, +8.0 ps | r23, `9ccf693`, sign-off (release bars); r21 gave the same |
+| Top setup and hold, every mode and corner | 0 ps | sign-off's slack check passes (54 of 54): setup 0.0 ps at a lockup latch that borrows time, hold +7.1 ps | r23, `9ccf693`, sign-off |
+| Flat timing across the hierarchy | 0 ps | met in every mode: setup 0.0 ps at a lockup latch that borrows, hold +7.5 ps (FF) | r23, `9ccf693`, `make timing-flat` |
+| Clock insertion, port to any register, SS `func_aged` | at most 646 ps | 512.9 to 567.2 ps | r23, `9ccf693`, `make clock-tree-top` |
+| Clock skew across the hierarchy | at most 120 ps | 54.3 ps | r23, `9ccf693`, `make clock-tree-top` |
+| Trunk and lane shares of insertion | 380 ps, 250 ps (derived in the specification) | 311.7 to 332.3 ps to the lanes' pins; 201.1 to 227.9 ps inside a lane | r23, `9ccf693`, `make clock-tree-top` |
+| Port register skew | sign-off's bar (the specification, section Clocks, resets and modes) | lane 8.5 ps; top 29.2 ps against 36.2 ps at SS in `func_aged` (`u_ingress.port_lane[3]`, of 764 port registers) | r23, `9ccf693`, sign-off at both levels |
+| Clock slew at every clock pin | at most 55 ps | top 47.5 ps at SS (every mode and corner); lane 43.4 ps at SS; sign-off at TT: lane 31.4 ps, top 32.4 ps | top r23, `9ccf693`, `make clock-slew-top` and sign-off; lane r21, `83eec2d`, `make clock-slew-lane`, and r23 sign-off |
+| Static IR drop, lane and top shares | 1%, 2% | lane 0.40%; top 1.34% VDD, 1.52% VSS | r23, `9ccf693`, sign-off |
+| Router violations, DRC, LVS | 0 | lane: 0 router violations, DRC and LVS pass; top: 0 router violations, DRC (586 of 2,928 windows) and LVS pass | r23, `9ccf693`, sign-off |
+| SLVT share | at most 32% of cells | lane 9.2%, top 1.4% | r23, `9ccf693`, `make vt-share-lane vt-share-top` |
+| Lane utilization | 63% | 63.2% placed (r06), 64.2% routed | r23, `9ccf693`, sign-off |
+| Channels between lanes | at most 12 um | 9.74 to 10.18 um | r23, `9ccf693`, `make floorplan-routed-top` |
 | Outline | 5:1 strip | 1,211.76 x 237.06 um (5.11:1), lane 192 x 185 um | specification, Floorplan; sign-off's goals, r18 |
-| Power, workload at TT | | lane 83.7 mW (r21); top 563.7 mW with the six lanes (r22) | lane r21, `83eec2d`; top r22, layout of `83eec2d`; sign-off |
-| Clock wiring above the leaf buffers | M5-M6 in a lane, M6-M7 at the top | lane 0 um below M5; top 0.55 um below M6 (listed) | r21, `83eec2d`, `make clock-layers-lane clock-layers-top` |
-| Scan chains | full scan, 8 chains through the lanes | as the specification's table Chains of the top gives, shifted through the routed netlists of both levels | r21, `83eec2d`, `make scan-top` |
+| Power, workload at TT | | lane 83.7 mW; top 563.7 mW with the six lanes | r23, `9ccf693`, sign-off |
+| Clock wiring above the leaf buffers | M5-M6 in a lane, M6-M7 at the top | lane 0 um below M5 (r21, `83eec2d`); top 0.55 um below M6 (listed; r23, `9ccf693`) | `make clock-layers-lane clock-layers-top` |
+| Scan chains | full scan, 8 chains through the lanes | as the specification's table Chains of the top gives, shifted through the routed netlists of both levels | r23, `9ccf693`, `make scan-top` |
 | Clock gating | the requirements, Modes | not built (missed): the register-clock divider is the one gate, so every flop is clocked in every cycle; in the lane the registers and clock tree take 25.8 mW of 83.7 mW at TT, the most that gating could save there | r21, `83eec2d`, `make power-groups` on the lane's sign-off |
 
 ## Documents
@@ -132,7 +126,9 @@ machine with 47 GB of memory you must therefore add at least 51 GB of swap.
 The lane runs at `-j 4` and the top at `-j 12` (`SIGNOFF_LANE_JOBS`,
 `SIGNOFF_TOP_JOBS`): the top's DRC runs one of its 586 windows a job, and at
 `-j 4` the whole run needs over six hours (run r22). The lane's run goes beside
-the top's layout in 29 GB.
+the top's layout in 29 GB. In run r23 the lane's run (`-j 4`) and the top's
+(`-j 12`) went side by side for 91 minutes, with 86.9 GB in use at the peak, and
+the top's took 12,098 s.
 
 ## Test
 
