@@ -182,4 +182,9 @@ Not run
 
 ``make views``, ``make timing-reports``, the lane's project checks other than
 its SLVT share and floorplan, the four-state runs, and a top run with the
-release bars. CI on a clean clone was not run before this record was written.
+release bars.
+
+CI on a clean clone of commit ``af34904``, with an empty HOME, from 09:02 to
+09:36: ``38 passed, 0 failed, 2 listed misses`` (``clock-layers-top`` at
+0.55 um and ``view-agreement-top`` at 2.53 ps, their rows' figures). Its timing
+ECO made the same buffer LVT, with the same figures as above.
