@@ -543,7 +543,7 @@ budgets and compares its port slacks with the block's own routed timing, in
 the reference register's arrivals as numbers. No port may read more than 2 ps
 more optimistic or 5 ps more pessimistic in the view: a clock-to-output arc
 takes your cell derate on the block's wires too, and a check arc is a table of
-the pin's slew. On the layout of run r21 the lane's views pass, and the top's
+the pin's slew. On the layout of run r23 the lane's views pass, and the top's
 read the hold of four ``tap_data`` inputs (125, 189, 409 and 416) up to 2.53 ps
 more optimistic than the top's own timing, so allow 3 ps more hold on those
 inputs of the top's views until this is mended.

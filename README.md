@@ -10,16 +10,16 @@ partitions (`dlf_lane`) in a row under a top level (`dlf_top`) with 48 SRAMs.
 
 ![The top as routed in run r23, drawn by `make routed-pictures`: six lanes in a row between the south and north bands of the top's cells](runs/r23_top_routed.png)
 
-**Both levels are signed off whole.** Both were laid out again from an empty
-`build/` in run r23 (the layout's inputs are those of commit `9ccf693`), after
-the top's timing ECO began to hold each register whose clock it delays within
-sign-off's port register skew bar. The lane's whole sign-off with the release
-bars passes (`SIGNOFF PASS dlf_lane: 29 passed`, `signoff run --release`), and
-so does the top's whole run (`SIGNOFF PASS dlf_top: 29 passed`, `signoff run
---record -j 12`), both in run r23. The top's run was not made with the release
-bars. The project's own checks on this layout judge what sign-off does not:
-flat timing meets setup and hold in every mode and corner, and clock
-insertion, skew and slew meet their limits.
+**Both levels pass the sign-off command, but the design is not signed off:**
+two of the project's own checks miss and are listed, and clock gating is not
+built. Both levels were laid out from an empty `build/` in run r23 (the
+layout's inputs are those of commit `9ccf693`). The lane's whole sign-off with
+the release bars gives `SIGNOFF PASS dlf_lane: 29 passed` (`signoff run
+--release`), and the top's whole run gives `SIGNOFF PASS dlf_top: 29 passed`
+(`signoff run --record -j 12`), both in run r23. The top's run was not made
+with the release bars. The project's own checks on this layout judge what
+sign-off does not: flat timing meets setup and hold in every mode and corner,
+and clock insertion, skew and slew meet their limits.
 
 Three targets that sign-off does not judge are missed:
 
@@ -54,7 +54,7 @@ or the SRAMs' typical-only Liberty are estimates.
 | Coverage, lines and branches | 90% | lane 99.6%, 99.0%; top 99.8%, 99.4% | r23, `9ccf693`, sign-off at both levels |
 | Mutants caught, lane | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | r23, `9ccf693`, sign-off |
 | Mutants caught, top | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 (one control mutant equivalent) | r23, `9ccf693`, sign-off's whole run |
-| Lane setup and hold, every mode and corner | 0 ps | +17.5 ps, +8.0 ps | r23, `9ccf693`, sign-off (release bars); r21 gave the same |
+| Lane setup and hold, every mode and corner | 0 ps | +17.5 ps, +8.0 ps | r23, `9ccf693`, sign-off (release bars) |
 | Top setup and hold, every mode and corner | 0 ps | sign-off's slack check passes (54 of 54): setup 0.0 ps at a lockup latch that borrows time, hold +7.1 ps | r23, `9ccf693`, sign-off |
 | Flat timing across the hierarchy | 0 ps | met in every mode: setup 0.0 ps at a lockup latch that borrows, hold +7.5 ps (FF) | r23, `9ccf693`, `make timing-flat` |
 | Clock insertion, port to any register, SS `func_aged` | at most 646 ps | 512.9 to 567.2 ps | r23, `9ccf693`, `make clock-tree-top` |
@@ -147,6 +147,5 @@ it ran to its own verdict line and its figure is that of its row in
 `signoff/pending` or better (`scripts/listed_miss.py`); a check that could not
 run, a worse figure or a miss with no row fails. It ends with a line `N passed,
 N failed, N listed misses` and takes about 40 minutes on 15 cores. On a clean
-clone of commit `ed691be` (run r20) it gave 36 passed, 1 failed, 2 listed misses
-in 40 minutes, before the figure comparison and the `reset_address` run were
-added.
+clone of commit `af34904` (run r23), with an empty HOME, it gave 38 passed,
+0 failed, 2 listed misses in 34 minutes.
