@@ -159,6 +159,9 @@ SIGNOFF_TOP_JOBS ?= 12
 # Memory and swap together that make signoff needs, from the 89.3 GB in use at the top's peak (run r22)
 SIGNOFF_MEMORY_GB ?= 98
 
+# Swap file that make signoff adds, as root, when the machine has less, and deletes when it ends
+SIGNOFF_SWAP ?= build/machine/signoff.swap
+
 signoff-lane: gds-lane lane-views
 	$(SIGNOFF) -j $(SIGNOFF_LANE_JOBS) signoff/dlf_lane.toml
 
@@ -169,13 +172,15 @@ signoff-top: gds-top signoff-lane signoff/dlf_top.bumps.toml
 power-groups:
 	$(PYTHON) scripts/power_groups.py build/signoff/dlf_lane/power/instances.tsv signoff/dlf_lane.toml
 
-# Check the machine before anything is built, then build and judge both levels
+# Check the machine before anything is built, adding the swap that it lacks, then build and judge both levels;
+# the swap file is deleted at the end, whatever the result
 signoff:
-	$(MACHINE_CHECK)
-	$(MAKE) signoff-top
-	$(MAKE) -k checks
+	$(MACHINE_CHECK) --add-swap $(SIGNOFF_SWAP)
+	status=0; { $(MAKE) signoff-top && $(MAKE) -k checks; } || status=$$?; \
+	  $(PYTHON) scripts/check_machine.py --remove-swap $(SIGNOFF_SWAP) || status=1; exit $$status
 
-# Machine check on its own, and on bad inputs, on which it must stop
+# Machine check on its own, and on bad inputs, on which it must stop: among them a swap file that the disk
+# has no room for
 MACHINE_CASES := tests/cases/memory
 MACHINE_CHECK = $(PYTHON) scripts/check_machine.py --need-gb $(SIGNOFF_MEMORY_GB)
 
@@ -193,6 +198,16 @@ check-machine-cases:
 	    || { cat build/checks/machine/$$case.log; echo "check-machine-cases: $$case failed without its message"; exit 1; }; \
 	  echo "check-machine-cases: $$case failed as it must: $$(grep -m1 '^check-machine: FAIL' build/checks/machine/$$case.log)"; \
 	done
+	@echo "check-machine-cases: no_room.."; \
+	if $(MACHINE_CHECK) --meminfo $(MACHINE_CASES)/small_machine.meminfo --add-swap build/checks/machine/no_room.swap \
+	    --keep-free-gb 1000000 > build/checks/machine/no_room.log 2>&1; then \
+	  cat build/checks/machine/no_room.log; echo "check-machine-cases: no_room passed, but must fail"; exit 1; \
+	fi; \
+	grep -q '^check-machine: FAIL  cannot add the swap' build/checks/machine/no_room.log \
+	  || { cat build/checks/machine/no_room.log; echo "check-machine-cases: no_room failed without its message"; exit 1; }; \
+	test ! -e build/checks/machine/no_room.swap \
+	  || { echo "check-machine-cases: no_room left a swap file behind"; exit 1; }; \
+	echo "check-machine-cases: no_room failed as it must: $$(grep -m1 '^check-machine: FAIL' build/checks/machine/no_room.log)"
 	@$(MACHINE_CHECK) --meminfo $(MACHINE_CASES)/large_machine.meminfo > build/checks/machine/large_machine.log 2>&1 \
 	  || { cat build/checks/machine/large_machine.log; echo "check-machine-cases: large_machine failed, but must pass"; exit 1; }
 	@echo "check-machine-cases: large_machine passed as it must: $$(grep -m1 '^check-machine: PASS' build/checks/machine/large_machine.log)"
