@@ -116,13 +116,20 @@ settings, so another count builds the layout again.
 A stage is rebuilt when the content of its inputs changes, so a second `make`
 does nothing.
 
-`make signoff` needs 98 GB of memory and swap together, and it checks the
-machine before it builds anything (`make check-machine` runs that check alone).
-At its peak the top's sign-off run at `-j 12` had 89.3 GB in use (run r22, the
-machine's used memory and swap sampled every 20 s): the RTL read and the two
-mutant proofs take about 20 GB each, and the sign-off command itself holds 30
-to 46 GB while it compares the RTL and traces the GDS (runs r19 and r22). On a
-machine with 47 GB of memory you must therefore add at least 51 GB of swap.
+`make signoff` needs 98 GB of memory and swap together. Before it builds
+anything it checks the machine, and on a machine with less it adds the missing
+swap itself when run as root: a swap file of the shortfall in whole gigabytes
+under `build/machine/` (51 GB on a machine with 47 GB of memory and no swap),
+which it turns off and deletes when the run ends, whatever the result. Without
+root, or when the disk can't hold the file with 30 GB to spare beside it, the
+check stops the run and prints the commands that add the swap by hand. `make
+check-machine` runs the check alone and adds nothing. A run that is stopped
+leaves the file on; `python3 scripts/check_machine.py --remove-swap
+build/machine/signoff.swap` takes it off. At its peak the top's
+sign-off run at `-j 12` had 89.3 GB in use (run r22, the machine's used memory
+and swap sampled every 20 s): the RTL read and the two mutant proofs take about
+20 GB each, and the sign-off command itself holds 30 to 46 GB while it compares
+the RTL and traces the GDS (runs r19 and r22).
 The lane runs at `-j 4` and the top at `-j 12` (`SIGNOFF_LANE_JOBS`,
 `SIGNOFF_TOP_JOBS`): the top's DRC runs one of its 586 windows a job, and at
 `-j 4` the whole run needs over six hours (run r22). The lane's run goes beside
