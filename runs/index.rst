@@ -7,7 +7,7 @@ derate, the SRAM derate and 22 ps of uncertainty; before the clock tree it uses
 ideal clocks. Figures that rest on the SRAMs' typical-only Liberty are
 estimates. Overflow counts global-route gcell edges over their adjusted
 capacity; DRC counts the router's own violations. The rows of whole sign-off
-runs (r06, r10, r12, r17, r18, r22, r23) give sign-off's own setup, TNS and hold, over every mode
+runs (r06, r10, r12, r17, r18, r22, r23, r24) give sign-off's own setup, TNS and hold, over every mode
 and corner.
 
 .. list-table::
@@ -377,6 +377,16 @@ and corner.
      - ``9ccf693``
      - top
      - the ECO holds each delayed input register within the port skew bar (one buffer made LVT); whole sign-off at ``-j 12``, SIGNOFF PASS (29 checks): port register skew 29.2 ps against 36.2 ps
+     - 0.0
+     - 0
+     - +7.1
+     - 
+     - 0
+     - 17,260 um2 of cells
+   * - r24
+     - ``3b9caf1``
+     - both
+     - ``make -j2 signoff`` on a machine with 47 GB of memory and no swap: the machine check adds 51 GB of swap; SIGNOFF PASS for the lane (29 checks) and the top (30 checks, record 19 of 19)
      - 0.0
      - 0
      - +7.1

@@ -133,9 +133,12 @@ the RTL and traces the GDS (runs r19 and r22).
 The lane runs at `-j 4` and the top at `-j 12` (`SIGNOFF_LANE_JOBS`,
 `SIGNOFF_TOP_JOBS`): the top's DRC runs one of its 586 windows a job, and at
 `-j 4` the whole run needs over six hours (run r22). The lane's run goes beside
-the top's layout in 29 GB. In run r23 the lane's run (`-j 4`) and the top's
-(`-j 12`) went side by side for 91 minutes, with 86.9 GB in use at the peak, and
-the top's took 12,098 s.
+the top's layout in 29 GB. In run r24, `make -j2 signoff` ran on a machine with
+47 GB of memory and no swap, at commit `3b9caf1` with only the lane's synthesis built: the
+check added 51 GB of swap, the lane's run gave `SIGNOFF PASS dlf_lane: 29
+passed` and the top's `SIGNOFF PASS dlf_top: 30 passed`, with the record check
+at the figures of run r23; memory and swap in use peaked at 75.4 GB, and the
+top's run took 14,991 s.
 
 ## Test
 
