@@ -18,7 +18,7 @@ the lane's synthesized netlist from it and remade the rest. Used memory and swap
 
 .. code-block:: text
 
-   make -j2 signoff                                      (from 19:18)
+   make -j2 signoff                                      (from 19:18, stopped at 01:38)
 
 The machine check's lines:
 
@@ -42,7 +42,14 @@ Results
   items against ``runs/signoff.csv``: 563.74 mW, setup 0.0 ps (the lockup latch
   that borrows), hold +7.1 ps, the figures of run r23. Every check passed; the
   last to end were the timing audits (13,329 s) and routing (14,991 s).
-- The project's checks (``make -k checks``) began at 01:23.
+- The project's checks (``make -k checks``) began at 01:23 and were stopped
+  unfinished at 01:38 for the session's time, in the top's scan shift run and
+  flat timing; the lane's scan cases had run. Their figures on this layout are
+  run r23's. Since the run was stopped, its last step (turning off and deleting
+  the swap file) did not run; the same command, ``python3
+  scripts/check_machine.py --remove-swap build/machine/signoff.swap``, was run
+  by hand after it and took the 51 GB file off in 21 s. At 19:17 a 2 GB file
+  had been added and taken off by the script in the same way.
 
 Memory
 ------

@@ -138,7 +138,8 @@ the top's layout in 29 GB. In run r24, `make -j2 signoff` ran on a machine with
 check added 51 GB of swap, the lane's run gave `SIGNOFF PASS dlf_lane: 29
 passed` and the top's `SIGNOFF PASS dlf_top: 30 passed`, with the record check
 at the figures of run r23; memory and swap in use peaked at 75.4 GB, and the
-top's run took 14,991 s.
+top's run took 14,991 s. The project's checks that follow were stopped
+unfinished for the session's time; their figures are run r23's.
 
 ## Test
 
